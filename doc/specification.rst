@@ -1,0 +1,393 @@
+frdemod specification
+=====================
+
+``frdemod`` is the flux-ramp demodulator of a microwave SQUID multiplexer readout chip. It
+takes the channelizer's frequency samples of 128 time-multiplexed channels, demodulates each
+channel against the flux ramp at the first and second harmonic, refines the phase of every
+channel once per ramp, unwraps it into a running flux and sends one 32-bit flux frame per
+channel and ramp to the packetizer, in channel order and at a fixed offset from the ramp
+boundary. It is one flat hardened level in IHP SG13G2, clocked at 144 MHz, with eight SRAM
+macros. The ports and registers are given in the interface reference (``interface.rst``). This
+document fixes the arithmetic, the schedule and the physical plan.
+
+The parameter ``LANES`` sets the number of refinement lanes (1 to 3). The value is chosen after
+the trial synthesis, and the choice is recorded in the README.
+
+Data flow
+---------
+
+Samples are accepted on every core cycle in which ``smp_valid`` is high. The nominal pattern is
+8 valid cycles in 9, with channels 0 to 127 in ascending order, so each channel receives one
+sample every 144 cycles (1 MS/s). Any order is accepted, including repeats of one channel in
+consecutive cycles.
+
+#. The ramp timer counts the position ``p`` of every sample in core cycles since the boundary
+   and selects the sum bank.
+#. The reference generator reads the channel's carrier word, forms the carrier phase and looks
+   up cosine and sine of the phase and of twice the phase.
+#. The demodulator multiplies the sample by the four references and adds each product to the
+   channel's sum in the current bank of ``sums_i1``, ``sums_q1``, ``sums_i2`` and ``sums_q2``.
+#. At each boundary the closed ramp receives its tag and is handed to the refinement lanes,
+   which read the finished bank in idle input cycles, estimate the phase by CORDIC and refine
+   it by six Newton iterations against the channel's stored SQUID-curve harmonics.
+#. The unwrap adds the wrapped phase difference to the channel's running flux in
+   ``unwrap_state`` and writes the flux into ``frame_buffer``.
+#. The frame output sends the ramp's 128 frames in channel order from the fixed offset ``D``
+   after the boundary that closed the ramp.
+
+Ramps and boundaries
+--------------------
+
+Cycles are numbered by the rising edges of ``clk_core`` at which the ports are sampled. A
+*strobe rise* is an edge at which ``ramp_strobe`` is sampled high after being sampled low at the
+previous edge.
+
+While demodulation is enabled (``CTRL.enable``), a strobe rise is a *boundary* unless it is
+early. It is early when a ramp is open and its position is below the shortest supported ramp,
+``MIN_RAMP``. An early strobe is ignored and counted in ``EARLY_COUNT``. The open ramp then goes
+on, so the samples before and after the ignored strobe form one ramp, whose frames are sent once,
+``D`` cycles after the boundary that finally closes it. The frames of one ramp interval are
+therefore missing from the frame stream, and every later ramp keeps its offset.
+
+A boundary at edge ``B`` closes the open ramp, if there is one, and opens a new ramp at ``B``.
+The first boundary after a core reset or after enabling closes no ramp, because the interval
+before it began without a boundary. Samples accepted while no ramp is open are discarded.
+Clearing ``CTRL.enable`` closes the open ramp without reporting it. Ramps closed before that
+point are still refined and sent.
+
+A sample accepted at edge ``j`` belongs to the ramp opened at the latest boundary ``B <= j``,
+with position ``p = j - B``, so a sample at the boundary edge has ``p = 0``. The position
+saturates at 65,535.
+
+=================  =====================  =============================
+``LANES``          ``MIN_RAMP`` (cycles)  frame offset ``D`` (cycles)
+=================  =====================  =============================
+1                  9,216                  9,300
+2                  4,608                  4,712
+3                  4,608                  3,200
+=================  =====================  =============================
+
+Each ramp alternates its *parity*, which starts at 0 after reset and toggles at every boundary
+that opens a ramp. The parity selects the sum bank and the frame page. At its opening each ramp
+takes the active calibration set. Parity and set form the ramp's tag, which travels with the ramp
+through the lanes, the unwrap and the frame output, so no later stage uses the current bank or
+set.
+
+Reference generator
+-------------------
+
+The carrier word of a channel (``cal_carrier``, see the word layouts below) holds ``carrier``
+(24 bits, unsigned, in turns per cycle scaled by 2^32), ``offset`` (16 bits, in turns scaled by
+2^16) and ``gain``. The carrier phase of a sample is, modulo 2^32,
+
+    ``phase = offset * 2^16 + p * carrier``
+
+Software sets ``carrier`` to the flux quanta per ramp divided by the ramp period.
+
+The sine function ``SIN16(u)`` of a 16-bit phase ``u`` (one turn is 2^16) is computed from a
+quarter-wave table of 65 entries, ``T[k] = nearest integer of 32767 * sin(2 * pi * k / 256)``
+for k = 0 to 64, with linear interpolation:
+
+#. ``q = u[15:14]`` and ``x = u[13:0]``. For odd ``q``, ``x = 16384 - x`` (1 to 16,384).
+#. ``i = x >> 8`` (0 to 64) and ``f = x & 255``.
+#. ``v = T[i] + floor((T[min(i + 1, 64)] - T[i]) * f / 256)``.
+#. For ``q`` of 2 or 3, ``v = -v``.
+
+``COS16(u) = SIN16((u + 16384) mod 65536)``. Every result lies in -32,767 to 32,767.
+
+The four references of a sample are
+
+* ``c1 = COS16(phase[31:16])`` and ``s1 = SIN16(phase[31:16])``,
+* ``c2 = COS16(phase[30:15])`` and ``s2 = SIN16(phase[30:15])``.
+
+A sample is *blanked* when ``BLANK.start <= p < BLANK.stop`` or ``p >= RAMP_PERIOD``. A blanked
+sample gets four zero references. It still counts as a sample of its channel.
+
+Demodulator
+-----------
+
+The sample ``s`` is a signed 16-bit value. For each reference ``r`` the product is shifted
+right arithmetically (rounding toward minus infinity) by 9 bits:
+
+    ``prod = floor(s * r / 512)``
+
+The shift of 9 bits makes a full-scale sample and reference, summed over the longest ramp that
+``RAMP_PERIOD`` allows (65,535 positions, 456 samples of a channel in the nominal pattern), fit
+in 31 bits: 456 * 2^30 / 2^9 < 2^30.
+
+Each sum is a signed 32-bit value. The new sum is ``old + prod``, saturated to the range
+-2^31 to 2^31 - 1. Each saturation of a slice adds one to its count (``SAT_COUNT_I1`` and so on).
+The first sample of a channel in a ramp starts from zero, whatever the SRAM word holds. A
+sample-seen bit for every channel and bank records this. The bits of the new bank are cleared at
+each boundary.
+
+The sum loop reads port A at edge t, registers the read data at t+1, registers the new sum at
+t+2 and writes it through port B at t+3. A sample of the same bank and channel one, two or three
+cycles later takes the sum from the stage that holds it, because port A returns undefined data
+when it reads the address that port B writes at the same edge. The result of every order of
+samples, repeats included, equals accumulation in the order of arrival.
+
+Refinement lanes
+----------------
+
+Schedule
+~~~~~~~~
+
+The lanes refine the ramp closed at boundary ``B``. Channel ``c`` is refined by lane
+``c mod LANES`` in a slot of 72 cycles that starts at cycle ``B + 40 + c * 72 / LANES``. The
+slot of a lane's next channel begins when the previous one ends. With ``MIN_RAMP`` equal to
+``128 * 72 / LANES`` for one and two lanes, the slots of consecutive ramps abut at the shortest
+ramp.
+
+A lane reads the channel's four sums and its seen bit from the finished bank, its curve word
+from ``cal_curve`` and its gain from ``cal_carrier``, all from the ramp's own bank and set. These
+reads use one idle input cycle: the first input edge without an accepted sample among the edges
+``start - 32`` to ``start - 18``, where ``start`` is the slot start. If every one of these 15
+edges carries a sample, the sample at edge ``start - 18`` is discarded (not accumulated, no seen
+bit set) and counted in ``COLLISION_COUNT``. In the nominal pattern this never happens. The read
+windows of two lanes never overlap.
+
+Each lane delivers its result exactly ``LANE_LATENCY`` (70) cycles after its slot start, so the
+frame schedule does not depend on the data.
+
+Arithmetic
+~~~~~~~~~~
+
+The four sums ``I1``, ``Q1``, ``I2`` and ``Q2`` are first scaled to 16 bits by a common shift.
+``m`` is the largest of the four values, each taken as its one's complement when negative.
+``k = max(0, bitlength(m) - 15)``, and each sum becomes ``x >> k`` (arithmetic), which lies in
+-32,768 to 32,767. These are ``I1n``, ``Q1n``, ``I2n`` and ``Q2n``.
+
+The curve word holds the signed 16-bit harmonics ``a1``, ``b1``, ``a2`` and ``b2``, and the
+carrier word the unsigned 16-bit ``gain``.
+
+The CORDIC estimate ``phi0 = atan2(Q1n, I1n)`` in turns scaled by 2^16 is formed as follows,
+with ``X = I1n`` and ``Y = Q1n``:
+
+#. If ``X < 0``, then ``X = -X``, ``Y = -Y`` and ``z = 32768``. Otherwise ``z = 0``.
+#. For i = 0 to 13: if ``Y >= 0``, then ``X, Y, z = X + (Y >> i), Y - (X >> i), z + A[i]``,
+   else ``X, Y, z = X - (Y >> i), Y + (X >> i), z - A[i]``, with arithmetic shifts and
+   ``A = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1]``
+   (``A[i]`` is the nearest integer of ``atan(2^-i) * 2^16 / (2 * pi)``).
+#. ``phi0 = z mod 65536``.
+
+``X`` and ``Y`` never exceed 2^17 in magnitude.
+
+The measured harmonics are then rotated by the stored ones, once per channel:
+
+* ``W1r = floor((I1n * a1 + Q1n * b1) / 2^15)`` and ``W1i = floor((Q1n * a1 - I1n * b1) / 2^15)``
+* ``W2r = floor((I2n * a2 + Q2n * b2) / 2^15)`` and ``W2i = floor((Q2n * a2 - I2n * b2) / 2^15)``
+
+Exactly six Newton iterations follow, starting from ``phi = phi0``:
+
+#. ``c = COS16(phi)``, ``s = SIN16(phi)``, ``c2 = COS16(2 * phi mod 65536)``,
+   ``s2 = SIN16(2 * phi mod 65536)``.
+#. ``g = (W1i * c - W1r * s) + 2 * (W2i * c2 - W2r * s2)``.
+#. ``step = floor(floor(g / 2^15) * gain / 2^16)``.
+#. ``phi = (phi + step) mod 65536``.
+
+``g`` is the derivative of the correlation between the measured harmonics and the curve's
+harmonics at ``phi``. Software sets ``gain`` near ``2^31 / (pi * (|W1| + 4 |W2|))`` for the
+channel's expected amplitude, which makes each step a Newton step. The result is the final
+``phi``.
+
+Unwrap
+------
+
+Each channel has a word in ``unwrap_state`` that holds its last phase (16 bits) and its running
+flux (32 bits), and a state-valid bit, which the core reset clears. For a lane result ``phi`` of
+channel ``c``:
+
+* If the channel's seen bit was clear, the channel had no sample in the ramp. Its frame repeats
+  the running flux (zero if the state is not valid), the state is unchanged, and
+  ``MISSING_COUNT`` counts it.
+* Otherwise, if the state is not valid, the flux becomes ``phi`` (zero-extended), the last phase
+  becomes ``phi`` and the state becomes valid.
+* Otherwise ``d = (phi - last) mod 65536`` is taken as a signed 16-bit value, the flux becomes
+  ``(flux + d) mod 2^32`` and the last phase becomes ``phi``.
+
+The frame value is the new flux, in flux quanta scaled by 2^16. The result is written to
+``frame_buffer`` at address ``{parity, c}`` between 4 and 11 cycles after the lane result.
+
+Frame output
+------------
+
+The frames of a ramp closed at boundary ``B`` are sent in channel order from 0 to 127. Frame 0
+is presented on ``frm_valid``, ``frm_flux`` and ``frm_chan`` in cycle ``B + D``, so that with
+``frm_ready`` high its transfer takes place at edge ``B + D + 1`` and the last at ``B + D + 128``.
+A frame is transferred at each edge at which both ``frm_valid`` and ``frm_ready`` are high. A
+presented frame stays on the port, unchanged, until it is transferred.
+
+At cycle ``B' + D`` of the next reported ramp, closed at ``B'``, the unsent frames of the previous
+ramp are discarded and counted in ``DROP_COUNT``. A frame that is on the port at that cycle is
+not discarded; it stays until transferred, and the new ramp's frames follow it. The window for
+``D`` follows from this rule: ``D`` lies after the last frame write of its ramp and before the
+first frame write of the ramp after next at the shortest ramp, so a page is never overwritten
+while it still holds frames that can be sent.
+
+A frame read has priority on ``frame_buffer``. A waiting unwrap write takes the port once it has
+waited 3 cycles, so no write waits longer. Writes come at least 24 cycles apart.
+
+Calibration sets
+----------------
+
+``cal_curve`` and ``cal_carrier`` each hold two sets of 128 words, at address ``{set, channel}``.
+The reference generator reads the active set. The ring loads and reads back the inactive set
+through ``CAL_CTRL``. A set switch (``COMMAND.switch``) becomes pending and takes effect at the
+next boundary, or while demodulation is disabled, at the next strobe rise. From then the old set
+is locked for ``D`` cycles, because the lanes still refine the ramp that it demodulated. While a
+switch is pending or the old set is locked, a calibration write and a second switch are not
+accepted, and ``STATUS`` shows the state. Calibration reads are always accepted.
+
+Word layouts:
+
+===============  ==========  ==============================================
+memory           bits        field
+===============  ==========  ==============================================
+``cal_carrier``  [23:0]      ``carrier``, unsigned
+``cal_carrier``  [39:24]     ``offset``, unsigned
+``cal_carrier``  [55:40]     ``gain``, unsigned
+``cal_carrier``  [63:56]     reserved, stored and read back
+``cal_curve``    [15:0]      ``a1``, signed
+``cal_curve``    [31:16]     ``b1``, signed
+``cal_curve``    [47:32]     ``a2``, signed
+``cal_curve``    [63:48]     ``b2``, signed
+``unwrap_state`` [31:0]      running flux
+``unwrap_state`` [47:32]     last phase
+===============  ==========  ==============================================
+
+Arbitration
+-----------
+
+``cal_carrier`` is read by the reference generator for every accepted sample. A lane's read and
+a ring access use idle input cycles, and the lane goes first, so a ring access waits for the next
+idle cycle that no lane claims. On ``cal_curve`` a lane read goes before a ring access in the same
+cycle. The sum SRAMs' port A serves the accumulate read of each sample and, in idle cycles, the
+lane reads. ``unwrap_state`` serves only the unwrap. Requests that meet in one cycle and their
+outcome are listed in the interface reference.
+
+Clocks, resets and modes
+------------------------
+
+==============  ==========  ==========  ===========================
+clock           ``func``    ``shift``   source
+==============  ==========  ==========  ===========================
+``clk_core``    6.944 ns    40 ns       channelizer, west edge
+``clk_ring``    50 ns       40 ns       register ring, south edge
+==============  ==========  ==========  ===========================
+
+The two clocks are asynchronous. The modes are ``func`` (``scan_mode`` and ``scan_en`` low) and
+``shift`` (both high). Each clock domain has its own reset, asserted asynchronously and released
+through a two-flop synchronizer, which ``scan_mode`` bypasses. A domain leaves reset at the second
+rising edge of its clock at which its reset pin is sampled high, and its inputs are taken from
+the third.
+
+The register ring crosses into the core through a four-phase handshake, whose command and
+response fields are held while the request and the acknowledge are high. Each side resets its own
+half. The ring node synchronizes ``rst_core_n`` to see the core in reset, and answers requests for
+this block with the not-accepted status while it is. The core executes a request only after it
+has seen the request low once since its reset. A request that it finds already high after a reset
+is answered as not accepted, so the handshake always completes. A request that the core has taken
+completes even if the ring resets, so a write cut by a ring reset is either done or not done.
+
+Clock gates (``sg13g2_slgcp_1``, test enable on ``scan_en``) gate each accumulate slice and each
+lane. Every flip-flop is a scan flip-flop. Scan has eight ``clk_core`` chains and one
+``clk_ring`` chain, stitched by location after the first global placement, and no chain ends on a
+synchronizer's first stage.
+
+Memories
+--------
+
+=========================================  ===========================================  =========
+instance                                   macro                                        address
+=========================================  ===========================================  =========
+``sums_i1``, ``sums_q1``, ``sums_i2``,     ``RM_IHPSG13_2P_256x32_c2_bm_bist``          {parity,
+``sums_q2``                                                                             channel}
+``cal_curve``, ``cal_carrier``             ``RM_IHPSG13_1P_256x64_c2_bm_bist``          {set,
+                                                                                        channel}
+``unwrap_state``                           ``RM_IHPSG13_1P_256x48_c2_bm_bist``          {0,
+                                                                                        channel}
+``frame_buffer``                           ``RM_IHPSG13_1P_256x32_c2_bm_bist``          {parity,
+                                                                                        channel}
+=========================================  ===========================================  =========
+
+Every macro stands behind a wrapper that ties its BIST inputs low and ``A_DLY`` and ``B_DLY``
+high. The slow-corner Liberty gives 5.31 to 5.38 ns from clock to output, of the 6.944 ns period,
+so every macro output goes straight into a register next to its pins. Address and data setup is
+negative, but ``MEN`` and ``WEN`` need 0.26 to 0.41 ns, and hold at the slow corner is 0.89 to
+1.03 ns on the address and 1.01 to 1.08 ns on the data. Every macro input is therefore driven from
+a register next to the macro, and each data and address pin is budgeted two delay cells
+(``sg13g2_dlygate4sd3_1``) of hold padding, about 14,000 um2 in all. The upper half of
+``unwrap_state`` is unused, since the kit has no shallower 48-bit macro.
+
+Floorplan
+---------
+
+The die is a rectangle of about 2:1, long axis west to east. The core is sized at RTL freeze for
+52% utilization of standard cells and macros. The first estimate is 0.55 mm2 of cells and
+0.69 mm2 of macros (0.692 mm2 from the LEF sizes), which gives a core near 2,185 x 1,093 um.
+
+::
+
+     north  [sums_i1  R0 ]            strobe  [cal_curve  R0]                  |unwrap|
+            ( channel N: I1 and Q1 slices  )  lane scheduler      unwrap      |state |
+            [sums_q1  MX ]                      lanes                         |pins W|
+    west    middle band: input, ramp timer      lanes             frame output     east
+    pins    [sums_q2  R0 ]                      reference gen.                     pins
+            ( channel S: I2 and Q2 slices  )    register file
+     south  [sums_i2  MX ]            [cal_carrier MX] ring, test pins [frame_buffer MX]
+
+The four sum SRAMs (702.83 x 136.97 um each) stand in the west in two stacked pairs, 40 um in from
+the west edge. Each pair faces its pins into a channel of about 200 um that holds the two
+accumulate slices and their multipliers, so the sample broadcast enters each channel at its west
+end and the finished sums leave at its east end. In the east, ``cal_curve`` (784.48 x 118.78 um)
+stands on the north edge and ``cal_carrier`` (784.48 x 118.78 um) and ``frame_buffer``
+(416.64 x 118.78 um) on the south edge, all with pins facing the core. The north row would need
+40 + 702.83 + 784.48 + 596.48 = 2,124 um of the 2,185 um core with ``unwrap_state``
+(596.48 x 118.78 um) in it, so that macro stands on the east edge in the north-east, turned so
+that its pins face west, and the frame pins sit on the east edge between it and ``frame_buffer``.
+Placement density leaves room for hold and slew repair and for the B stepping, which may add 4%
+of instances and move 3%.
+
+=========================  =======  ============================================
+interface                  edge     ports
+=========================  =======  ============================================
+clock and reset, samples   west     ``clk_core``, ``rst_core_n``, ``smp_*``
+strobe                     north    ``ramp_strobe``
+frames                     east     ``frm_*``
+register ring, test        south    ``clk_ring``, ``rst_ring_n``, ``ring_*``,
+                                    ``scan_*``
+=========================  =======  ============================================
+
+Power grid and routing
+----------------------
+
+Signals use Metal1 to Metal5. The grid has Metal1 followpins, Metal5 straps across every macro,
+which join its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!``, and across the rows at a sparse pitch,
+and TopMetal1 straps over the whole core, which are the block's supply pins. TopMetal2 is left to
+the top. The static drop is at most 3% on each of VDD and VSS, measured from the TopMetal1 pins
+with the workload's power, which is expected at 100 to 200 mW.
+
+Timing
+------
+
+At the slow corner a register-to-register path has about (6.944 - 0.2) / 1.05 = 6.42 ns of
+delay before clock-path derates. Products are registered before and after each multiplier, the
+sum loop is the three-stage loop above, and the sample, the references and the SRAM addresses fan
+out through registered copies for each slice. Clock-gate enables come from registers next to the
+gates. Scan enable has its own buffer tree. SRAM clock pins are balanced with the registers that
+capture their outputs.
+
+==============================  ============  ============
+budget                          ``func``      ``shift``
+==============================  ============  ============
+``smp_*`` input                 2.5 ns        30% of 40 ns
+``ramp_strobe`` input           3.8 ns        30% of 40 ns
+``frm_*`` input and output      3.5 ns        30% of 40 ns
+``ring_*`` input and output     20 ns         30% of 40 ns
+``scan_*`` input and output     (held low)    30% of 40 ns
+==============================  ============  ============
+
+``frm_ready`` has no budget of its own in the requirements and takes the output budget of
+3.5 ns. Ports are driven by ``sg13g2_buf_4`` and outputs load 20 fF. Setup and hold uncertainty
+is 200 ps and 40 ps, the derate is 5% early and late, and the maximum transition is 1.2 ns.
