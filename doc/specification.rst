@@ -55,6 +55,11 @@ before it began without a boundary. Samples accepted while no ramp is open are d
 Clearing ``CTRL.enable`` closes the open ramp without reporting it. Ramps closed before that
 point are still refined and sent.
 
+A sample is accepted at an edge at which ``smp_valid`` is high, the core is out of reset and
+demodulation is enabled, whether or not a ramp is open. The strobe is taken as low before the
+first edge after a core reset, so a strobe held high across the reset counts as a rise at that
+edge.
+
 A sample accepted at edge ``j`` belongs to the ramp opened at the latest boundary ``B <= j``,
 with position ``p = j - B``, so a sample at the boundary edge has ``p = 0``. The position
 saturates at 65,535.
@@ -67,8 +72,10 @@ saturates at 65,535.
 3                  4,608                  3,200
 =================  =====================  =============================
 
-Each ramp alternates its *parity*, which starts at 0 after reset and toggles at every boundary
-that opens a ramp. The parity selects the sum bank and the frame page. At its opening each ramp
+Each ramp has a *parity*, which selects its sum bank and frame page. The parity is 0 after reset
+and toggles after every boundary that closes a reported ramp, so consecutive reported ramps
+alternate. A ramp that is not reported leaves its bank to the next ramp, because a boundary that
+toggled the parity without a report could reopen a bank that the lanes are still reading. At its opening each ramp
 takes the active calibration set. Parity and set form the ramp's tag, which travels with the ramp
 through the lanes, the unwrap and the frame output, so no later stage uses the current bank or
 set.

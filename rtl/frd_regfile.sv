@@ -1,0 +1,289 @@
+module frd_regfile #(
+  parameter int LANES = 2
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        br_req,
+  input  logic        br_write,
+  input  logic [7:0]  br_addr,
+  input  logic [31:0] br_wdata,
+  output logic        br_ack,
+  output logic        br_ok,
+  output logic [31:0] br_rdata,
+  output logic        enable,
+  output logic [15:0] ramp_period,
+  output logic [15:0] blank_start,
+  output logic [15:0] blank_stop,
+  output logic        switch_req,
+  input  logic        active_set,
+  input  logic        switch_pending,
+  input  logic        set_locked,
+  input  logic        ramp_open,
+  output logic        cal_req,
+  output logic        cal_mem,
+  output logic        cal_write,
+  output logic [6:0]  cal_chan,
+  output logic [63:0] cal_wdata,
+  input  logic        cal_done,
+  input  logic [63:0] cal_rdata,
+  input  logic [3:0]  sat_inc,
+  input  logic        missing_inc,
+  input  logic        drop_inc,
+  input  logic        early_inc,
+  input  logic        collision_inc,
+  input  logic        ramp_inc
+);
+
+  localparam int COUNTERS = 9;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    EXECUTE,
+    CALIBRATE,
+    ANSWER,
+    RELEASE
+  } state_t;
+
+  state_t state;
+
+  logic        req_seen;
+  logic [1:0]  settle;
+  logic        trusted;
+  logic        low_seen;
+  logic        dropped;
+
+  logic        cmd_write;
+  logic [7:0]  cmd_addr;
+  logic [31:0] cmd_data;
+
+  logic [31:0] cal_lo;
+  logic [31:0] cal_hi;
+  logic [15:0] count [COUNTERS];
+  logic [COUNTERS-1:0] count_inc;
+  logic        count_clear;
+
+  logic        busy;
+  logic        mapped;
+  logic        writable;
+  logic        accept;
+  logic [31:0] read_value;
+  logic        do_switch;
+  logic        do_cal;
+
+  // request synchronizer
+  frd_sync #(.WIDTH(1)) u_req_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (br_req),
+    .q    (req_seen)
+  );
+
+  // the synchronizer shows zero until it has sampled the pin twice
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= 2'd0;
+    end else if (!trusted) begin
+      settle <= settle + 2'd1;
+    end
+  end
+
+  assign trusted = settle == 2'd3;
+
+  // decode
+  assign busy = switch_pending || set_locked;
+
+  always_comb begin
+    mapped = 1'b1;
+    writable = 1'b0;
+    read_value = 32'd0;
+    case (cmd_addr)
+      8'h00: read_value = {24'h465244, 8'(LANES)};
+      8'h01: begin
+        writable = 1'b1;
+        read_value = {31'd0, enable};
+      end
+      8'h02: read_value = {28'd0, ramp_open, set_locked, switch_pending, active_set};
+      8'h03: writable = 1'b1;
+      8'h04: begin
+        writable = 1'b1;
+        read_value = {16'd0, ramp_period};
+      end
+      8'h05: begin
+        writable = 1'b1;
+        read_value = {blank_stop, blank_start};
+      end
+      8'h10: writable = 1'b1;
+      8'h11: begin
+        writable = 1'b1;
+        read_value = cal_lo;
+      end
+      8'h12: begin
+        writable = 1'b1;
+        read_value = cal_hi;
+      end
+      8'h20: read_value = {16'd0, count[0]};
+      8'h21: read_value = {16'd0, count[1]};
+      8'h22: read_value = {16'd0, count[2]};
+      8'h23: read_value = {16'd0, count[3]};
+      8'h24: read_value = {16'd0, count[4]};
+      8'h25: read_value = {16'd0, count[5]};
+      8'h26: read_value = {16'd0, count[6]};
+      8'h27: read_value = {16'd0, count[7]};
+      8'h28: read_value = {16'd0, count[8]};
+      default: mapped = 1'b0;
+    endcase
+  end
+
+  always_comb begin
+    accept = mapped && (!cmd_write || writable);
+    do_switch = 1'b0;
+    do_cal = 1'b0;
+    if (cmd_write && cmd_addr == 8'h03 && cmd_data[0]) begin
+      accept = !busy;
+      do_switch = !busy;
+    end
+    if (cmd_write && cmd_addr == 8'h10) begin
+      accept = !(cmd_data[9] && busy);
+      do_cal = accept;
+    end
+  end
+
+  // core half of the handshake
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      low_seen <= 1'b0;
+      dropped <= 1'b0;
+      br_ack <= 1'b0;
+      br_ok <= 1'b0;
+      br_rdata <= 32'd0;
+      cmd_write <= 1'b0;
+      cmd_addr <= 8'd0;
+      cmd_data <= 32'd0;
+      enable <= 1'b0;
+      ramp_period <= 16'hFFFF;
+      blank_start <= 16'd0;
+      blank_stop <= 16'd0;
+      cal_lo <= 32'd0;
+      cal_hi <= 32'd0;
+      switch_req <= 1'b0;
+      count_clear <= 1'b0;
+      cal_req <= 1'b0;
+      cal_mem <= 1'b0;
+      cal_write <= 1'b0;
+      cal_chan <= 7'd0;
+    end else begin
+      switch_req <= 1'b0;
+      count_clear <= 1'b0;
+      if (trusted && !req_seen) begin
+        low_seen <= 1'b1;
+      end
+
+      case (state)
+        IDLE: begin
+          dropped <= 1'b0;
+          if (trusted && req_seen) begin
+            if (low_seen) begin
+              // the ring holds these while its request is high
+              cmd_write <= br_write;
+              cmd_addr <= br_addr;
+              cmd_data <= br_wdata;
+              state <= EXECUTE;
+            end else begin
+              br_ok <= 1'b0;
+              br_rdata <= 32'd0;
+              state <= ANSWER;
+            end
+          end
+        end
+
+        EXECUTE: begin
+          br_ok <= accept;
+          br_rdata <= (!cmd_write && accept) ? read_value : 32'd0;
+          if (cmd_write && cmd_addr == 8'h03) begin
+            switch_req <= do_switch;
+            count_clear <= cmd_data[1];
+          end
+          if (cmd_write && accept) begin
+            case (cmd_addr)
+              8'h01: enable <= cmd_data[0];
+              8'h04: ramp_period <= cmd_data[15:0];
+              8'h05: begin
+                blank_start <= cmd_data[15:0];
+                blank_stop <= cmd_data[31:16];
+              end
+              8'h11: cal_lo <= cmd_data;
+              8'h12: cal_hi <= cmd_data;
+              default: ;
+            endcase
+          end
+          if (do_cal) begin
+            cal_req <= 1'b1;
+            cal_mem <= cmd_data[8];
+            cal_write <= cmd_data[9];
+            cal_chan <= cmd_data[6:0];
+            state <= CALIBRATE;
+          end else begin
+            state <= ANSWER;
+          end
+        end
+
+        CALIBRATE: begin
+          if (cal_done) begin
+            cal_req <= 1'b0;
+            if (!cal_write) begin
+              cal_lo <= cal_rdata[31:0];
+              cal_hi <= cal_rdata[63:32];
+            end
+            state <= ANSWER;
+          end
+        end
+
+        ANSWER: begin
+          // a request cut by a ring reset is finished here without an answer
+          if (dropped || !req_seen) begin
+            state <= IDLE;
+          end else begin
+            br_ack <= 1'b1;
+            state <= RELEASE;
+          end
+        end
+
+        RELEASE: begin
+          if (!req_seen) begin
+            br_ack <= 1'b0;
+            state <= IDLE;
+          end
+        end
+
+        default: state <= IDLE;
+      endcase
+
+      if (state != IDLE && !req_seen) begin
+        dropped <= 1'b1;
+      end
+    end
+  end
+
+  assign cal_wdata = {cal_hi, cal_lo};
+
+  // counters
+  assign count_inc = {ramp_inc, collision_inc, early_inc, drop_inc, missing_inc, sat_inc};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < COUNTERS; i++) begin
+        count[i] <= 16'd0;
+      end
+    end else begin
+      for (int i = 0; i < COUNTERS; i++) begin
+        if (count_clear) begin
+          count[i] <= 16'd0;
+        end else if (count_inc[i] && count[i] != 16'hFFFF) begin
+          count[i] <= count[i] + 16'd1;
+        end
+      end
+    end
+  end
+
+endmodule
