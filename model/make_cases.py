@@ -1,0 +1,698 @@
+#!/usr/bin/env python3
+"""Writes the testbench runs into tests/cases/<run>/ from the reference model.
+
+Usage, from the repository root: python3 model/make_cases.py [run ...]
+"""
+
+import cmath
+import copy
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import frdemod_model as fm
+from frdemod_model import Op, READ, WRITE
+
+LANES = fm.LANES
+D = fm.frame_offset(LANES)
+MIN_RAMP = fm.min_ramp(LANES)
+RAMP = 4608
+CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+
+OP_SPACING = 400
+CHAIN_SPACING = 220
+MARGIN_BEFORE = 250
+MARGIN_AFTER = 550
+DELAY_NOMINAL = 150
+DELAY_RANGE = (20, 330)
+
+
+def cal_ctrl(channel, memory, write):
+    return channel | (memory << 8) | (int(write) << 9)
+
+
+class Profile:
+    """Calibration and signal of one channel (or of a group sharing its words)."""
+
+    def __init__(self, rng, ramp=RAMP, quanta=None):
+        quanta = quanta if quanta is not None else rng.choice((3, 4, 5))
+        self.carrier = int(round(quanta * 2 ** 32 / ramp)) & 0xFFFFFF
+        self.offset = rng.randrange(65536)
+        self.amplitude = rng.uniform(5000, 11000)
+        self.h1 = cmath.rect(self.amplitude, 2 * math.pi * rng.uniform(-0.04, 0.04))
+        self.h2 = cmath.rect(self.amplitude * rng.uniform(0.15, 0.35), 2 * math.pi * rng.random())
+        self.noise = 40.0
+        self.reserved = rng.randrange(256)
+        self.set_curve(self.h1, self.h2)
+
+    def set_curve(self, h1, h2):
+        scale = 24000 / abs(h1)
+        self.curve = [int(round(scale * h1.real)), int(round(scale * h1.imag)),
+                      int(round(scale * h2.real)), int(round(scale * h2.imag))]
+        # gain for a first harmonic normalized to 2^14.75
+        c1 = 2 ** 14.75
+        w1 = c1 * abs(complex(self.curve[0], self.curve[1])) / 32768
+        w2 = c1 * abs(h2) / abs(h1) * abs(complex(self.curve[2], self.curve[3])) / 32768
+        self.gain = min(0xFFFF, int(round(2 ** 31 / (math.pi * (w1 + 4 * w2)))))
+
+    def carrier_word(self):
+        return (self.carrier | (self.offset << 24) | (self.gain << 40)
+                | (self.reserved << 56))
+
+    def curve_word(self):
+        word = 0
+        for index, value in enumerate(self.curve):
+            word |= (value & 0xFFFF) << (16 * index)
+        return word
+
+    def sample(self, position, flux, rng):
+        phase = ((self.offset << 16) + position * self.carrier) & fm.MASK32
+        x = 2 * math.pi * (phase / 2 ** 32 - flux)
+        value = (self.h1 * cmath.exp(-1j * x)).real + (self.h2 * cmath.exp(-2j * x)).real
+        value += rng.gauss(0, self.noise)
+        return max(-32768, min(32767, int(round(value))))
+
+
+class Run:
+    def __init__(self, name, seed, description):
+        self.name = name
+        self.description = description
+        self.rng = random.Random(seed)
+        self.noise_rng = random.Random(seed + 1000)
+        self.lines = []
+        self.channel = []
+        self.data = {}
+        self.ops = []
+        self.ring_resets = []
+        self.flags = 0
+        self.measured = 0
+        self.measured_length = 0
+        self.profiles = [Profile(self.rng) for _ in range(fm.CHANNELS)]
+        self.flux = [[self.rng.random()] for _ in range(fm.CHANNELS)]
+        self.rate = [self.rng.uniform(-0.12, 0.12) for _ in range(fm.CHANNELS)]
+        self.words = None
+
+    # stimulus lines
+
+    def grow(self, length):
+        while len(self.lines) < length:
+            self.lines.append(fm.IDLE_LINE)
+            self.channel.append(-1)
+
+    def strobe(self, t, width=4):
+        self.grow(t + width + 1)
+        for edge in range(t, t + width):
+            self.lines[edge] |= fm.STROBE_BIT
+
+    def sample(self, t, channel, data=None):
+        self.grow(t + 1)
+        self.channel[t] = channel
+        if data is not None:
+            self.data[t] = data
+        elif t in self.data:
+            del self.data[t]
+
+    def idle(self, t):
+        self.grow(t + 1)
+        self.channel[t] = -1
+        self.data.pop(t, None)
+
+    def nominal(self, first, last, order=None, skip=None, start_channel=0):
+        """8 valid cycles in 9 on edges first to last - 1, channels ascending."""
+        channel = start_channel
+        for t in range(first, last):
+            if (t - first) % 9 == 8:
+                self.idle(t)
+                continue
+            chosen = order(t) if order else channel
+            channel = (channel + 1) % fm.CHANNELS
+            if skip and skip(t, chosen):
+                self.idle(t)
+            else:
+                self.sample(t, chosen)
+
+    def ready(self, first, last, value):
+        self.grow(last)
+        for t in range(first, last):
+            high = value(t) if callable(value) else value
+            if high:
+                self.lines[t] |= fm.READY_BIT
+            else:
+                self.lines[t] &= ~fm.READY_BIT
+
+    def core_reset(self, t, length):
+        self.grow(t + length)
+        for edge in range(t, t + length):
+            self.lines[edge] |= fm.CORE_RESET_BIT
+
+    def ring_reset(self, t):
+        self.grow(t + 1)
+        self.lines[t] |= fm.RING_RESET_BIT
+        self.ring_resets.append(t)
+
+    # ring operations
+
+    def op(self, start, cmd, addr, data=0, ff=False, chain=False, note=""):
+        self.ops.append(Op(start, cmd, addr, data, ff=ff, chain=chain, note=note))
+
+    def write(self, start, addr, data, **kw):
+        self.op(start, WRITE, addr, data, **kw)
+
+    def read(self, start, addr, **kw):
+        self.op(start, READ, addr, **kw)
+
+    def load_words(self, carrier_words, curve_words, start=None):
+        """Write one set's words, sharing CAL_DATA writes between equal words.
+        Returns the next free start edge."""
+        t = start
+        data = [None, None]
+
+        def step(addr, value):
+            nonlocal t
+            self.write(t, addr, value, chain=start is not None)
+            if t is not None:
+                t += CHAIN_SPACING
+
+        for memory, words in ((0, carrier_words), (1, curve_words)):
+            order = sorted(range(fm.CHANNELS), key=lambda c: (words[c], c))
+            for channel in order:
+                low = words[channel] & fm.MASK32
+                high = words[channel] >> 32
+                if data[0] != low:
+                    step(fm.REG_CAL_DATA_LO, low)
+                    data[0] = low
+                if data[1] != high:
+                    step(fm.REG_CAL_DATA_HI, high)
+                    data[1] = high
+                step(fm.REG_CAL_CTRL, cal_ctrl(channel, memory, True))
+        return t
+
+    def share_profiles(self, groups):
+        bases = self.profiles[:groups]
+        self.profiles = [bases[c % groups] for c in range(fm.CHANNELS)]
+
+    def carrier_words(self):
+        return [p.carrier_word() for p in self.profiles]
+
+    def curve_words(self):
+        return [p.curve_word() for p in self.profiles]
+
+    def standard_setup(self, registers=()):
+        self.read(None, fm.REG_ID)
+        self.load_words(self.carrier_words(), self.curve_words())
+        for addr, value in registers:
+            self.write(None, addr, value)
+        self.write(None, fm.REG_COMMAND, 1)
+        self.write(None, fm.REG_CTRL, 1)
+
+    def final_reads(self, t):
+        for addr in [fm.REG_COUNTERS + i for i in range(9)] + [fm.REG_STATUS, fm.REG_CTRL]:
+            self.read(t, addr, chain=True)
+            t += CHAIN_SPACING
+        self.grow(t + 200)
+        return t
+
+    def special(self, channel, carrier=None, offset=None):
+        profile = copy.copy(self.profiles[channel])
+        if carrier is not None:
+            profile.carrier = carrier
+        if offset is not None:
+            profile.offset = offset
+        self.profiles[channel] = profile
+        return profile
+
+    # sample values
+
+    def flux_of(self, channel, interval):
+        history = self.flux[channel]
+        while len(history) <= interval:
+            step = self.rate[channel] + self.rng.gauss(0, 0.03)
+            history.append(history[-1] + step)
+        return history[interval]
+
+    def finish(self):
+        previous = 0
+        interval = 0
+        rise = -100000
+        for t, line in enumerate(self.lines):
+            strobe = (line >> 24) & 1
+            if strobe and not previous:
+                rise = t
+                interval += 1
+            previous = strobe
+            channel = self.channel[t]
+            if channel < 0:
+                continue
+            if t in self.data:
+                value = self.data[t]
+            else:
+                value = self.profiles[channel].sample(t - rise, self.flux_of(channel, interval),
+                                                      self.noise_rng)
+            self.lines[t] = (line & ~0xFFFFFF) | fm.VALID_BIT | (channel << 16) | (value & 0xFFFF)
+        if all(line & fm.READY_BIT for line in self.lines):
+            self.flags |= 1
+
+
+def check_schedule(run, result):
+    """Every timed operation keeps its distance from the events it could change."""
+    problems = []
+    stimulus = [op for op in run.ops if op.start is not None]
+    for before, after in zip(stimulus, stimulus[1:]):
+        gap = after.start - before.start
+        if gap < CHAIN_SPACING or (gap < OP_SPACING and not (before.chain and after.chain)):
+            problems.append("operations at %d and %d too close" % (before.start, after.start))
+    for op in stimulus:
+        if op.ff:
+            continue
+        for kind, t in result.events:
+            if op.chain and kind == "strobe":
+                continue
+            if op.start - MARGIN_BEFORE <= t <= op.start + MARGIN_AFTER:
+                problems.append("%s at %d near operation %02x/%02x at %d"
+                                % (kind, t, op.cmd, op.addr, op.start))
+    for t in run.ring_resets:
+        for op in stimulus:
+            if op.start <= t < op.start + OP_SPACING:
+                problems.append("ring reset at %d during operation at %d" % (t, op.start))
+    return problems
+
+
+def outcome(result, ops):
+    responses = [(op.status, op.rdata) for op in ops if not op.ff]
+    return result.frames, responses, result.counters
+
+
+def evaluate(run):
+    result = fm.simulate(run.lines, run.ops, LANES, DELAY_NOMINAL)
+    reference = outcome(result, run.ops)
+    saved = [(op.status, op.rdata) for op in run.ops]
+    spread = random.Random(7)
+    offsets = [spread.randint(*DELAY_RANGE) for _ in run.ops]
+    for delay in (DELAY_RANGE[0], DELAY_RANGE[1], lambda index: offsets[index]):
+        other = fm.simulate(run.lines, run.ops, LANES, delay)
+        if outcome(other, run.ops) != reference:
+            name = delay if not callable(delay) else "random"
+            raise SystemExit("%s: outcome depends on the operation delay (%s)" % (run.name, name))
+    for op, (status, rdata) in zip(run.ops, saved):
+        op.status, op.rdata = status, rdata
+    problems = check_schedule(run, result)
+    if problems:
+        raise SystemExit("%s: %s" % (run.name, "; ".join(problems[:8])))
+    return result
+
+
+def write_run(run, result):
+    folder = os.path.join(CASES, run.name)
+    os.makedirs(folder, exist_ok=True)
+
+    def dump(name, words):
+        with open(os.path.join(folder, name), "w") as handle:
+            handle.write("".join("%08x\n" % (w & fm.MASK32) for w in words))
+
+    ring = []
+    for op in run.ops:
+        status = 0xFF if op.ff else op.status
+        ring += [0xFFFFFFFF if op.start is None else op.start,
+                 (op.cmd << 16) | (op.addr << 8) | status,
+                 op.data,
+                 0 if op.ff else op.rdata,
+                 0 if op.ff else fm.MASK32]
+    frames = []
+    for boundary, channel, flux, edge in result.frames:
+        frames += [boundary, channel, flux, edge]
+    info = [len(run.lines), len(run.ops), len(result.frames), run.flags, run.measured,
+            run.measured_length]
+    dump("info.hex", info)
+    dump("core.hex", run.lines)
+    dump("ring.hex", ring)
+    dump("frames.hex", frames)
+
+
+def setup_cycles(run):
+    return 180 * sum(1 for op in run.ops if op.start is None)
+
+
+# runs
+
+def clear_of(t, events):
+    """First start edge from t whose execution window holds none of the events."""
+    moved = True
+    while moved:
+        moved = False
+        for event in events:
+            if t - MARGIN_BEFORE <= event <= t + MARGIN_AFTER:
+                t = event + MARGIN_BEFORE + 1
+                moved = True
+    return t
+
+
+def ramp_of(boundaries, t):
+    """Index of the ramp that holds edge t (0 before the first boundary)."""
+    return sum(1 for b in boundaries if b <= t)
+
+
+def workload():
+    run = Run("workload", 101, "4608-cycle ramps in the nominal pattern, every word distinct")
+    run.standard_setup()
+    boundaries = [600 + k * RAMP for k in range(5)]
+    for b in boundaries:
+        run.strobe(b)
+    end = run.final_reads(boundaries[-1] + D + 128 + 400)
+    run.nominal(0, end)
+    run.flags = 2
+    run.measured = 3
+    run.measured_length = RAMP
+    return run
+
+
+def order():
+    run = Run("order", 202, "random channel order with repeats and one collision stretch")
+    run.share_profiles(4)
+    run.standard_setup()
+    boundaries = [600 + k * RAMP for k in range(5)]
+    for b in boundaries:
+        run.strobe(b)
+    end = run.final_reads(boundaries[-1] + D + 128 + 400)
+    rng = random.Random(2021)
+    repeats = {}
+    for t in range(0, boundaries[-1] + 300):
+        if t % 9 == 8:
+            run.idle(t)
+            continue
+        channel = repeats.pop(t, None)
+        if channel is None:
+            channel = rng.randrange(fm.CHANNELS)
+        run.sample(t, channel)
+        if rng.random() < 0.35:
+            distance = rng.randint(1, 4)
+            repeats.setdefault(t + distance, channel)
+    # the windows of channels 50 and 51 of the second ramp's lanes
+    stretch = boundaries[2] + fm.FIRST_SLOT + 50 * fm.slot_spacing(LANES) - 40
+    for t in range(stretch, stretch + 60):
+        run.sample(t, rng.randrange(fm.CHANNELS))
+    run.grow(end)
+    return run
+
+
+def blanking():
+    run = Run("blanking", 303, "blanking window, short RAMP_PERIOD, early strobes, ramp lengths")
+    run.share_profiles(4)
+    run.standard_setup([(fm.REG_RAMP_PERIOD, 4400), (fm.REG_BLANK, 200 | (700 << 16))])
+    b0 = 600
+    b1 = b0 + RAMP
+    b2 = b1 + RAMP + 1
+    b3 = b2 + 6500
+    b4 = b3 + RAMP
+    for b in (b0, b1, b4):
+        run.strobe(b)
+    run.strobe(b1 + 1500, 3)
+    run.strobe(b1 + RAMP - 1, 1)
+    run.strobe(b2, 6)
+    run.strobe(b3, 1)
+    run.strobe(b3 + 2, 3)
+    run.write(b3 + 2850, fm.REG_BLANK, 1000 | (1800 << 16))
+    run.read(b3 + 3250, fm.REG_BLANK)
+    end = run.final_reads(b4 + D + 128 + 400)
+    run.nominal(0, end)
+    return run
+
+
+def backpressure():
+    run = Run("backpressure", 404, "random frm_ready, then a stall longer than a ramp")
+    run.share_profiles(4)
+    run.standard_setup()
+    boundaries = [600 + k * RAMP for k in range(6)]
+    for b in boundaries:
+        run.strobe(b)
+    end = run.final_reads(boundaries[-1] + D + 128 + 800)
+    run.nominal(0, end)
+    rng = random.Random(4040)
+    run.ready(0, end, lambda t: rng.random() < 0.7)
+    stall = boundaries[3] + D + 20
+    run.ready(stall, stall + 5080, False)
+    return run
+
+
+def saturation():
+    run = Run("saturation", 505, "saturation of every slice, counters cleared once")
+    run.share_profiles(4)
+    hot = {5: (0x2000, 32767), 6: (0x1000, 32767), 9: (0x2000, -32768), 10: (0x1000, -32768)}
+    for channel, (offset, _) in hot.items():
+        run.special(channel, carrier=0, offset=offset)
+    run.standard_setup()
+    b0 = 600
+    b1 = b0 + 12000
+    b2 = b1 + 6000
+    b3 = b2 + 12000
+    b4 = b3 + RAMP
+    for b in (b0, b1, b2, b3, b4):
+        run.strobe(b)
+    end = b4 + D + 128 + 400
+    run.nominal(0, end)
+    others = [c for c in range(fm.CHANNELS) if c not in hot]
+
+    def heat(first, last, channels):
+        valid = 0
+        other = 0
+        for t in range(first, last):
+            if t % 9 == 8:
+                continue
+            if valid % 4 != 3:
+                channel = channels[(valid - valid // 4) % len(channels)]
+                run.sample(t, channel, hot[channel][1])
+            else:
+                run.sample(t, others[other % len(others)])
+                other += 1
+            valid += 1
+
+    heat(b0, b1, [5, 6, 9, 10])
+    heat(b2, b3, [5, 10])
+    t = b1 + 600
+    for addr in range(fm.REG_COUNTERS, fm.REG_COUNTERS + 4):
+        run.read(t, addr)
+        t += OP_SPACING
+    run.write(t, fm.REG_COMMAND, 2)
+    t += OP_SPACING
+    for addr in (fm.REG_COUNTERS, fm.REG_COUNTERS + 3, fm.REG_COUNTERS + 8):
+        run.read(t, addr)
+        t += OP_SPACING
+    run.final_reads(end)
+    return run
+
+
+def long_ramp():
+    run = Run("long_ramp", 606, "one ramp of 70,000 cycles at full-scale samples")
+    run.share_profiles(4)
+    for channel in range(fm.CHANNELS):
+        run.special(channel, carrier=0, offset=(channel % 4) * 0x4000)
+    run.standard_setup([(fm.REG_RAMP_PERIOD, 0xFFFF)])
+    b0 = 600
+    b1 = b0 + 70000
+    run.strobe(b0)
+    run.strobe(b1)
+    end = run.final_reads(b1 + D + 128 + 400)
+    run.nominal(0, end)
+    for t in range(b0, b1):
+        channel = run.channel[t]
+        if channel >= 0:
+            run.data[t] = 32767 if (channel // 4) % 2 == 0 else -32768
+    return run
+
+
+def calibration():
+    run = Run("calibration", 707, "readback, set switch in traffic, writes and switches refused")
+    run.share_profiles(4)
+    run.read(None, fm.REG_ID)
+    run.load_words(run.carrier_words(), run.curve_words())
+    for channel in (0, 1, 77, 127):
+        for memory in (0, 1):
+            run.write(None, fm.REG_CAL_CTRL, cal_ctrl(channel, memory, False))
+            run.read(None, fm.REG_CAL_DATA_LO)
+            run.read(None, fm.REG_CAL_DATA_HI)
+    run.read(None, fm.REG_CAL_CTRL)
+    run.write(None, fm.REG_COMMAND, 1)
+    run.read(None, fm.REG_STATUS)
+    run.write(None, fm.REG_CTRL, 1)
+
+    # new calibration for set 0: first harmonic turned by 1/100 turn, gain recomputed
+    renewed = {}
+    for profile in run.profiles:
+        if id(profile) not in renewed:
+            fresh = copy.copy(profile)
+            fresh.set_curve(profile.h1 * cmath.rect(1, 2 * math.pi * 0.01), profile.h2)
+            renewed[id(profile)] = fresh
+    carrier0 = [renewed[id(p)].carrier_word() for p in run.profiles]
+    curve0 = [renewed[id(p)].curve_word() for p in run.profiles]
+
+    b0 = 600
+    boundaries = [b0 + k * RAMP for k in range(30)]
+    t = b0 + 500
+    run.read(t, fm.REG_STATUS)
+    run.write(t + 400, fm.REG_CAL_DATA_LO, 0x12345678)
+    run.write(t + 800, fm.REG_CAL_CTRL, cal_ctrl(3, 1, True))
+    run.write(t + 1200, fm.REG_COMMAND, 1)
+    run.read(t + 1600, fm.REG_STATUS)
+    t = run.load_words(carrier0, curve0, b0 + D + 500)
+    switch = clear_of(t + 400, boundaries)
+    run.write(switch, fm.REG_COMMAND, 1)
+    run.read(switch + 400, fm.REG_STATUS)
+    run.write(clear_of(switch + 800, boundaries), fm.REG_CAL_CTRL, cal_ctrl(7, 0, True))
+    effect = min(b for b in boundaries if b > switch + 800 + MARGIN_AFTER)
+    t = effect + 500
+    run.read(t, fm.REG_STATUS)
+    run.write(t + 400, fm.REG_CAL_CTRL, cal_ctrl(5, 1, True))
+    run.write(t + 800, fm.REG_COMMAND, 1)
+    run.write(t + 1200, fm.REG_COMMAND, 3)
+    run.read(t + 1600, fm.REG_COUNTERS + 8)
+    run.read(t + 2000, fm.REG_STATUS)
+    t = clear_of(effect + D + 400, boundaries)
+    run.write(t, fm.REG_CAL_DATA_LO, 0x7FFF8001)
+    run.write(t + 400, fm.REG_CAL_DATA_HI, 0x0123FEDC)
+    run.write(t + 800, fm.REG_CAL_CTRL, cal_ctrl(5, 1, True))
+    run.write(t + 1200, fm.REG_CAL_DATA_LO, 0)
+    run.write(t + 1600, fm.REG_CAL_DATA_HI, 0)
+    run.write(t + 2000, fm.REG_CAL_CTRL, cal_ctrl(5, 1, False))
+    run.read(t + 2400, fm.REG_CAL_DATA_LO)
+    run.read(t + 2800, fm.REG_CAL_DATA_HI)
+    run.read(t + 3200, fm.REG_STATUS)
+    last = min(b for b in boundaries if b > t + 3200 + MARGIN_AFTER)
+    for b in boundaries:
+        if b <= last:
+            run.strobe(b)
+    end = run.final_reads(last + D + 128 + 400)
+    run.nominal(0, end)
+    return run
+
+
+def core_reset():
+    run = Run("core_reset", 808, "core reset in traffic, access in the core's first cycle")
+    run.share_profiles(4)
+    run.standard_setup()
+    boundaries = [600 + k * RAMP for k in range(4)]
+    for b in boundaries:
+        run.strobe(b)
+    reset = boundaries[3] + 2000
+    length = 16
+    run.core_reset(reset, length)
+    first = reset + length + 2
+    run.write(first - 65, fm.REG_CTRL, 1, ff=True)
+    t = reset + 400
+    run.write(t, fm.REG_COMMAND, 1)
+    run.write(t + 400, fm.REG_CTRL, 1)
+    run.read(t + 800, fm.REG_CTRL)
+    run.read(t + 1200, fm.REG_STATUS)
+    run.read(t + 1600, fm.REG_COUNTERS + 8)
+    run.read(t + 2000, fm.REG_RAMP_PERIOD)
+    c0 = t + 2000 + 700
+    after = [c0 + k * RAMP for k in range(3)]
+    for b in after:
+        run.strobe(b)
+    end = run.final_reads(after[-1] + D + 128 + 400)
+    run.nominal(0, end)
+    return run
+
+
+def ring_reset():
+    run = Run("ring_reset", 909, "ring reset in traffic, request right after it")
+    run.share_profiles(4)
+    run.standard_setup()
+    boundaries = [600 + k * RAMP for k in range(5)]
+    for b in boundaries:
+        run.strobe(b)
+    run.read(boundaries[2] + 600, fm.REG_STATUS)
+    reset = boundaries[2] + 1500
+    run.ring_reset(reset)
+    run.read(reset + 22, fm.REG_STATUS)
+    run.write(reset + 422, fm.REG_BLANK, 6000 | (6100 << 16))
+    run.read(reset + 822, fm.REG_BLANK)
+    run.read(reset + 1222, fm.REG_ID)
+    end = run.final_reads(boundaries[-1] + D + 128 + 400)
+    run.nominal(0, end)
+    return run
+
+
+def short_core_reset():
+    run = Run("short_core_reset", 1010, "one-cycle core reset during a ring write")
+    run.share_profiles(4)
+    registers = [(fm.REG_RAMP_PERIOD, 4600), (fm.REG_BLANK, 50 | (150 << 16))]
+    run.standard_setup(registers)
+    boundaries = [600 + k * RAMP for k in range(3)]
+    for b in boundaries:
+        run.strobe(b)
+    reset = boundaries[2] + D + 128 + 600
+    run.core_reset(reset, 1)
+    run.write(reset - 60, fm.REG_CTRL, 0, ff=True)
+    t = reset + 400
+    for addr in (fm.REG_CTRL, fm.REG_STATUS, fm.REG_RAMP_PERIOD, fm.REG_BLANK,
+                 fm.REG_CAL_DATA_LO, fm.REG_CAL_DATA_HI, fm.REG_COUNTERS + 8, fm.REG_ID):
+        run.read(t, addr)
+        t += OP_SPACING
+    for addr, value in registers + [(fm.REG_COMMAND, 1), (fm.REG_CTRL, 1)]:
+        run.write(t, addr, value)
+        t += OP_SPACING
+    after = [t + 300 + k * RAMP for k in range(3)]
+    for b in after:
+        run.strobe(b)
+    end = run.final_reads(after[-1] + D + 128 + 400)
+    run.nominal(0, end)
+    return run
+
+
+def missing():
+    run = Run("missing", 1111, "channels without samples, disable in mid-ramp, re-enable")
+    run.share_profiles(4)
+    run.standard_setup()
+    b = [600 + k * RAMP for k in range(4)]
+    c0 = b[3] + 2 * RAMP
+    after = [c0, c0 + RAMP, c0 + 2 * RAMP]
+    for edge in b + after:
+        run.strobe(edge)
+    run.strobe(b[3] + RAMP)
+    run.write(b[3] + 2350, fm.REG_CTRL, 0)
+    run.read(b[3] + 2750, fm.REG_STATUS)
+    run.write(b[3] + 6350, fm.REG_CTRL, 1)
+    ramps = b + after
+    absent = {1: {3, 17, 64, 100, 127}, 2: {3, 40, 41}, 3: {41}, 6: {100, 17}}
+    end = run.final_reads(after[-1] + D + 128 + 400)
+    run.nominal(0, end, skip=lambda t, c: c in absent.get(ramp_of(ramps, t), ()))
+    return run
+
+
+RUNS = {
+    "workload": workload,
+    "order": order,
+    "blanking": blanking,
+    "backpressure": backpressure,
+    "saturation": saturation,
+    "long_ramp": long_ramp,
+    "calibration": calibration,
+    "core_reset": core_reset,
+    "ring_reset": ring_reset,
+    "short_core_reset": short_core_reset,
+    "missing": missing,
+}
+
+
+def main(names):
+    names = names or list(RUNS)
+    rows = []
+    for name in names:
+        run = RUNS[name]()
+        run.finish()
+        result = evaluate(run)
+        write_run(run, result)
+        counters = ", ".join("%s %d" % (n.replace("_COUNT", "").lower(), v)
+                             for n, v in zip(fm.COUNTER_NAMES, result.counters) if v)
+        rows.append((name, len(run.lines), sum(op.start is None for op in run.ops),
+                     len(run.ops), len(result.frames), result.edges, counters))
+        print("%-17s lines %6d  setup ops %4d (~%6d cycles)  ops %4d  frames %4d  edges %6d  %s"
+              % (name, len(run.lines), rows[-1][2], setup_cycles(run), len(run.ops),
+                 len(result.frames), result.edges, counters))
+    return rows
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
