@@ -1,0 +1,89 @@
+# libraries
+set design frdemod
+set site CoreSite
+set corners {slow fast}
+set lib_corner(slow) slow_1p08V_125C
+set lib_corner(fast) fast_1p32V_m40C
+set sram_masters {
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+  RM_IHPSG13_1P_256x48_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+}
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+
+# floorplan
+# the cell area comes from the estimate until RTL freeze, then from the netlist ("netlist")
+set core_cell_area estimate
+set core_cell_area_estimate 550000
+set core_utilization 0.52
+set core_aspect 2.0
+set core_margin 10.08
+set macro_halo 10.0
+set west_offset 40.0
+set sum_channel 200.0
+set carrier_gap 120.0
+set strobe_gap 270.0
+set pin_layer_h Metal3
+set pin_layer_v Metal2
+set pin_spacing 2.0
+
+# each wrapper, the edge that its pins face, and the orientation that gives it
+set macro_facing {
+  sums_i1      south
+  sums_q1      north
+  sums_q2      south
+  sums_i2      north
+  cal_curve    south
+  cal_carrier  north
+  frame_buffer north
+  unwrap_state west
+}
+
+set pin_sides {
+  west  {clk_core rst_core_n smp_*}
+  north {ramp_strobe}
+  east  {frm_*}
+  south {clk_ring rst_ring_n ring_* scan_*}
+}
+
+# routing
+set signal_layers {Metal2 Metal5}
+set clock_layers {Metal3 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set routing_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set layer_adjustment 0.3
+
+# power grid
+set rail_width 0.44
+set macro_strap_width 2.0
+set macro_strap_pitch 15.0
+set core_strap_width 2.0
+set core_strap_pitch 113.4
+set top_strap_width 4.0
+set top_strap_pitch 100.0
+set upright_strap_width 4.0
+set upright_strap_pitch 12.0
+set macro_grid_halo 2.0
+
+# scan
+set scan_flops {
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_enable scan_en
+set scan_chains_core 8
+set scan_chain_ring 8
+set scan_band 30.0
+# a chain never ends on a synchronizer's first stage
+set sync_first_stage {*u_sync*stage1* *u_rst_*stage1* *sync*stage1*}
+
+# placement
+set place_density 0.60
+set place_padding 1
+set timing_derate 0.05
+set setup_uncertainty 0.2
+set wns_limit -0.35
+set utilization_range {0.45 0.62}
