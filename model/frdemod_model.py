@@ -7,7 +7,7 @@ Run with --selftest to check the arithmetic and the schedule constants.
 import math
 import sys
 
-LANES = 2
+LANES = 1
 CHANNELS = 128
 MASK32 = 0xFFFFFFFF
 MASK16 = 0xFFFF
@@ -170,12 +170,13 @@ def carrier_fields(word):
 class Op:
     """One register ring operation; start is None for a setup operation."""
 
-    def __init__(self, start, cmd, addr, data=0, ff=False, chain=False, note=""):
+    def __init__(self, start, cmd, addr, data=0, ff=False, chain=False, note="", mask=MASK32):
         self.start = start
         self.cmd = cmd
         self.addr = addr
         self.data = data & MASK32
         self.ff = ff
+        self.mask = mask
         self.chain = chain
         self.note = note
         self.status = None

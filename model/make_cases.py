@@ -19,7 +19,7 @@ from frdemod_model import Op, READ, WRITE
 LANES = fm.LANES
 D = fm.frame_offset(LANES)
 MIN_RAMP = fm.min_ramp(LANES)
-RAMP = 4608
+SPACING = fm.slot_spacing(LANES)
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
 OP_SPACING = 400
@@ -37,7 +37,7 @@ def cal_ctrl(channel, memory, write):
 class Profile:
     """Calibration and signal of one channel (or of a group sharing its words)."""
 
-    def __init__(self, rng, ramp=RAMP, quanta=None):
+    def __init__(self, rng, ramp=MIN_RAMP, quanta=None):
         quanta = quanta if quanta is not None else rng.choice((3, 4, 5))
         self.carrier = int(round(quanta * 2 ** 32 / ramp)) & 0xFFFFFF
         self.offset = rng.randrange(65536)
@@ -155,8 +155,8 @@ class Run:
 
     # ring operations
 
-    def op(self, start, cmd, addr, data=0, ff=False, chain=False, note=""):
-        self.ops.append(Op(start, cmd, addr, data, ff=ff, chain=chain, note=note))
+    def op(self, start, cmd, addr, data=0, ff=False, chain=False, note="", mask=fm.MASK32):
+        self.ops.append(Op(start, cmd, addr, data, ff=ff, chain=chain, note=note, mask=mask))
 
     def write(self, start, addr, data, **kw):
         self.op(start, WRITE, addr, data, **kw)
@@ -275,13 +275,13 @@ def check_schedule(run, result):
                                 % (kind, t, op.cmd, op.addr, op.start))
     for t in run.ring_resets:
         for op in stimulus:
-            if op.start <= t < op.start + OP_SPACING:
+            if not op.ff and op.start <= t < op.start + OP_SPACING:
                 problems.append("ring reset at %d during operation at %d" % (t, op.start))
     return problems
 
 
 def outcome(result, ops):
-    responses = [(op.status, op.rdata) for op in ops if not op.ff]
+    responses = [(op.status, op.rdata & op.mask) for op in ops if not op.ff]
     return result.frames, responses, result.counters
 
 
@@ -318,8 +318,8 @@ def write_run(run, result):
         ring += [0xFFFFFFFF if op.start is None else op.start,
                  (op.cmd << 16) | (op.addr << 8) | status,
                  op.data,
-                 0 if op.ff else op.rdata,
-                 0 if op.ff else fm.MASK32]
+                 0 if op.ff else op.rdata & op.mask,
+                 0 if op.ff else op.mask]
     frames = []
     for boundary, channel, flux, edge in result.frames:
         frames += [boundary, channel, flux, edge]
@@ -349,22 +349,34 @@ def clear_of(t, events):
     return t
 
 
+def quiet(t, span, events):
+    """First start edge from t for a group of operations that spans span edges."""
+    moved = True
+    while moved:
+        moved = False
+        for event in events:
+            if t - MARGIN_BEFORE <= event <= t + span + MARGIN_AFTER:
+                t = event + MARGIN_BEFORE + 1
+                moved = True
+    return t
+
+
 def ramp_of(boundaries, t):
     """Index of the ramp that holds edge t (0 before the first boundary)."""
     return sum(1 for b in boundaries if b <= t)
 
 
 def workload():
-    run = Run("workload", 101, "4608-cycle ramps in the nominal pattern, every word distinct")
+    run = Run("workload", 101, "shortest ramps in the nominal pattern, every word distinct")
     run.standard_setup()
-    boundaries = [600 + k * RAMP for k in range(5)]
+    boundaries = [600 + k * MIN_RAMP for k in range(5)]
     for b in boundaries:
         run.strobe(b)
     end = run.final_reads(boundaries[-1] + D + 128 + 400)
     run.nominal(0, end)
     run.flags = 2
     run.measured = 3
-    run.measured_length = RAMP
+    run.measured_length = MIN_RAMP
     return run
 
 
@@ -372,7 +384,7 @@ def order():
     run = Run("order", 202, "random channel order with repeats and one collision stretch")
     run.share_profiles(4)
     run.standard_setup()
-    boundaries = [600 + k * RAMP for k in range(5)]
+    boundaries = [600 + k * MIN_RAMP for k in range(5)]
     for b in boundaries:
         run.strobe(b)
     end = run.final_reads(boundaries[-1] + D + 128 + 400)
@@ -389,9 +401,11 @@ def order():
         if rng.random() < 0.35:
             distance = rng.randint(1, 4)
             repeats.setdefault(t + distance, channel)
-    # the windows of channels 50 and 51 of the second ramp's lanes
-    stretch = boundaries[2] + fm.FIRST_SLOT + 50 * fm.slot_spacing(LANES) - 40
-    for t in range(stretch, stretch + 60):
+
+    # no idle edge in the read windows of channels 50 and 51 after the third boundary
+    first = fm.slot_start(boundaries[2], 50, LANES)
+    second = first + SPACING
+    for t in range(first - 40, second - fm.CLAIM_LAST + 2):
         run.sample(t, rng.randrange(fm.CHANNELS))
     run.grow(end)
     return run
@@ -400,22 +414,33 @@ def order():
 def blanking():
     run = Run("blanking", 303, "blanking window, short RAMP_PERIOD, early strobes, ramp lengths")
     run.share_profiles(4)
-    run.standard_setup([(fm.REG_RAMP_PERIOD, 4400), (fm.REG_BLANK, 200 | (700 << 16))])
+    run.standard_setup([(fm.REG_RAMP_PERIOD, MIN_RAMP - 208), (fm.REG_BLANK, 200 | (700 << 16))])
     b0 = 600
-    b1 = b0 + RAMP
-    b2 = b1 + RAMP + 1
-    b3 = b2 + 6500
-    b4 = b3 + RAMP
-    for b in (b0, b1, b4):
+    b1 = b0 + MIN_RAMP
+    b2 = b1 + MIN_RAMP + 1
+    b3 = b2 + MIN_RAMP * 7 // 5
+    b4 = b3 + MIN_RAMP
+    b5 = b4 + MIN_RAMP
+    b6 = b5 + MIN_RAMP
+    b7 = b6 + MIN_RAMP
+    for b in (b0, b1, b4, b5, b6, b7):
         run.strobe(b)
+
+    # early strobes, one of them a single edge short of the shortest ramp
     run.strobe(b1 + 1500, 3)
-    run.strobe(b1 + RAMP - 1, 1)
+    run.strobe(b1 + MIN_RAMP - 1, 1)
     run.strobe(b2, 6)
     run.strobe(b3, 1)
     run.strobe(b3 + 2, 3)
+
+    # window moved, then start above stop and start equal to stop, one ramp each
     run.write(b3 + 2850, fm.REG_BLANK, 1000 | (1800 << 16))
     run.read(b3 + 3250, fm.REG_BLANK)
-    end = run.final_reads(b4 + D + 128 + 400)
+    run.write(b4 + 2200, fm.REG_BLANK, 3000 | (1000 << 16))
+    run.read(b4 + 2600, fm.REG_BLANK)
+    run.write(b5 + 2200, fm.REG_BLANK, 2500 | (2500 << 16))
+    run.read(b5 + 2600, fm.REG_BLANK)
+    end = run.final_reads(b7 + D + 128 + 400)
     run.nominal(0, end)
     return run
 
@@ -424,7 +449,7 @@ def backpressure():
     run = Run("backpressure", 404, "random frm_ready, then a stall longer than a ramp")
     run.share_profiles(4)
     run.standard_setup()
-    boundaries = [600 + k * RAMP for k in range(6)]
+    boundaries = [600 + k * MIN_RAMP for k in range(6)]
     for b in boundaries:
         run.strobe(b)
     end = run.final_reads(boundaries[-1] + D + 128 + 800)
@@ -432,7 +457,7 @@ def backpressure():
     rng = random.Random(4040)
     run.ready(0, end, lambda t: rng.random() < 0.7)
     stall = boundaries[3] + D + 20
-    run.ready(stall, stall + 5080, False)
+    run.ready(stall, stall + MIN_RAMP + 472, False)
     return run
 
 
@@ -444,10 +469,10 @@ def saturation():
         run.special(channel, carrier=0, offset=offset)
     run.standard_setup()
     b0 = 600
-    b1 = b0 + 12000
-    b2 = b1 + 6000
-    b3 = b2 + 12000
-    b4 = b3 + RAMP
+    b1 = b0 + 2 * MIN_RAMP
+    b2 = b1 + MIN_RAMP * 4 // 3
+    b3 = b2 + 2 * MIN_RAMP
+    b4 = b3 + MIN_RAMP
     for b in (b0, b1, b2, b3, b4):
         run.strobe(b)
     end = b4 + D + 128 + 400
@@ -484,13 +509,13 @@ def saturation():
 
 
 def long_ramp():
-    run = Run("long_ramp", 606, "one ramp of 70,000 cycles at full-scale samples")
+    run = Run("long_ramp", 606, "one ramp past the saturation of the position")
     run.share_profiles(4)
     for channel in range(fm.CHANNELS):
         run.special(channel, carrier=0, offset=(channel % 4) * 0x4000)
     run.standard_setup([(fm.REG_RAMP_PERIOD, 0xFFFF)])
     b0 = 600
-    b1 = b0 + 70000
+    b1 = b0 + fm.MASK16 + MIN_RAMP // 2
     run.strobe(b0)
     run.strobe(b1)
     end = run.final_reads(b1 + D + 128 + 400)
@@ -503,7 +528,7 @@ def long_ramp():
 
 
 def calibration():
-    run = Run("calibration", 707, "readback, set switch in traffic, writes and switches refused")
+    run = Run("calibration", 707, "readback, set switches in traffic and while disabled, refusals")
     run.share_profiles(4)
     run.read(None, fm.REG_ID)
     run.load_words(run.carrier_words(), run.curve_words())
@@ -517,7 +542,7 @@ def calibration():
     run.read(None, fm.REG_STATUS)
     run.write(None, fm.REG_CTRL, 1)
 
-    # new calibration for set 0: first harmonic turned by 1/100 turn, gain recomputed
+    # set 0: first harmonic turned by 1/100 turn, gain recomputed
     renewed = {}
     for profile in run.profiles:
         if id(profile) not in renewed:
@@ -528,19 +553,29 @@ def calibration():
     curve0 = [renewed[id(p)].curve_word() for p in run.profiles]
 
     b0 = 600
-    boundaries = [b0 + k * RAMP for k in range(30)]
+    boundaries = [b0 + k * MIN_RAMP for k in range(40)]
+
+    def after(t):
+        return min(b for b in boundaries if b > t)
+
+    # set 1 locked after the first boundary
     t = b0 + 500
     run.read(t, fm.REG_STATUS)
     run.write(t + 400, fm.REG_CAL_DATA_LO, 0x12345678)
     run.write(t + 800, fm.REG_CAL_CTRL, cal_ctrl(3, 1, True))
     run.write(t + 1200, fm.REG_COMMAND, 1)
     run.read(t + 1600, fm.REG_STATUS)
+
+    # set 0 loaded in traffic, then switched at a boundary
     t = run.load_words(carrier0, curve0, b0 + D + 500)
-    switch = clear_of(t + 400, boundaries)
+    switch = after(t + 400) + 600
     run.write(switch, fm.REG_COMMAND, 1)
     run.read(switch + 400, fm.REG_STATUS)
-    run.write(clear_of(switch + 800, boundaries), fm.REG_CAL_CTRL, cal_ctrl(7, 0, True))
-    effect = min(b for b in boundaries if b > switch + 800 + MARGIN_AFTER)
+    run.write(switch + 800, fm.REG_CAL_CTRL, cal_ctrl(7, 0, True))
+    run.write(switch + 1200, fm.REG_COMMAND, 1)
+    run.write(switch + 1600, fm.REG_COMMAND, 0)
+    run.read(switch + 2000, fm.REG_STATUS)
+    effect = after(switch + 2000 + MARGIN_AFTER)
     t = effect + 500
     run.read(t, fm.REG_STATUS)
     run.write(t + 400, fm.REG_CAL_CTRL, cal_ctrl(5, 1, True))
@@ -548,7 +583,9 @@ def calibration():
     run.write(t + 1200, fm.REG_COMMAND, 3)
     run.read(t + 1600, fm.REG_COUNTERS + 8)
     run.read(t + 2000, fm.REG_STATUS)
-    t = clear_of(effect + D + 400, boundaries)
+
+    # write and readback once the lock has ended
+    t = quiet(effect + D + 400, 3200, boundaries)
     run.write(t, fm.REG_CAL_DATA_LO, 0x7FFF8001)
     run.write(t + 400, fm.REG_CAL_DATA_HI, 0x0123FEDC)
     run.write(t + 800, fm.REG_CAL_CTRL, cal_ctrl(5, 1, True))
@@ -558,7 +595,21 @@ def calibration():
     run.read(t + 2400, fm.REG_CAL_DATA_LO)
     run.read(t + 2800, fm.REG_CAL_DATA_HI)
     run.read(t + 3200, fm.REG_STATUS)
-    last = min(b for b in boundaries if b > t + 3200 + MARGIN_AFTER)
+
+    # channel 5 restored, then a switch back to set 1 at a strobe rise while disabled
+    disabled = after(t + 3200 + MARGIN_AFTER)
+    word = run.curve_words()[5]
+    run.write(disabled + 500, fm.REG_CAL_DATA_LO, word & fm.MASK32)
+    run.write(disabled + 900, fm.REG_CAL_DATA_HI, word >> 32)
+    run.write(disabled + 1300, fm.REG_CAL_CTRL, cal_ctrl(5, 1, True))
+    run.write(disabled + 1700, fm.REG_CTRL, 0)
+    run.write(disabled + 2100, fm.REG_COMMAND, 1)
+    run.read(disabled + 2500, fm.REG_STATUS)
+    run.write(disabled + 2900, fm.REG_COMMAND, 1)
+    rise = disabled + MIN_RAMP
+    run.read(rise + 500, fm.REG_STATUS)
+    run.write(rise + 900, fm.REG_CTRL, 1)
+    last = rise + 3 * MIN_RAMP
     for b in boundaries:
         if b <= last:
             run.strobe(b)
@@ -571,7 +622,7 @@ def core_reset():
     run = Run("core_reset", 808, "core reset in traffic, access in the core's first cycle")
     run.share_profiles(4)
     run.standard_setup()
-    boundaries = [600 + k * RAMP for k in range(4)]
+    boundaries = [600 + k * MIN_RAMP for k in range(4)]
     for b in boundaries:
         run.strobe(b)
     reset = boundaries[3] + 2000
@@ -587,7 +638,7 @@ def core_reset():
     run.read(t + 1600, fm.REG_COUNTERS + 8)
     run.read(t + 2000, fm.REG_RAMP_PERIOD)
     c0 = t + 2000 + 700
-    after = [c0 + k * RAMP for k in range(3)]
+    after = [c0 + k * MIN_RAMP for k in range(3)]
     for b in after:
         run.strobe(b)
     end = run.final_reads(after[-1] + D + 128 + 400)
@@ -596,19 +647,54 @@ def core_reset():
 
 
 def ring_reset():
-    run = Run("ring_reset", 909, "ring reset in traffic, request right after it")
+    run = Run("ring_reset", 909, "ring resets in traffic and in flight, refused requests")
     run.share_profiles(4)
     run.standard_setup()
-    boundaries = [600 + k * RAMP for k in range(5)]
+    boundaries = [600 + k * MIN_RAMP for k in range(5)]
     for b in boundaries:
         run.strobe(b)
-    run.read(boundaries[2] + 600, fm.REG_STATUS)
-    reset = boundaries[2] + 1500
+
+    # requests that are not accepted, and COMMAND without a bit set
+    t = boundaries[1] + 600
+    checks = [(WRITE, fm.REG_CAL_DATA_LO, 0x3C3C0F0F),
+              (0x00, fm.REG_CTRL, 0), (0x03, fm.REG_CTRL, 0), (0x42, fm.REG_ID, 0),
+              (0x81, fm.REG_CTRL, 0), (0x05, fm.REG_COMMAND, 2),
+              (READ, 0x06, 0), (READ, 0x13, 0), (READ, 0x29, 0), (READ, 0xFF, 0),
+              (WRITE, 0x07, 0xFFFF), (WRITE, fm.REG_ID, 0x12345678),
+              (WRITE, fm.REG_STATUS, 0xF), (WRITE, fm.REG_COUNTERS + 8, 0x55),
+              (READ, fm.REG_ID, 0), (READ, fm.REG_COUNTERS + 8, 0),
+              (WRITE, fm.REG_COMMAND, 0), (READ, fm.REG_STATUS, 0),
+              (READ, fm.REG_COUNTERS + 8, 0)]
+    for cmd, addr, data in checks:
+        t = clear_of(t, boundaries)
+        run.op(t, cmd, addr, data)
+        t += OP_SPACING
+
+    # ring reset between requests, then a request in the first ring cycle after it
+    t = quiet(t, 900 + 1222, boundaries)
+    run.read(t, fm.REG_STATUS)
+    reset = t + 900
     run.ring_reset(reset)
     run.read(reset + 22, fm.REG_STATUS)
-    run.write(reset + 422, fm.REG_BLANK, 6000 | (6100 << 16))
+    run.write(reset + 422, fm.REG_BLANK, (MIN_RAMP + 1000) | ((MIN_RAMP + 1100) << 16))
     run.read(reset + 822, fm.REG_BLANK)
     run.read(reset + 1222, fm.REG_ID)
+
+    # ring resets cut a CAL_DATA_LO write as it is sent and once it is in the core.
+    # Both values share the upper half, which is all that the next read checks.
+    shared = 0xFFFF0000
+    t = quiet(reset + 1622, 830, boundaries)
+    run.write(t, fm.REG_CAL_DATA_LO, 0x3C3CF0F0, ff=True)
+    run.ring_reset(t + 30)
+    run.read(t + 430, fm.REG_CAL_DATA_LO, mask=shared)
+    run.read(t + 830, fm.REG_STATUS)
+    t = quiet(t + 1230, 1680, boundaries)
+    run.write(t, fm.REG_CAL_DATA_LO, 0x3C3C5A5A, ff=True)
+    run.ring_reset(t + 80)
+    run.read(t + 480, fm.REG_CAL_DATA_LO, mask=shared)
+    run.write(t + 880, fm.REG_CAL_DATA_LO, 0xC3C3A5A5)
+    run.read(t + 1280, fm.REG_CAL_DATA_LO)
+    run.read(t + 1680, fm.REG_BLANK)
     end = run.final_reads(boundaries[-1] + D + 128 + 400)
     run.nominal(0, end)
     return run
@@ -617,9 +703,9 @@ def ring_reset():
 def short_core_reset():
     run = Run("short_core_reset", 1010, "one-cycle core reset during a ring write")
     run.share_profiles(4)
-    registers = [(fm.REG_RAMP_PERIOD, 4600), (fm.REG_BLANK, 50 | (150 << 16))]
+    registers = [(fm.REG_RAMP_PERIOD, MIN_RAMP - 8), (fm.REG_BLANK, 50 | (150 << 16))]
     run.standard_setup(registers)
-    boundaries = [600 + k * RAMP for k in range(3)]
+    boundaries = [600 + k * MIN_RAMP for k in range(3)]
     for b in boundaries:
         run.strobe(b)
     reset = boundaries[2] + D + 128 + 600
@@ -633,7 +719,7 @@ def short_core_reset():
     for addr, value in registers + [(fm.REG_COMMAND, 1), (fm.REG_CTRL, 1)]:
         run.write(t, addr, value)
         t += OP_SPACING
-    after = [t + 300 + k * RAMP for k in range(3)]
+    after = [t + 300 + k * MIN_RAMP for k in range(3)]
     for b in after:
         run.strobe(b)
     end = run.final_reads(after[-1] + D + 128 + 400)
@@ -645,15 +731,15 @@ def missing():
     run = Run("missing", 1111, "channels without samples, disable in mid-ramp, re-enable")
     run.share_profiles(4)
     run.standard_setup()
-    b = [600 + k * RAMP for k in range(4)]
-    c0 = b[3] + 2 * RAMP
-    after = [c0, c0 + RAMP, c0 + 2 * RAMP]
+    b = [600 + k * MIN_RAMP for k in range(4)]
+    c0 = b[3] + 2 * MIN_RAMP
+    after = [c0, c0 + MIN_RAMP, c0 + 2 * MIN_RAMP]
     for edge in b + after:
         run.strobe(edge)
-    run.strobe(b[3] + RAMP)
+    run.strobe(b[3] + MIN_RAMP)
     run.write(b[3] + 2350, fm.REG_CTRL, 0)
     run.read(b[3] + 2750, fm.REG_STATUS)
-    run.write(b[3] + 6350, fm.REG_CTRL, 1)
+    run.write(b[3] + MIN_RAMP + 2000, fm.REG_CTRL, 1)
     ramps = b + after
     absent = {1: {3, 17, 64, 100, 127}, 2: {3, 40, 41}, 3: {41}, 6: {100, 17}}
     end = run.final_reads(after[-1] + D + 128 + 400)

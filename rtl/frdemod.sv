@@ -1,7 +1,7 @@
 module frdemod
   import frd_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
