@@ -74,7 +74,7 @@ def main():
         "golden_x: free",
         "coarse_cells: true",
         "clock: [%s]" % ", ".join(f"'{clock}'" for clock in args.clocks),
-        # two unrelated clocks: the pulse and crossing guard cannot judge them, crossings are signed off apart
+        # the pulse and crossing guard cannot judge two unrelated clocks, so the crossings are left to sign-off
         "control_rule: off",
     ]
     if args.constants:

@@ -27,6 +27,15 @@ foreach assignment $::env(SYNTH_PARAMETERS) {
 read_rtl -top $top {*}$parameters {*}$::env(SYNTH_RTL)
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
+# the clock gates stay even where an enable turns out constant
+set clock_gates {}
+foreach cell [get_cells -hierarchical u_cell] {
+  if {[get_property $cell ref_name] eq "sg13g2_slgcp_1"} {
+    lappend clock_gates $cell
+  }
+}
+set_dont_touch $clock_gates
+
 synthesize -stages $out/stages
 
 # reports
