@@ -83,8 +83,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/frdemod_func.sdc",
-      "constraints/frdemod_shift.sdc"
+      "constraints/frdemod_func.sdc"
     ]
   },
   "goal": {

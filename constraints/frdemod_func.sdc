@@ -51,7 +51,7 @@ set_output_delay {*}$ring -max 20.0 [get_ports ring_out_*]
 set_output_delay {*}$ring -min 0.0 [get_ports ring_out_*]
 
 # scan ports
-# the chains are idle here, so these delays only keep the ports timed: 30% of each chain's clock, as in shift
+# the chains are idle here, and these delays of 30% of each chain's clock only keep the ports timed
 set core_chain_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_chain_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core -max [expr {0.3 * $core_period}] $core_chain_in

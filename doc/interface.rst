@@ -46,6 +46,9 @@ clock at which its reset pin is sampled high, and it takes its inputs from the t
 accepts a transfer while its domain is in reset: samples and strobes are ignored, ``frm_valid``
 is low, ring bytes are ignored and ``ring_out_valid`` is low.
 
+While the core is in reset, and until it takes its inputs again, every ring request addressed to
+this block is answered as not accepted.
+
 A core reset alone clears the datapath, the registers, the counters, the state-valid bits, the
 sample-seen bits and the calibration set state (active set 0, no switch pending, nothing
 locked). SRAM contents are kept, and no frame depends on them until they are written again. While
@@ -146,7 +149,8 @@ cycle is lost.
 A write to ``CAL_CTRL`` accesses the word of the given channel and memory in the inactive set.
 A write access stores ``{CAL_DATA_HI, CAL_DATA_LO}``. A read access loads the word into
 ``CAL_DATA_HI`` and ``CAL_DATA_LO``. The response is sent after the access. A write access is
-not accepted, and nothing is written, while a switch is pending or the old set is locked. A
+not accepted, and nothing is written, while a switch is pending or the old set is locked. The old
+set is locked from the edge of the boundary at which the switch takes effect for ``D`` cycles. A
 ``COMMAND.switch`` is not accepted under the same condition. With ``switch`` and ``clear`` both
 set and the switch not accepted, the counters are still cleared.
 

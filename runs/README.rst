@@ -1,0 +1,14 @@
+Runs
+====
+
+Each row is a run of synthesis or layout that decided something. Figures are at the slow corner
+in ``func`` unless the row says otherwise. WNS and TNS are setup slack in ns, hold the worst hold
+slack in ns, overflow the global-route overflow and DRC the router's violations. Area is the
+standard-cell area in um2, without the macros.
+
+====  ========================  =====================  =======  ========  ======  ========  =====  =======  ==========================
+run   commit                    stage reached          WNS      TNS       hold    overflow  DRC    area     record
+====  ========================  =====================  =======  ========  ======  ========  =====  =======  ==========================
+01    e43163b (two lanes)       synthesis, placement   +0.529   0         -       -         -      777,991  ``01_lane_count.rst``
+02    6f6561b (one lane)        synthesis              -0.781   -         -       -         -      521,310  ``01_lane_count.rst``
+====  ========================  =====================  =======  ========  ======  ========  =====  =======  ==========================
