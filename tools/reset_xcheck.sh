@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 out=build/xcheck
 mkdir -p "$out"
 models="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
-cells="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+cells="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
 
 if [ "${1:-}" = "--self-test" ]; then
     if poppy sim tests/xcheck/frdemod_reset_tb.sv tests/cases/xcheck_bad/frdemod.sv \
@@ -28,7 +28,7 @@ poppy sim -DFUNCTIONAL "$@" \
     "$models"/RM_IHPSG13_2P_256x32_c2_bm_bist.v "$models"/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
     "$models"/RM_IHPSG13_1P_256x64_c2_bm_bist.v "$models"/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
     "$models"/RM_IHPSG13_1P_256x32_c2_bm_bist.v "$models"/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-    "$cells" tests/xcheck/frdemod_reset_tb.sv --top frdemod_reset_tb --seed 1 >"$out/xcheck.log" 2>&1
+    $cells tests/xcheck/frdemod_reset_tb.sv --top frdemod_reset_tb --seed 1 >"$out/xcheck.log" 2>&1
 status=$?
 tail -n 3 "$out/xcheck.log"
 if [ $status -ne 0 ] || ! grep -q "XCHECK PASS" "$out/xcheck.log"; then
