@@ -8,6 +8,11 @@ SDC_FUNC ?= constraints/frdemod_func.sdc
 export FLOW_RESULTS := $(FLOW)
 export NETLIST SDC_FUNC
 
+LAYOUT_THREADS ?= 8
+LAYOUT_TARGETS := floorplan scan grid place-global stitch place cts route-global route gds final \
+  picture check-floorplan check-floorplan-test ci-flow
+$(LAYOUT_TARGETS): THREADS = $(LAYOUT_THREADS)
+
 .PHONY: floorplan scan grid place-global stitch place picture check-floorplan check-floorplan-test ci-flow
 
 # settings sections that a stage reads, besides libraries and routing
@@ -79,3 +84,5 @@ ci-flow: place-global check-floorplan-test
 	@mkdir -p $(FLOW)/check
 	@$(call check,global,$(FLOW)/4_global.def,$(FLOW)/check/global.log); status=$$?; \
 	  grep -E '^(PASS|FAIL|----|note)' $(FLOW)/check/global.log; exit $$status
+
+include ci.mk
