@@ -8,32 +8,32 @@ clock given in the table, sampled and driven at its rising edge.
 Ports
 -----
 
-=====================  =====  ==========  ==============================================
-port                   dir    clock       function
-=====================  =====  ==========  ==============================================
-``clk_core``           in     -           core clock, 144 MHz
-``rst_core_n``         in     async       core reset, active low
-``smp_valid``          in     clk_core    a sample is present
-``smp_data[15:0]``     in     clk_core    frequency sample, two's complement
-``smp_chan[6:0]``      in     clk_core    channel index of the sample
-``ramp_strobe``        in     clk_core    flux-ramp boundary strobe
-``frm_valid``          out    clk_core    a frame is presented
-``frm_flux[31:0]``     out    clk_core    unwrapped flux, two's complement, 2^16 per flux quantum
-``frm_chan[6:0]``      out    clk_core    channel index of the frame
-``frm_ready``          in     clk_core    the packetizer takes the frame
-``clk_ring``           in     -           register ring clock, 20 MHz
-``rst_ring_n``         in     async       ring reset, active low
-``ring_in_valid``      in     clk_ring    a ring byte is present
-``ring_in_sop``        in     clk_ring    the byte starts a packet
-``ring_in_data[7:0]``  in     clk_ring    ring byte
-``ring_out_valid``     out    clk_ring    a ring byte is sent
-``ring_out_sop``       out    clk_ring    the byte starts a packet
-``ring_out_data[7:0]`` out    clk_ring    ring byte
-``scan_en``            in     -           scan shift enable; low in functional mode
-``scan_mode``          in     -           scan mode, bypasses the reset synchronizers
-``scan_in[8:0]``       in     -           scan chain inputs (chains 0 to 7 ``clk_core``, 8 ``clk_ring``)
-``scan_out[8:0]``      out    -           scan chain outputs
-=====================  =====  ==========  ==============================================
+========================  =====  ==========  ==============================================
+port                      dir    clock       function
+========================  =====  ==========  ==============================================
+``clk_core``              in     -           core clock, 144 MHz
+``rst_core_n``            in     async       core reset, active low
+``smp_valid``             in     clk_core    a sample is present
+``smp_data[15:0]``        in     clk_core    frequency sample, two's complement
+``smp_chan[6:0]``         in     clk_core    channel index of the sample
+``ramp_strobe``           in     clk_core    flux-ramp boundary strobe
+``frm_valid``             out    clk_core    a frame is presented
+``frm_flux[31:0]``        out    clk_core    unwrapped flux, two's complement, 2^16 per flux quantum
+``frm_chan[6:0]``         out    clk_core    channel index of the frame
+``frm_ready``             in     clk_core    the packetizer takes the frame
+``clk_ring``              in     -           register ring clock, 20 MHz
+``rst_ring_n``            in     async       ring reset, active low
+``ring_in_valid``         in     clk_ring    a ring byte is present
+``ring_in_sop``           in     clk_ring    the byte starts a packet
+``ring_in_data[7:0]``     in     clk_ring    ring byte
+``ring_out_valid``        out    clk_ring    a ring byte is sent
+``ring_out_sop``          out    clk_ring    the byte starts a packet
+``ring_out_data[7:0]``    out    clk_ring    ring byte
+``scan_en``               in     -           scan shift enable; low in functional mode
+``scan_mode``             in     -           scan mode, bypasses the reset synchronizers
+``scan_in[8:0]``          in     -           scan chain inputs (chains 0 to 7 ``clk_core``, 8 ``clk_ring``)
+``scan_out[8:0]``         out    -           scan chain outputs
+========================  =====  ==========  ==============================================
 
 ``ramp_strobe`` may be a pulse of any length. Only its rise counts. ``scan_out`` is low in the
 RTL, where the chains are not yet stitched.
@@ -100,7 +100,7 @@ forwarded as it came otherwise.
 byte   request                                  response
 =====  =======================================  ===========================================
 0      node address, ``0x3C``                   ``0x00``, the master
-1      command: ``0x01`` write, ``0x02`` read    status: the command when accepted, the
+1      command: ``0x01`` write, ``0x02`` read   status: the command when accepted, the
                                                 command with bit 7 set when not accepted
 2      register address                         register address
 3-6    write data, bits 31:24 first; any value  read data of an accepted read, bits 31:24

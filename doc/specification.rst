@@ -248,20 +248,20 @@ accepted, and ``STATUS`` shows the state. Calibration reads are always accepted.
 
 Word layouts:
 
-===============  ==========  ==============================================
-memory           bits        field
-===============  ==========  ==============================================
-``cal_carrier``  [23:0]      ``carrier``, unsigned
-``cal_carrier``  [39:24]     ``offset``, unsigned
-``cal_carrier``  [55:40]     ``gain``, unsigned
-``cal_carrier``  [63:56]     reserved, stored and read back
-``cal_curve``    [15:0]      ``a1``, signed
-``cal_curve``    [31:16]     ``b1``, signed
-``cal_curve``    [47:32]     ``a2``, signed
-``cal_curve``    [63:48]     ``b2``, signed
-``unwrap_state`` [31:0]      running flux
-``unwrap_state`` [47:32]     last phase
-===============  ==========  ==============================================
+==================  ==========  ==============================================
+memory              bits        field
+==================  ==========  ==============================================
+``cal_carrier``     [23:0]      ``carrier``, unsigned
+``cal_carrier``     [39:24]     ``offset``, unsigned
+``cal_carrier``     [55:40]     ``gain``, unsigned
+``cal_carrier``     [63:56]     reserved, stored and read back
+``cal_curve``       [15:0]      ``a1``, signed
+``cal_curve``       [31:16]     ``b1``, signed
+``cal_curve``       [47:32]     ``a2``, signed
+``cal_curve``       [63:48]     ``b2``, signed
+``unwrap_state``    [31:0]      running flux
+``unwrap_state``    [47:32]     last phase
+==================  ==========  ==============================================
 
 Arbitration
 -----------
@@ -374,6 +374,29 @@ which join its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!``, and across the rows 
 and TopMetal1 straps over the whole core, which are the block's supply pins. TopMetal2 is left to
 the top. The static drop is at most 3% on each of VDD and VSS, measured from the TopMetal1 pins
 with the workload's power, which is expected at 100 to 200 mW.
+
+Targets
+-------
+
+The A stepping is signed off against the base figures, the B stepping against its own.
+
+=====================================  =====================  =====================
+target                                 A stepping             B stepping
+=====================================  =====================  =====================
+setup WNS, 200 ps uncertainty          >= 0                   >= 0
+hold WNS at both corners               >= 0, 40 ps            >= 0, 60 ps
+                                       uncertainty            uncertainty
+maximum transition, core nets          1.2 ns                 0.8 ns
+hold buffers                           under 8% of the cell   under 8% of the cell
+                                       area                   area
+static IR drop                         3% on each rail        3% on each rail
+last frame after the boundary, two     5,120 cycles           5,120 cycles
+lanes (one lane)                       (10,240)               (10,240)
+=====================================  =====================  =====================
+
+The B stepping is an ECO on the routed A database. RTL, clock tree, outline, pins and macros stay
+frozen, and the ECO netlist stays equivalent to the frozen RTL. It may resize cells, add buffers
+up to 4% of the instances and move up to 3% of the cells, and setup must stay non-negative.
 
 Timing
 ------

@@ -9,38 +9,38 @@ input register during cycle ``n``. Widths and constants are in ``frd_pkg``.
 Units
 -----
 
-==========================  ====================  ===============================================
-module                      instance              function
-==========================  ====================  ===============================================
-``frdemod``                 top                   ports, wrappers, clock gates, wiring
-``frd_pkg``                 package               constants and the schedule
-``frd_reset_sync``          ``u_rst_core``,       reset synchronizer, bypassed by ``scan_mode``
+==========================  ========================  ===============================================
+module                      instance                  function
+==========================  ========================  ===============================================
+``frdemod``                 top                       ports, wrappers, clock gates, wiring
+``frd_pkg``                 package                   constants and the schedule
+``frd_reset_sync``          ``u_rst_core``,           reset synchronizer, bypassed by ``scan_mode``
                             ``u_rst_ring``
-``frd_sync``                several               two-flop synchronizer
-``frd_clock_gate``          ``u_cg_*``            wrapper of ``sg13g2_slgcp_1``
-``frd_input``               ``u_input``           input registers, ramp timer, boundaries, tag,
-                                                  blanking, set switch and lock
-``frd_refgen``              ``u_refgen``          carrier phase and the four references
-``frd_sincos``              in refgen and lanes   table sine and cosine, two cycles
-``frd_accum``               ``u_accum_i1`` ...    one accumulate slice: product, sum loop,
-                                                  forwarding, saturation
-``frd_seen``                ``u_seen``            sample-seen bits of both banks
-``frd_sched``               ``u_sched``           lane slots, idle-cycle claims, prefetch,
-                                                  ``cal_carrier`` and ``cal_curve`` ports
-``frd_lane``                ``gen_lane[j].u_lane`` one refinement lane
-``frd_cordic``              in lane               CORDIC atan2, one iteration a cycle
-``frd_unwrap``              ``u_unwrap``          unwrap on ``unwrap_state``
-``frd_frame_out``           ``u_frame``           ``frame_buffer`` port, write queue, frame
-                                                  schedule, valid/ready output
-``frd_regfile``             ``u_regs``            registers, counters, core half of the bridge
-``frd_ring_node``           ``u_ring``            ring packets and ring half of the bridge
-                                                  (``clk_ring``)
-``frd_sram_2p_256x32``      ``sums_i1`` ...       wrappers; the macro inside is ``u_macro``
+``frd_sync``                several                   two-flop synchronizer
+``frd_clock_gate``          ``u_cg_*``                wrapper of ``sg13g2_slgcp_1``
+``frd_input``               ``u_input``               input registers, ramp timer, boundaries, tag,
+                                                      blanking, set switch and lock
+``frd_refgen``              ``u_refgen``              carrier phase and the four references
+``frd_sincos``              in refgen and lanes       table sine and cosine, two cycles
+``frd_accum``               ``u_accum_i1`` ...        one accumulate slice: product, sum loop,
+                                                      forwarding, saturation
+``frd_seen``                ``u_seen``                sample-seen bits of both banks
+``frd_sched``               ``u_sched``               lane slots, idle-cycle claims, prefetch,
+                                                      ``cal_carrier`` and ``cal_curve`` ports
+``frd_lane``                ``gen_lane[j].u_lane``    one refinement lane
+``frd_cordic``              in lane                   CORDIC atan2, one iteration a cycle
+``frd_unwrap``              ``u_unwrap``              unwrap on ``unwrap_state``
+``frd_frame_out``           ``u_frame``               ``frame_buffer`` port, write queue, frame
+                                                      schedule, valid/ready output
+``frd_regfile``             ``u_regs``                registers, counters, core half of the bridge
+``frd_ring_node``           ``u_ring``                ring packets and ring half of the bridge
+                                                      (``clk_ring``)
+``frd_sram_2p_256x32``      ``sums_i1`` ...           wrappers; the macro inside is ``u_macro``
 ``frd_sram_1p_256x64``      ``cal_curve``,
                             ``cal_carrier``
 ``frd_sram_1p_256x48``      ``unwrap_state``
 ``frd_sram_1p_256x32``      ``frame_buffer``
-==========================  ====================  ===============================================
+==========================  ========================  ===============================================
 
 Signals between units
 ---------------------

@@ -26,3 +26,11 @@ sdc = ["constraints/frdemod_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/frdemod_shift.sdc"]
+
+# scan ports in functional mode: the chains are idle, and 30% of the core period keeps the
+# stitched ends of each chain timed like the tester's budget in shift
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.083]
+output_ns = [0.0, 2.083]
