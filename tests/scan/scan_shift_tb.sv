@@ -1,0 +1,101 @@
+`timescale 1ns/1ps
+
+module scan_shift_tb;
+
+  localparam int chains = 9;
+  localparam real period = 40.0;
+
+  logic clk_core = 1'b0;
+  logic clk_ring = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_ring_n = 1'b0;
+  logic smp_valid = 1'b0;
+  logic [15:0] smp_data = '0;
+  logic [6:0] smp_chan = '0;
+  logic ramp_strobe = 1'b0;
+  logic frm_ready = 1'b0;
+  logic ring_in_valid = 1'b0;
+  logic ring_in_sop = 1'b0;
+  logic [7:0] ring_in_data = '0;
+  logic scan_en = 1'b1;
+  logic scan_mode = 1'b1;
+  logic [8:0] scan_in = '0;
+  logic frm_valid;
+  logic [31:0] frm_flux;
+  logic [6:0] frm_chan;
+  logic ring_out_valid;
+  logic ring_out_sop;
+  logic [7:0] ring_out_data;
+  logic [8:0] scan_out;
+
+  int length [chains];
+  bit invert [chains];
+  int arrival [chains];
+  int mismatches [chains];
+  int unknowns [chains];
+  bit pattern [];
+  int longest = 0;
+  int failed = 0;
+
+  always #(period / 2) clk_core = ~clk_core;
+  always #(period / 2) clk_ring = ~clk_ring;
+
+  frdemod dut (.*);
+
+  // a walking one, a walking zero, then alternating bits
+  function automatic bit pattern_bit(int index);
+    if (index < 32) return index == 0;
+    if (index < 64) return index != 40;
+    return index[0];
+  endfunction
+
+  initial begin
+    for (int chain = 0; chain < chains; chain++) begin
+      int value;
+      if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain]) ||
+          !$value$plusargs($sformatf("invert%0d=%%d", chain), value)) begin
+        $error("SCAN FAIL no length for chain %0d", chain);
+        $finish;
+      end
+      invert[chain] = value != 0;
+      arrival[chain] = -1;
+      longest = length[chain] > longest ? length[chain] : longest;
+    end
+    pattern = new[longest + 100];
+    foreach (pattern[index]) pattern[index] = pattern_bit(index);
+
+    // reset with the clocks running; scan_mode bypasses the synchronizers
+    repeat (3) @(negedge clk_core);
+    rst_core_n = 1'b1;
+    rst_ring_n = 1'b1;
+
+    // after edge cycle, the last flop of a chain holds the bit pushed length - 1 edges earlier
+    for (int cycle = 0; cycle < longest + pattern.size(); cycle++) begin
+      for (int chain = 0; chain < chains; chain++)
+        scan_in[chain] = cycle < pattern.size() ? pattern[cycle] : 1'b0;
+      @(negedge clk_core);
+      for (int chain = 0; chain < chains; chain++) begin
+        automatic int index = cycle - length[chain] + 1;
+        automatic logic seen = scan_out[chain] ^ invert[chain];
+        if (seen === 1'b1 && arrival[chain] < 0) arrival[chain] = cycle + 1;
+        if (index >= pattern.size()) continue;
+        if (index >= 0 && $isunknown(seen)) unknowns[chain]++;
+        else if (index >= 0 ? seen !== pattern[index] : seen === 1'b1) mismatches[chain]++;
+      end
+    end
+
+    for (int chain = 0; chain < chains; chain++) begin
+      if (unknowns[chain] == 0 && mismatches[chain] == 0) begin
+        $display("chain %0d: %0d flops, flushed %0d bits", chain, length[chain], pattern.size());
+      end else begin
+        failed++;
+        $display("chain %0d: %0d flops expected, head seen after %0d, %0d unknown, %0d wrong of %0d bits",
+                 chain, length[chain], arrival[chain], unknowns[chain], mismatches[chain], pattern.size());
+      end
+    end
+    if (failed == 0) $display("SCAN PASS %0d chains, longest %0d flops", chains, longest);
+    else $error("SCAN FAIL %0d of %0d chains", failed, chains);
+    $finish;
+  end
+
+endmodule
