@@ -92,10 +92,10 @@ module frd_frame_out #(
   logic        do_read;
   logic        read_gen;
   logic [COUNT_BITS-1:0] live_held;
+  logic [PTR_BITS-1:0] head_ptr;
   logic [PTR_BITS-1:0] next_idle;
   logic [PTR_BITS-1:0] next_load;
   logic [7:0]  drop_idle;
-  logic [7:0]  drop_load;
 
   // ramp timers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -270,13 +270,13 @@ module frd_frame_out #(
   always_comb begin
     head = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      if (rd_ptr == PTR_BITS'(i)) begin
+      if (head_ptr == PTR_BITS'(i)) begin
         head = queue[i];
       end
     end
   end
 
-  assign head_ready = stored != '0 && (head.gen == live_gen || go_live);
+  assign head_ready = go_live ? (held[!live_gen] != '0) : (stored != '0 && head.gen == live_gen);
   assign free = !frm_valid || frm_ready;
   assign load = free && head_ready;
 
@@ -298,6 +298,9 @@ module frd_frame_out #(
     return sum[PTR_BITS-1:0];
   endfunction
 
+  // at the switch the head is the new ramp's first entry, behind the old ramp's entries
+  assign head_ptr = go_live ? advance(rd_ptr, live_held) : rd_ptr;
+
   // both outcomes are ready before frm_ready arrives
   always_comb begin
     for (int g = 0; g < 2; g++) begin
@@ -316,7 +319,7 @@ module frd_frame_out #(
   end
 
   assign next_idle = advance(rd_ptr, go_live ? live_held : '0);
-  assign next_load = advance(rd_ptr, (go_live && live_held != '0) ? live_held : COUNT_BITS'(1));
+  assign next_load = advance(rd_ptr, (go_live ? live_held : '0) + COUNT_BITS'(1));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -350,13 +353,12 @@ module frd_frame_out #(
   always_ff @(posedge clk) begin
     if (load) begin
       frm_flux <= head.flux;
-      frm_chan <= (go_live && live_held == '0) ? 7'd0 : loaded[6:0];
+      frm_chan <= go_live ? 7'd0 : loaded[6:0];
     end
   end
 
   // discard count
   assign drop_idle = 8'd128 - loaded;
-  assign drop_load = 8'd127 - loaded;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -367,9 +369,9 @@ module frd_frame_out #(
       drop_inc <= drop_left != 8'd0;
       if (go_live) begin
         if (live_valid) begin
-          drop_left <= (load && live_held != '0) ? drop_load : drop_idle;
+          drop_left <= drop_idle;
         end
-        loaded <= 8'(load && live_held == '0);
+        loaded <= 8'(load);
       end else begin
         if (drop_left != 8'd0) begin
           drop_left <= drop_left - 8'd1;
