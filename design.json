@@ -68,7 +68,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=short_core_reset",
-      "+test=missing"
+      "+test=missing",
+      "+test=switch_edge"
     ]
   },
   "spec": "doc/specification.rst",

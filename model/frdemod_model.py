@@ -28,6 +28,9 @@ STROBE_BIT = 1 << 24
 READY_BIT = 1 << 25
 CORE_RESET_BIT = 1 << 26
 RING_RESET_BIT = 1 << 27
+FOREIGN_BIT = 1 << 28
+KEEP_TRAFFIC_BIT = 1 << 29
+HOLD_TRAFFIC_BIT = 1 << 30
 IDLE_LINE = READY_BIT
 
 # counters in register order from 0x20

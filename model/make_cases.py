@@ -28,6 +28,7 @@ MARGIN_BEFORE = 250
 MARGIN_AFTER = 550
 DELAY_NOMINAL = 150
 DELAY_RANGE = (20, 330)
+NODE_BYTES = 0x3C3C3C3C
 
 
 def cal_ctrl(channel, memory, write):
@@ -148,10 +149,15 @@ class Run:
         for edge in range(t, t + length):
             self.lines[edge] |= fm.CORE_RESET_BIT
 
-    def ring_reset(self, t):
+    def ring_reset(self, t, keep=False, hold=False):
         self.grow(t + 1)
-        self.lines[t] |= fm.RING_RESET_BIT
+        self.lines[t] |= (fm.RING_RESET_BIT | (fm.KEEP_TRAFFIC_BIT if keep else 0)
+                          | (fm.HOLD_TRAFFIC_BIT if hold else 0))
         self.ring_resets.append(t)
+
+    def foreign(self, t):
+        self.grow(t + 1)
+        self.lines[t] |= fm.FOREIGN_BIT
 
     # ring operations
 
@@ -445,11 +451,33 @@ def blanking():
     return run
 
 
+SWITCH_PLANS = [("release", k) for k in (1, 2, 3, 4)] + [("period", p) for p in (2, 3, 4)] + [("random", 40)]
+EDGE_PLANS = [("release", 0), ("release", 1), ("period", 2)]
+
+
+def stall_at_switches(run, boundaries, plans, first, ready_at_switch, rng):
+    """Holds frm_ready low from early in each ramp's frames and lets it go near the
+    next ramp's B + D, with or without a transfer at that edge."""
+    for index, (kind, value) in enumerate(plans):
+        j = first + index
+        switch = boundaries[j + 1] + D
+        run.ready(boundaries[j] + D + 30, switch - 60, False)
+        if kind == "release":
+            run.ready(switch - 60, switch - value, False)
+            run.ready(switch - value, switch + 60, True)
+        elif kind == "period":
+            run.ready(switch - 60, switch + 60, lambda t, p=value, s=switch: (t - s) % p == 0)
+        else:
+            run.ready(switch - 60, switch + 60, lambda t: rng.random() < value / 100)
+        if not ready_at_switch:
+            run.ready(switch, switch + 1, False)
+
+
 def backpressure():
-    run = Run("backpressure", 404, "random frm_ready, then a stall longer than a ramp")
+    run = Run("backpressure", 404, "random frm_ready, a stall longer than a ramp, stalls at switches")
     run.share_profiles(4)
     run.standard_setup()
-    boundaries = [600 + k * MIN_RAMP for k in range(6)]
+    boundaries = [600 + k * MIN_RAMP for k in range(6 + len(SWITCH_PLANS))]
     for b in boundaries:
         run.strobe(b)
     end = run.final_reads(boundaries[-1] + D + 128 + 800)
@@ -458,6 +486,23 @@ def backpressure():
     run.ready(0, end, lambda t: rng.random() < 0.7)
     stall = boundaries[3] + D + 20
     run.ready(stall, stall + MIN_RAMP + 472, False)
+
+    # frames in flight at B + D of the next ramp, but no transfer at that edge
+    stall_at_switches(run, boundaries, SWITCH_PLANS, 5, False, random.Random(4041))
+    return run
+
+
+def switch_edge():
+    run = Run("switch_edge", 1212, "a waiting frame taken at the edge B + D of the next ramp")
+    run.share_profiles(4)
+    run.standard_setup()
+    boundaries = [600 + k * MIN_RAMP for k in range(2 + len(EDGE_PLANS))]
+    for b in boundaries:
+        run.strobe(b)
+    end = run.final_reads(boundaries[-1] + D + 128 + 800)
+    run.nominal(0, end)
+    run.ready(0, end, True)
+    stall_at_switches(run, boundaries, EDGE_PLANS, 1, True, random.Random(1213))
     return run
 
 
@@ -695,7 +740,35 @@ def ring_reset():
     run.write(t + 880, fm.REG_CAL_DATA_LO, 0xC3C3A5A5)
     run.read(t + 1280, fm.REG_CAL_DATA_LO)
     run.read(t + 1680, fm.REG_BLANK)
-    end = run.final_reads(boundaries[-1] + D + 128 + 400)
+
+    # ring resets across packets for other nodes, cut with and without the rest of the packet
+    t = quiet(t + 2080, 2000, boundaries)
+    run.foreign(t)
+    run.ring_reset(t + 22, keep=True)
+    run.read(t + 400, fm.REG_STATUS)
+    run.foreign(t + 800)
+    run.ring_reset(t + 830)
+    run.read(t + 1200, fm.REG_STATUS)
+    run.foreign(t + 1600)
+    run.ring_reset(t + 1600, keep=True)
+    run.read(t + 2000, fm.REG_STATUS)
+
+    # ring resets that fall on the first and the second byte of a request whose
+    # data bytes hold the node address, while the rest of it goes on
+    t = quiet(t + 2400, 2800, boundaries)
+    run.op(t, READ, fm.REG_CAL_DATA_LO, NODE_BYTES, ff=True)
+    run.ring_reset(t, keep=True)
+    run.read(t + 400, fm.REG_STATUS)
+    run.op(t + 800, READ, fm.REG_CAL_DATA_LO, NODE_BYTES, ff=True)
+    run.ring_reset(t + 808, keep=True)
+    run.read(t + 1200, fm.REG_STATUS)
+    run.op(t + 1600, READ, fm.REG_CAL_DATA_LO, NODE_BYTES, ff=True)
+    run.ring_reset(t + 1600, hold=True)
+    run.read(t + 2000, fm.REG_STATUS)
+    run.foreign(t + 2400)
+    run.ring_reset(t + 2400, hold=True)
+    run.read(t + 2800, fm.REG_STATUS)
+    end = run.final_reads(max(boundaries[-1] + D + 128 + 400, t + 3200))
     run.nominal(0, end)
     return run
 
@@ -759,6 +832,7 @@ RUNS = {
     "ring_reset": ring_reset,
     "short_core_reset": short_core_reset,
     "missing": missing,
+    "switch_edge": switch_edge,
 }
 
 
