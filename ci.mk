@@ -1,24 +1,28 @@
 # continuous integration, called by .ci/run through `make ci`
 
 CI_OUT ?= build/ci
-CI_NETLIST ?= $(FLOW)/4_global.v
-CI_DEF ?= $(FLOW)/4_global.def
+CI_NETLIST ?= $(FLOW)/frdemod_stitched.v
+CI_DEF ?= $(FLOW)/5_stitch.def
 
-.PHONY: ci ci-function ci-equiv ci-early ci-xcheck
+.PHONY: ci ci-function ci-bench-sim ci-equiv ci-early ci-xcheck
 
-ci: ci-function ci-flow ci-equiv ci-early ci-xcheck
+ci: ci-function ci-bench-sim ci-flow ci-equiv ci-early ci-xcheck
 	@echo "ci: every step passed"
 
 # lock, design rules, bench, coverage and mutants on the RTL
 ci-function:
 	signoff run signoff/frdemod.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
-# the netlist of the flow's last stage in CI against the RTL, scan held off
-ci-equiv: ci-flow
+# the same bench runs in the four-state simulator
+ci-bench-sim:
+	tools/bench_sim.sh
+
+# the netlist after the first global placement and the stitching of the chains, against the RTL with scan held off
+ci-equiv: ci-flow stitch
 	$(MAKE) equiv EQ_NETLIST=$(CI_NETLIST) EQ_SCAN=1
 
 # constraints and taps on the placed design, every mode and corner
-ci-early: ci-flow
+ci-early: ci-flow stitch
 	signoff run signoff/frdemod.toml --early $(CI_DEF) --out $(CI_OUT)/early
 
 # no control output unknown after reset, and the check itself fails on a faulty top
