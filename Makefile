@@ -4,19 +4,20 @@ include $(TOOLS_MK)
 FLOW ?= build/flow
 NETLIST ?= build/synth/frdemod.v
 SDC_FUNC ?= constraints/frdemod_func.sdc
+SDC_SHIFT ?= constraints/frdemod_shift.sdc
 
 export FLOW_RESULTS := $(FLOW)
 export NETLIST SDC_FUNC
 
 LAYOUT_THREADS ?= 8
-LAYOUT_TARGETS := floorplan scan grid place-global stitch place cts route-global route gds final \
-  picture check-floorplan check-floorplan-test ci-flow
+LAYOUT_TARGETS := floorplan scan grid place-global stitch place cts route-global route final-db gds final \
+  timing picture check-floorplan check-floorplan-test check-supply-test check-constraints-test ci-flow
 $(LAYOUT_TARGETS): THREADS = $(LAYOUT_THREADS)
 
-.PHONY: floorplan scan grid place-global stitch place picture check-floorplan check-floorplan-test ci-flow
+.PHONY: floorplan scan grid place-global stitch place cts route-global route final-db gds final timing picture check-floorplan check-floorplan-test check-supply-test check-constraints-test ci-flow
 
 # settings sections that a stage reads, besides libraries and routing
-section = awk -v name='$(1)' '/^\# (libraries|floorplan|routing|power grid|scan|placement)$$/ { on = ($$0 == "\# " name) } on' flow/settings.tcl
+section = awk -v name='$(1)' '/^\# (libraries|floorplan|routing|power grid|scan|placement|clock tree|global route|detailed route)$$/ { on = ($$0 == "\# " name) } on' flow/settings.tcl
 
 # a stage reruns only when the hash of its inputs differs from the one it last ran with
 # usage: $(call stage,name,input files,settings section,script)
@@ -55,6 +56,46 @@ stitch: place-global
 place: stitch
 	$(call stage,6_place,$(FLOW)/5_stitch.key $(SDC_FUNC) flow/place_detail.tcl,placement,flow/place_detail.tcl)
 
+cts: place
+	$(call stage,7_cts,$(FLOW)/6_place.key $(SDC_FUNC) flow/cts.tcl,clock tree,flow/cts.tcl)
+
+route-global: cts
+	$(call stage,8_route_global,$(FLOW)/7_cts.key $(SDC_FUNC) flow/route_global.tcl,global route,flow/route_global.tcl)
+
+route: route-global
+	$(call stage,9_route,$(FLOW)/8_route_global.key $(SDC_FUNC) flow/route_detail.tcl,detailed route,flow/route_detail.tcl)
+
+final-db: route
+	$(call stage,10_final,$(FLOW)/9_route.key flow/final.tcl,detailed route,flow/final.tcl)
+
+# the GDS is streamed again only when the final DEF or the merge script changes
+gds: final-db
+	@key=$$(cat $(FLOW)/final/$(DESIGN_TOP).def scripts/def_to_gds.py | sha256sum | cut -d' ' -f1); \
+	if [ -f $(FLOW)/final/$(DESIGN_TOP).gds ] && [ "$$key" = "$$(cat $(FLOW)/final/gds.key 2>/dev/null)" ]; then \
+	  echo "gds: inputs unchanged"; \
+	else \
+	  rm -f $(FLOW)/final/gds.key; \
+	  klayout -b -r scripts/def_to_gds.py -rd def_file=$(FLOW)/final/$(DESIGN_TOP).def \
+	    -rd gds_out=$(FLOW)/final/$(DESIGN_TOP).gds -rd design=$(DESIGN_TOP) -rd macros="$(SRAM_MACROS)" \
+	    > $(FLOW)/final/gds.log 2>&1 || { cat $(FLOW)/final/gds.log; exit 1; }; \
+	  cat $(FLOW)/final/gds.log; echo $$key > $(FLOW)/final/gds.key; \
+	fi
+
+final: gds
+	PICTURE_DEF=$(FLOW)/final/$(DESIGN_TOP).def PICTURE_PNG=$(FLOW)/final/$(DESIGN_TOP).png PICTURE_WIDTH=800 \
+	  $(call view,scripts/picture.tcl,$(FLOW)/final/picture.log)
+	magick $(FLOW)/final/$(DESIGN_TOP).png -colors 64 PNG8:$(FLOW)/final/$(DESIGN_TOP).png
+	@ls -l $(FLOW)/final/$(DESIGN_TOP).def $(FLOW)/final/$(DESIGN_TOP).gds $(FLOW)/final/$(DESIGN_TOP).v $(FLOW)/final/$(DESIGN_TOP).png
+
+# the routed design timed in each mode on extracted wires
+timing: route
+	@for mode in func shift; do \
+	  sdc=$(SDC_FUNC); [ $$mode = shift ] && sdc=$(SDC_SHIFT); \
+	  REPORT_STAGE=9_route REPORT_MODE=$$mode REPORT_SDC=$$sdc REPORT_BUILT=1 REPORT_PARASITICS=extracted \
+	    $(call pnr,scripts/report_timing.tcl,$(FLOW)/reports/timing_$$mode.log) || exit 1; \
+	  echo "$$mode:"; sed -n '/^placed cells/,$$p' $(FLOW)/reports/timing_$$mode.log; \
+	done
+
 picture: place
 	PICTURE_DEF=$(FLOW)/placed.def PICTURE_PNG=$(FLOW)/placed.png PICTURE_WIDTH=800 \
 	  $(call view,scripts/picture.tcl,$(FLOW)/picture.log)
@@ -80,7 +121,31 @@ check-floorplan-test: floorplan
 	@grep -q '^FAIL  macro        frame_buffer: .*off the manufacturing grid' $(FLOW)/check/floorplan_bad.log
 	@echo "check-floorplan-test: the bad floorplan failed as it should"
 
-ci-flow: place-global check-floorplan-test
+# a grid whose SRAM array supply is left off the net must fail
+check-supply-test: place-global
+	@mkdir -p $(FLOW)/check
+	sed -e '/^    - VDD ( PIN VDD )/s/ ( \* VDDARRAY! )//' $(FLOW)/4_global.def > $(FLOW)/check/supply_bad.def
+	@if $(call check,global,$(FLOW)/check/supply_bad.def,$(FLOW)/check/supply_bad.log); then \
+	  echo "check-supply-test: the loose supply passed"; exit 1; fi
+	@grep -q '^FAIL  supply .*supply pins on no net' $(FLOW)/check/supply_bad.log
+	@echo "check-supply-test: the loose supply failed as it should"
+
+# constraints that leave the frame outputs untimed, or name a port that does not exist, must fail
+constraints_check = CHECK_DB=$(FLOW)/3_grid.odb CHECK_SDC=$(1) FLOW_RESULTS=$(FLOW)/check $(call pnr,scripts/check_constraints.tcl,$(2))
+
+check-constraints-test: grid
+	@mkdir -p $(FLOW)/check
+	sed -e '/^set_output_delay .*frame_outputs$$/d' $(SDC_FUNC) > $(FLOW)/check/untimed.sdc
+	{ cat $(SDC_FUNC); echo 'set_input_delay -clock clk_core 1.0 [get_ports smp_absent]'; } > $(FLOW)/check/unmatched.sdc
+	@if $(call constraints_check,$(FLOW)/check/untimed.sdc,$(FLOW)/check/untimed.log) >/dev/null; then \
+	  echo "check-constraints-test: untimed outputs passed"; exit 1; fi
+	@grep -q '^FLOW-ERROR: .* endpoints are unconstrained' $(FLOW)/check/untimed.log
+	@if $(call constraints_check,$(FLOW)/check/unmatched.sdc,$(FLOW)/check/unmatched.log) >/dev/null; then \
+	  echo "check-constraints-test: a pattern that matches nothing passed"; exit 1; fi
+	@grep -q '^constraint matches nothing: get_ports smp_absent' $(FLOW)/check/unmatched.log
+	@echo "check-constraints-test: both faulty constraint sets failed as they should"
+
+ci-flow: place-global check-floorplan-test check-supply-test check-constraints-test
 	@mkdir -p $(FLOW)/check
 	@$(call check,global,$(FLOW)/4_global.def,$(FLOW)/check/global.log); status=$$?; \
 	  grep -E '^(PASS|FAIL|----|note)' $(FLOW)/check/global.log; exit $$status

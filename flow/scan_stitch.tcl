@@ -6,34 +6,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set scan_names [dict values $scan_flops]
 
-# the clock port behind a register, through clock gates and buffers
-proc clock_root {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver NULL
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set input [$driver findITerm CLK]
-    if {$input eq "NULL"} {
-      set input [$driver findITerm A]
-    }
-    if {$input eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
-
 proc is_first_stage {inst} {
   set name [clean_name [$inst getName]]
   foreach pattern $::sync_first_stage {
@@ -180,3 +152,6 @@ foreach chain $chains {
 }
 
 save_stage 5_stitch
+
+# the scan netlist for the equivalence check
+write_verilog $results/frdemod_stitched.v

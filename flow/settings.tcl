@@ -1,6 +1,7 @@
 # libraries
 set design frdemod
 set site CoreSite
+set threads 8
 set corners {slow fast}
 set lib_corner(slow) slow_1p08V_125C
 set lib_corner(fast) fast_1p32V_m40C
@@ -87,3 +88,30 @@ set timing_derate 0.05
 set setup_uncertainty 0.2
 set wns_limit -0.35
 set utilization_range {0.45 0.62}
+set gathered_clocks {clk_ring}
+set gather_distance 400.0
+
+# clock tree
+set cts_cluster_size 8
+set cts_buffer_distance 150.0
+set cts_max_skew 0.15
+set setup_margin 0.2
+set hold_margin 0.08
+set hold_uncertainty 0.04
+set sram_hold_margin 0.1
+set sram_skew_limit 0.1
+set sram_clock_delay sg13g2_buf_2
+
+# global route
+# the via stacks from the rails to each TopMetal1 strap take most Metal2 tracks in the strap's
+# gcell column, where 0.65 on Metal2 left one edge over capacity, and horizontal wires leaving the
+# middle band crowd the north-east corner of sums_q2, where 0.5 on Metal3 left one edge over
+set route_adjustment {Metal2 0.55 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set route_setup_margin 0.1
+
+# detailed route
+set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
+set route_time_limit 3600
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

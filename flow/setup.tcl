@@ -6,7 +6,7 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set results $::env(FLOW_RESULTS)
 file mkdir $results $results/reports
 
-set_thread_count 4
+set_thread_count $threads
 
 # the platform's copy of a view goes first, as in sign-off
 proc sram_view {master kind suffix} {
@@ -27,13 +27,30 @@ proc read_physical {} {
   }
 }
 
+# the platform's SRAM views give the read data's capacitance limit in farads where the unit is pF,
+# so a mended copy is read, as in sign-off
+proc liberty_view {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regsub -all {(max_capacitance\s*:\s*)"6\.4e-14"} $text {\10.064} text]} {
+    return $path
+  }
+  file mkdir $::results/liberty
+  set copy $::results/liberty/[file tail $path]
+  set file [open $copy w]
+  puts -nonewline $file $text
+  close $file
+  return $copy
+}
+
 proc read_timing {} {
   define_corners {*}$::corners
   foreach corner $::corners {
     set suffix $::lib_corner($corner)
     read_liberty -corner $corner $::platform_dir/lib/sg13g2_stdcell_$suffix.lib
     foreach master $::sram_masters {
-      read_liberty -corner $corner [sram_view $master lib _[string map {_m40C _m55C} $suffix].lib]
+      read_liberty -corner $corner [liberty_view [sram_view $master lib _[string map {_m40C _m55C} $suffix].lib]]
     }
   }
 }
@@ -134,4 +151,101 @@ proc sram_instances {} {
 # the wrapper name in front of u_macro, whichever hierarchy divider the netlist uses
 proc macro_key {inst} {
   return [lindex [split [clean_name [$inst getName]] ./] end-1]
+}
+
+# size and slack of a stage, in reports/NAME.rpt
+proc write_figures {name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set cell_area 0.0
+  set macro_area 0.0
+  set fill_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[string match sg13g2_fill_* [$master getName]]} {
+      set fill_area [expr {$fill_area + $area}]
+    } else {
+      incr cells
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+  set lines {}
+  lappend lines [format "placed cells       %d" $cells]
+  lappend lines [format "cell area um2      %.0f" $cell_area]
+  lappend lines [format "macro area um2     %.0f" $macro_area]
+  lappend lines [format "core area um2      %.0f" $core_area]
+  lappend lines [format "utilization        %.3f" [expr {($cell_area + $macro_area) / $core_area}]]
+  if {$fill_area > 0} {
+    lappend lines [format "fill area um2      %.0f" $fill_area]
+  }
+  foreach corner $::corners {
+    lappend lines [format "%-5s setup wns ns  %.3f" $corner [worst_negative_slack -max -corner $corner]]
+    lappend lines [format "%-5s setup tns ns  %.3f" $corner [total_negative_slack -max -corner $corner]]
+    lappend lines [format "%-5s hold wns ns   %.3f" $corner [worst_negative_slack -min -corner $corner]]
+    lappend lines [format "%-5s hold tns ns   %.3f" $corner [total_negative_slack -min -corner $corner]]
+  }
+  lappend lines [format "worst setup slack  %.3f" [worst_slack -max]]
+  lappend lines [format "worst hold slack   %.3f" [worst_slack -min]]
+  set report [open $::results/reports/$name.rpt w]
+  puts $report [join $lines \n]
+  close $report
+  puts [join $lines \n]
+}
+
+# the clock port behind a register, through clock gates and buffers
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc sram_clock_pins {} {
+  set pins {}
+  foreach inst [sram_instances] {
+    foreach port {A_CLK B_CLK} {
+      if {[$inst findITerm $port] ne "NULL"} {
+        lappend pins [clean_name [$inst getName]]/$port
+      }
+    }
+  }
+  return $pins
+}
+
+# repairs run with scan_en free, so that the shift paths into SCD get hold repair too, and with extra
+# hold uncertainty at the SRAM clock pins, whose hold at the slow corner is near 1 ns
+proc enter_repair_mode {} {
+  unset_case_analysis [get_ports $::scan_enable]
+  set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::sram_hold_margin}] [get_pins [sram_clock_pins]]
+}
+
+proc leave_repair_mode {} {
+  set_case_analysis 0 [get_ports $::scan_enable]
+  unset_clock_uncertainty -hold [get_pins [sram_clock_pins]]
 }
