@@ -151,3 +151,4 @@ ci-flow: place-global check-floorplan-test check-supply-test check-constraints-t
 	  grep -E '^(PASS|FAIL|----|note)' $(FLOW)/check/global.log; exit $$status
 
 include ci.mk
+include views.mk

@@ -1,0 +1,123 @@
+# views
+VIEWS ?= build/views
+FINAL_DB := $(FLOW)/10_final.odb
+FINAL_DEF := $(FLOW)/final/$(DESIGN_TOP).def
+FINAL_GDS := $(FLOW)/final/$(DESIGN_TOP).gds
+FINAL_NETLIST := $(FLOW)/final/$(DESIGN_TOP).v
+VIEW_CORNERS := slow typ fast
+VIEW_LIBS_slow = $(STDCELL_LIB_SLOW) $(SRAM_LIB_SLOW)
+VIEW_LIBS_typ = $(STDCELL_LIB_TYP) $(SRAM_LIB_TYP)
+VIEW_LIBS_fast = $(STDCELL_LIB_FAST) $(SRAM_LIB_FAST)
+
+VIEW_GDS := $(VIEWS)/gds/$(DESIGN_TOP).gds
+VIEW_LEF := $(VIEWS)/lef/$(DESIGN_TOP).lef
+VIEW_LIBERTY := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lib/$(DESIGN_TOP)_$(corner).lib)
+VIEW_SPEF := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/spef/$(DESIGN_TOP)_$(corner).spef)
+VIEW_NETLIST := $(VIEWS)/verilog/$(DESIGN_TOP).v
+VIEW_SDC := $(VIEWS)/sdc/$(notdir $(SDC_FUNC)) $(VIEWS)/sdc/$(notdir $(SDC_SHIFT))
+MODEL_SDC := $(VIEWS)/work/$(DESIGN_TOP)_model.sdc
+
+# every script of a view keeps its scratch files in work/, away from the flow's results
+view_env = FLOW_RESULTS=$(VIEWS)/work VIEW_THREADS=$(THREADS) VIEW_DB=$(FINAL_DB)
+
+.PHONY: views views-gds views-lef views-liberty views-spef views-netlist views-sdc check-views signoff
+
+views: check-views
+	@cd $(VIEWS) && ls -l gds/* lef/* lib/* spef/* verilog/* sdc/* | awk '{ printf "%12d  %s\n", $$5, $$NF }'
+
+views-gds: $(VIEW_GDS)
+views-lef: $(VIEW_LEF)
+views-liberty: $(VIEW_LIBERTY)
+views-spef: $(VIEW_SPEF)
+views-netlist: $(VIEW_NETLIST)
+views-sdc: $(VIEW_SDC)
+
+# a missing layout is built by the flow, and a view never reruns a stage by itself
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) &:
+	$(MAKE) final
+
+$(VIEW_GDS): $(FINAL_GDS)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(VIEW_NETLIST): $(FINAL_NETLIST)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(VIEWS)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(VIEW_LEF): $(FINAL_DB) flow/view_abstract.tcl flow/setup.tcl flow/settings.tcl
+	@mkdir -p $(dir $@) $(VIEWS)/logs
+	$(view_env) VIEW_LEF=$@ $(call pnr,flow/view_abstract.tcl,$(VIEWS)/logs/lef.log)
+
+$(VIEW_SPEF) &: $(FINAL_DB) flow/view_parasitics.tcl flow/setup.tcl flow/settings.tcl
+	@mkdir -p $(VIEWS)/spef $(VIEWS)/logs
+	$(view_env) VIEW_SPEF_DIR=$(VIEWS)/spef $(call pnr,flow/view_parasitics.tcl,$(VIEWS)/logs/spef.log)
+
+# the port drivers are left out of the model's constraints, because a driving cell on the clock
+# port would be counted into every arc of the model and the top would read hold too optimistically
+$(MODEL_SDC): $(SDC_FUNC)
+	@mkdir -p $(dir $@)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+	@! grep -q set_driving_cell $@ || { echo "$@ still sets a driving cell"; exit 1; }
+
+$(VIEWS)/lib/$(DESIGN_TOP)_%.lib: $(FINAL_DB) $(VIEWS)/spef/$(DESIGN_TOP)_%.spef $(MODEL_SDC) flow/view_timing.tcl flow/setup.tcl flow/settings.tcl
+	@mkdir -p $(dir $@) $(VIEWS)/logs
+	$(view_env) VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_SDC=$(MODEL_SDC) \
+	  VIEW_SPEF=$(VIEWS)/spef/$(DESIGN_TOP)_$*.spef VIEW_LIBERTY=$@ \
+	  $(call pnr,flow/view_timing.tcl,$(VIEWS)/logs/lib_$*.log)
+	@grep -E '^$* worst (setup|hold) slack' $(VIEWS)/logs/lib_$*.log
+
+# each view is read back by the layout viewer, the SPEF of each corner against the final netlist
+check-views: $(VIEW_GDS) $(VIEW_LEF) $(VIEW_LIBERTY) $(VIEW_SPEF) $(VIEW_NETLIST) $(VIEW_SDC)
+	@mkdir -p $(VIEWS)/logs
+	@cmp -s $(VIEW_GDS) $(FINAL_GDS) || { echo "check-views: $(VIEW_GDS) differs from $(FINAL_GDS)"; exit 1; }
+	@cmp -s $(VIEW_NETLIST) $(FINAL_NETLIST) || { echo "check-views: $(VIEW_NETLIST) differs from $(FINAL_NETLIST)"; exit 1; }
+	@for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
+	  cmp -s $$sdc $(VIEWS)/sdc/$$(basename $$sdc) || { echo "check-views: $(VIEWS)/sdc/$$(basename $$sdc) differs from $$sdc"; exit 1; }; \
+	done
+	@python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); top = layout.top_cell(); \
+	  box = top.dbbox(); print(f"gds      {top.name}: {box.width():.2f} x {box.height():.2f} um, {layout.cells()} cells")' $(VIEW_GDS)
+	@$(view_env) VIEW_CHECK=models VIEW_LEF=$(VIEW_LEF) VIEW_LIBERTY="$(VIEW_LIBERTY)" \
+	  $(call view,flow/view_check.tcl,$(VIEWS)/logs/check_models.log)
+	@grep -E '^(lef|liberty) ' $(VIEWS)/logs/check_models.log
+	@$(foreach corner,$(VIEW_CORNERS),\
+	  $(view_env) VIEW_CHECK=parasitics VIEW_LIBS="$(VIEW_LIBS_$(corner))" VIEW_NETLIST=$(VIEW_NETLIST) \
+	    VIEW_SPEF=$(VIEWS)/spef/$(DESIGN_TOP)_$(corner).spef \
+	    $(call view,flow/view_check.tcl,$(VIEWS)/logs/check_spef_$(corner).log) && \
+	  grep -E '^spef ' $(VIEWS)/logs/check_spef_$(corner).log && ) true
+
+# sign-off
+SIGNOFF_OUT ?= build/signoff/frdemod
+SIGNOFF_LOGS ?= build/checks/signoff
+
+# the floorplan rules on the placed design, as check-floorplan judges them, without a make of its own
+# because a line that calls make runs even in a dry run and would leave a result in the summary
+signoff_floorplan = mkdir -p $(FLOW)/check && $(call check,placed,$(FLOW)/placed.def,$(FLOW)/check/placed.log) && \
+  grep -E '^(PASS|FAIL|----|note)' $(FLOW)/check/placed.log
+
+# each check runs to its end whatever the others gave, and leaves a line in the summary
+# usage: $(call signoff_check,name,command)
+signoff_check = @mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); \
+  if ( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then result=PASS; else result=FAIL; fi; \
+  tail -3 $(SIGNOFF_LOGS)/$(1).log; \
+  printf '%-4s  %-20s %6d s   %s\n' $$result $(1) $$(( $$(date +%s) - start )) $(SIGNOFF_LOGS)/$(1).log \
+    | tee -a $(SIGNOFF_LOGS)/summary.txt
+
+signoff:
+	$(MAKE) synth
+	$(MAKE) final
+	$(MAKE) views
+	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/summary.txt
+	$(call signoff_check,signoff-run,signoff run signoff/frdemod.toml --out $(SIGNOFF_OUT))
+	$(call signoff_check,scan-shift,tools/scan_shift.sh)
+	$(call signoff_check,scan-shift-test,tools/scan_shift.sh --self-test)
+	$(call signoff_check,hold-share,python3 scripts/hold_share.py $(FINAL_DEF) --lef $(STDCELL_LEF))
+	$(call signoff_check,hold-share-test,python3 scripts/hold_share.py --self-test $(FINAL_DEF) --lef $(STDCELL_LEF))
+	$(call signoff_check,reset-xcheck,tools/reset_xcheck.sh)
+	$(call signoff_check,reset-xcheck-test,tools/reset_xcheck.sh --self-test)
+	$(call signoff_check,floorplan,$(signoff_floorplan))
+	@echo "signoff summary:"; cat $(SIGNOFF_LOGS)/summary.txt
+	@! grep -q '^FAIL' $(SIGNOFF_LOGS)/summary.txt
