@@ -26,8 +26,8 @@ puts [format "netlist: %d instances, cell area %.0f um2, macro area %.0f um2" \
 if {$core_cell_area eq "netlist"} {
   set sizing_area $cell_area
 } else {
-  set sizing_area $core_cell_area_estimate
-  puts [format "core sized from the estimate of %.0f um2 of cells" $sizing_area]
+  set sizing_area $core_cell_area_frozen
+  puts [format "core sized from the frozen netlist's %.0f um2 of cells" $sizing_area]
 }
 
 # core and die

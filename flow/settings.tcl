@@ -14,16 +14,17 @@ set sram_masters {
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 
 # floorplan
-# the cell area comes from the estimate until RTL freeze, then from the netlist ("netlist")
-set core_cell_area estimate
-set core_cell_area_estimate 550000
+# the outline is fixed by the cell area of the netlist synthesized at RTL freeze
+# ("netlist" would size it from whatever netlist is laid out)
+set core_cell_area frozen
+set core_cell_area_frozen 525667
 set core_utilization 0.52
 set core_aspect 2.0
 set core_margin 10.08
 set macro_halo 10.0
 set west_offset 40.0
 set sum_channel 200.0
-set carrier_gap 120.0
+set carrier_gap 90.0
 set strobe_gap 270.0
 set pin_layer_h Metal3
 set pin_layer_v Metal2

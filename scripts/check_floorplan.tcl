@@ -324,8 +324,8 @@ lassign $utilization_range low high
 if {$core_cell_area eq "netlist"} {
   set judged $measured
 } else {
-  set judged [expr {($core_cell_area_estimate + $macro_area) / $core_area}]
-  puts [format "note: core sized from the cell estimate; the netlist fills %.1f%%" [expr {100 * $measured}]]
+  set judged [expr {($core_cell_area_frozen + $macro_area) / $core_area}]
+  puts [format "note: core sized from the frozen netlist's cell area; the placed design fills %.1f%%" [expr {100 * $measured}]]
 }
 if {$judged < $low || $judged > $high} {
   failed utilization [format "%.1f%% is outside %.0f%% to %.0f%%" [expr {100 * $judged}] [expr {100 * $low}] [expr {100 * $high}]]
