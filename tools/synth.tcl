@@ -24,7 +24,8 @@ set parameters {}
 foreach assignment $::env(SYNTH_PARAMETERS) {
   lappend parameters -parameter $assignment
 }
-read_rtl -top $top {*}$parameters {*}$::env(SYNTH_RTL)
+# unpacked arrays are named by counting over the whole array, as sign-off's RTL reader names them
+read_rtl -top $top -arrays registers {*}$parameters {*}$::env(SYNTH_RTL)
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 # the clock gates stay even where an enable turns out constant
