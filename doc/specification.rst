@@ -331,8 +331,9 @@ Floorplan
 ---------
 
 The die is a rectangle of about 2:1, long axis west to east. The core is sized at RTL freeze for
-52% utilization of standard cells and macros. The first estimate is 0.55 mm2 of cells and
-0.69 mm2 of macros (0.692 mm2 from the LEF sizes), which gives a core near 2,185 x 1,093 um.
+52% utilization of standard cells and macros. The frozen netlist holds 525,667 um2 of standard
+cells and 691,766 um2 of macros, which gives a core of 2,163.84 x 1,081.08 um and a die of
+2,184.00 x 1,103.76 um. Scan flops, the clock trees and repair fill the core to about 58%.
 
 ::
 
@@ -350,7 +351,7 @@ accumulate slices and their multipliers, so the sample broadcast enters each cha
 end and the finished sums leave at its east end. In the east, ``cal_curve`` (784.48 x 118.78 um)
 stands on the north edge and ``cal_carrier`` (784.48 x 118.78 um) and ``frame_buffer``
 (416.64 x 118.78 um) on the south edge, all with pins facing the core. The north row would need
-40 + 702.83 + 784.48 + 596.48 = 2,124 um of the 2,185 um core with ``unwrap_state``
+40 + 702.83 + 784.48 + 596.48 = 2,124 um of the 2,164 um core with ``unwrap_state``
 (596.48 x 118.78 um) in it, so that macro stands on the east edge in the north-east, turned so
 that its pins face west, and the frame pins sit on the east edge between it and ``frame_buffer``.
 Placement density leaves room for hold and slew repair and for the B stepping, which may add 4%
