@@ -108,6 +108,11 @@ check-floorplan: place
 	@$(call check,placed,$(FLOW)/placed.def,$(FLOW)/check/placed.log); status=$$?; \
 	  grep -E '^(PASS|FAIL|----|note)' $(FLOW)/check/placed.log; exit $$status
 
+check-floorplan-final: final
+	@mkdir -p $(FLOW)/check
+	@$(call check,routed,$(FLOW)/final/$(DESIGN_TOP).def,$(FLOW)/check/final.log); status=$$?; \
+	  grep -E '^(PASS|FAIL|----|note)' $(FLOW)/check/final.log; exit $$status
+
 # a floorplan with sums_q1 turned to face away from its channel and frame_buffer off the grid must fail
 check-floorplan-test: floorplan
 	@mkdir -p $(FLOW)/check

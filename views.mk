@@ -93,10 +93,10 @@ check-views: $(VIEW_GDS) $(VIEW_LEF) $(VIEW_LIBERTY) $(VIEW_SPEF) $(VIEW_NETLIST
 SIGNOFF_OUT ?= build/signoff/frdemod
 SIGNOFF_LOGS ?= build/checks/signoff
 
-# the floorplan rules on the placed design, as check-floorplan judges them, without a make of its own
+# the floorplan rules on the routed design, as check-floorplan-final judges them, without a make of its own
 # because a line that calls make runs even in a dry run and would leave a result in the summary
-signoff_floorplan = mkdir -p $(FLOW)/check && $(call check,placed,$(FLOW)/placed.def,$(FLOW)/check/placed.log) && \
-  grep -E '^(PASS|FAIL|----|note)' $(FLOW)/check/placed.log
+signoff_floorplan = mkdir -p $(FLOW)/check && $(call check,routed,$(FLOW)/final/$(DESIGN_TOP).def,$(FLOW)/check/final.log) && \
+  grep -E '^(PASS|FAIL|----|note)' $(FLOW)/check/final.log
 
 # each check runs to its end whatever the others gave, and leaves a line in the summary
 # usage: $(call signoff_check,name,command)

@@ -4,38 +4,39 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and the
 plan. They worked concrete cases through it and reported the faults below, each with its failing
 case. Every fix is part of the specification. The last column gives the state of the covering
-test or run at the commit that last changed this table.
+test or run at the commit that last changed this table: the bench runs pass in both simulators, and the runs are those of
+``runs/``.
 
 ======  ========  =====================================  ==========================================  ==================================  ===============
 id      severity  failing case                           fix                                         covered by                          state
 ======  ========  =====================================  ==========================================  ==================================  ===============
-DR1     serious   a set switch at boundary B: the lanes  ramp tag {parity, set} from the boundary;   bench run ``calibration``           not yet run
+DR1     serious   a set switch at boundary B: the lanes  ramp tag {parity, set} from the boundary;   bench run ``calibration``           passes
                   refine the ramp closed at B with the   old set locked for D cycles; writes to it
                   new set, or read a set-0 word that     and a second switch not accepted
                   the ring rewrote at B+200
-DR2     serious   ``rst_core_n`` low for one core cycle  a request found high after a core reset     bench runs ``short_core_reset``,    not yet run
+DR2     serious   ``rst_core_n`` low for one core cycle  a request found high after a core reset     bench runs ``short_core_reset``,    passes
                   while the ring holds a write request:  is answered as not accepted; a taken        ``ring_reset``, ``core_reset``
                   the core ignores it and the ring       request completes across a ring reset
                   waits for the acknowledge forever
-DR3     serious   ``unwrap_state`` word 0 after          state-valid bit for each channel, cleared   bench runs ``core_reset``,          not yet run
+DR3     serious   ``unwrap_state`` word 0 after          state-valid bit for each channel, cleared   bench runs ``core_reset``,          passes
                   power-up reaches the frames; a         by the core reset; seen bit for each        ``missing``; four-state reset
                   channel without samples reads stale    channel and bank; first ramp after reset    simulation
                   sums                                   or enable not reported
-DR4     moderate  channel 5 at t and at t+3: port A      three-stage loop stated; forwarding of      bench run ``order``                 not yet run
+DR4     moderate  channel 5 at t and at t+3: port A      three-stage loop stated; forwarding of      bench run ``order``                 passes
                   reads the address port B writes, and   {bank, channel} repeats one to three
                   a two-stage forward loses a product    samples apart
-DR5     moderate  ``frm_ready`` low for 5,000 cycles:    unsent frames discarded and counted at the  bench run ``backpressure``          not yet run
+DR5     moderate  ``frm_ready`` low for 5,000 cycles:    unsent frames discarded and counted at the  bench runs ``backpressure``,        passes
                   ramp n+2 overwrites ramp n's page      next ramp's start; D between the last
-                  before its frames are sent             result of its ramp and the first of the
+                  before its frames are sent             result of its ramp and the first of the     ``switch_edge``
                                                          ramp after next
-DR6     moderate  a quarter-scale tone over 32 samples   products shifted right by 9 bits, so full   bench runs ``long_ramp``,           not yet run
+DR6     moderate  a quarter-scale tone over 32 samples   products shifted right by 9 bits, so full   bench runs ``long_ramp``,           passes
                   saturates full-width 32-bit sums       scale over 65,535 positions fits in 31      ``saturation``
                                                          bits; saturation counted
-DR7     moderate  plan's SRAM figures differ from the    Liberty figures quoted; two delay cells of  placed and routed timing runs;      not yet run
+DR7     moderate  plan's SRAM figures differ from the    Liberty figures quoted; two delay cells of  placed and routed timing runs;      passes
                   kit's slow Liberty (5.31 to 5.38 ns    hold padding budgeted on each data and      hold-buffer share script
                   clock to output, positive MEN/WEN      address pin
                   setup, up to 1.08 ns hold)
-DR8     moderate  north macro row needs 2,124 um of a    ``unwrap_state`` on the east edge, turned   first floorplan run; floorplan      not yet run
+DR8     moderate  north macro row needs 2,124 um of a    ``unwrap_state`` on the east edge, turned   first floorplan run; floorplan      passes
                   2,185 um core with ``unwrap_state``    with its pins west; frame pins between it   check
                   in it                                  and ``frame_buffer``
 ======  ========  =====================================  ==========================================  ==================================  ===============

@@ -11,4 +11,5 @@ run   commit                    stage reached          WNS      TNS       hold  
 ====  ========================  =====================  =======  ========  ======  ========  =====  =======  ==========================
 01    e43163b (two lanes)       synthesis, placement   +0.529   0         -       -         -      777,991  ``01_lane_count.rst``
 02    6f6561b (one lane)        synthesis              -0.781   -         -       -         -      521,310  ``01_lane_count.rst``
+03    255136c (one lane)        route, timing          +0.720   0         +0.060  0         0      663,287  ``02_first_route.rst``
 ====  ========================  =====================  =======  ========  ======  ========  =====  =======  ==========================

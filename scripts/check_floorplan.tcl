@@ -1,7 +1,7 @@
 source [file normalize [file join [file dirname [info script]] .. flow setup.tcl]]
 
 set stage $::env(CHECK_STAGE)
-set stages {floorplan scan grid global placed}
+set stages {floorplan scan grid global placed routed}
 if {$stage ni $stages} {
   error "CHECK_STAGE must be one of $stages"
 }
@@ -250,8 +250,11 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL" && ![$net isSpecial]} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [lsearch $routing_layers [[$shape getTechLayer] getName]] < 0} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [lsearch $routing_layers [$layer getName]] < 0} {
         incr top_wires
       }
     }
@@ -311,6 +314,9 @@ set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match sg13g2_fill_* [$master getName]] || [string match sg13g2_decap_* [$master getName]]} {
+    continue
+  }
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
