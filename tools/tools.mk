@@ -70,7 +70,7 @@ EQ_CONSTANTS := scan_en=0
 EQ_REF = $(EQ_DIR)/in/ref.v
 EQ_REF_FLAGS = $(if $(filter 1,$(EQ_SCAN)),--remove-port $(EQ_SCAN_OUTPUTS))
 EQ_INPUTS = $(SYNTH_SOURCES) $(EQ_NETLIST) tools/equiv_job.py $(STDCELL_LIB_SLOW) $(SRAM_LIB_SLOW)
-EQ_REFERENCE = $(GATESYN) ref --top $(DESIGN_TOP) \
+EQ_REFERENCE = $(GATESYN) ref --top $(DESIGN_TOP) --names flat \
 	$(addprefix --lib ,$(STDCELL_LIB_SLOW) $(SRAM_LIB_SLOW)) \
 	$(addprefix -G ,$(RTL_PARAMETERS)) \
 	$(EQ_REF_FLAGS) --findings $(EQ_REF).findings -o $(EQ_REF) $(SYNTH_SOURCES)
