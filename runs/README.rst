@@ -12,4 +12,6 @@ run   commit                    stage reached          WNS      TNS       hold  
 01    e43163b (two lanes)       synthesis, placement   +0.529   0         -       -         -      777,991  ``01_lane_count.rst``
 02    6f6561b (one lane)        synthesis              -0.781   -         -       -         -      521,310  ``01_lane_count.rst``
 03    255136c (one lane)        route, timing          +0.720   0         +0.060  0         0      663,287  ``02_first_route.rst``
+04    255136c (one lane)        whole sign-off         +0.748   0         +0.063  0         0      663,287  ``04_signoff_run1.rst``
+05    11b62ff (frozen outline)  route, timing          +0.769   0         +0.067  0         0      663,913  ``03_outline_freeze.rst``
 ====  ========================  =====================  =======  ========  ======  ========  =====  =======  ==========================
