@@ -14,4 +14,5 @@ run   commit                    stage reached          WNS      TNS       hold  
 03    255136c (one lane)        route, timing          +0.720   0         +0.060  0         0      663,287  ``02_first_route.rst``
 04    255136c (one lane)        whole sign-off         +0.748   0         +0.063  0         0      663,287  ``04_signoff_run1.rst``
 05    11b62ff (frozen outline)  route, timing          +0.769   0         +0.067  0         0      663,913  ``03_outline_freeze.rst``
+06    1cfe770 (frozen outline)  whole sign-off, OPEN   +0.774   0         +0.077  0         0      663,913  ``05_signoff_run2.rst``
 ====  ========================  =====================  =======  ========  ======  ========  =====  =======  ==========================
