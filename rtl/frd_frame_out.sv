@@ -167,6 +167,13 @@ module frd_frame_out #(
     end
   end
 
+  // a frame is read only after its word is written
+  write_first: assert property (@(posedge clk) disable iff (!rst_n)
+    do_read |-> !(wq_valid && wq_addr == {rd_parity[read_gen], rd_chan[read_gen]}));
+
+  write_wait: assert property (@(posedge clk) disable iff (!rst_n)
+    wq_valid |-> wq_age <= 2'(WAIT));
+
   // write queue
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

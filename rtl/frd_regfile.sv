@@ -265,6 +265,12 @@ module frd_regfile #(
     end
   end
 
+  // the ring raises its request a ring cycle after the command, so the command is steady over the
+  // three core edges up to the one that takes it
+  command_steady: assert property (@(posedge clk) disable iff (!rst_n)
+    state == IDLE && trusted && req_seen && low_seen |->
+      $stable({br_write, br_addr, br_wdata}) && $past($stable({br_write, br_addr, br_wdata})));
+
   assign cal_wdata = {cal_hi, cal_lo};
 
   // counters

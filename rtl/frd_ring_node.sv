@@ -199,6 +199,12 @@ module frd_ring_node (
     end
   end
 
+  // the core sets its response before it raises the acknowledge, so the response is steady over
+  // the three ring edges up to the one that takes it
+  response_steady: assert property (@(posedge clk) disable iff (!rst_n)
+    state == WAIT_ACK && core_up && ack_seen |->
+      $stable({br_ok, br_rdata}) && $past($stable({br_ok, br_rdata})));
+
   // response bytes
   always_comb begin
     case (send_index)
