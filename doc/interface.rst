@@ -75,12 +75,14 @@ Frames of one ramp are sent in channel order, 0 to 127, frame 0 presented in cyc
 after the boundary ``B`` that closed the ramp (``D`` = 9,300, 4,712 or 3,200 for one, two or three
 lanes). A frame is transferred at an edge at which ``frm_valid`` and ``frm_ready`` are both high.
 ``frm_valid`` does not fall, and ``frm_flux`` and ``frm_chan`` do not change, while a frame waits
-for ``frm_ready``. With ``frm_ready`` held high the 128 transfers take place at edges ``B + D + 1``
+for ``frm_ready``, except at the start of the next ramp's frames. With ``frm_ready`` held high the 128 transfers take place at edges ``B + D + 1``
 to ``B + D + 128``, and ``frm_valid`` is low outside those cycles.
 
 At cycle ``B' + D`` of the next reported ramp the unsent frames of the previous ramp are
-discarded and counted in ``DROP_COUNT``. A frame that is presented at that cycle is transferred
-first. A channel that had no sample in its ramp sends its previous flux (zero if it has none) and
+discarded and counted in ``DROP_COUNT``. A frame that waits on the port and is not transferred at
+edge ``B' + D`` is withdrawn and counted with them, and frame 0 of the new ramp is presented in
+cycle ``B' + D`` in its place. With ``frm_ready`` high its transfer is therefore at edge
+``B' + D + 1``, whatever ``frm_ready`` did before. A channel that had no sample in its ramp sends its previous flux (zero if it has none) and
 is counted in ``MISSING_COUNT``.
 
 Register ring
@@ -91,7 +93,8 @@ Bytes travel on the ring at one byte a ``clk_ring`` cycle while ``*_valid`` is h
 address (``0x3C``) is forwarded unchanged: each byte sampled at ``ring_in`` at edge ``e`` is driven
 on ``ring_out`` from edge ``e + 1`` to ``e + 2``. A request addressed to this block is taken off
 the ring, executed, and replaced by a response, which the node sends once the access is complete,
-as 7 bytes on consecutive cycles. The master keeps one request in flight. A packet that arrives
+as 7 bytes on consecutive cycles. The master keeps at most one request outstanding on the whole
+ring, and it sends its next packet only after the response has returned. A packet that arrives
 while the node holds a request of its own, from its first byte until the response's last, is
 discarded. A packet cut short by a new ``sop`` is discarded if it was addressed to this block and
 forwarded as it came otherwise.
@@ -168,7 +171,10 @@ reference generator and any other on    the sample's read goes first; lanes and 
 lane read and a sample with no idle     the sample at the window's last edge is discarded and
 cycle in the window                     counted in ``COLLISION_COUNT``
 unwrap write and frame read on          the frame read goes first; the write waits at most 3
-``frame_buffer``                        cycles, then goes first; frames are unaffected
+``frame_buffer``                        cycles, then goes first; every word is written before
+                                        its frame is read
+frame waiting at ``B' + D`` of the      withdrawn and counted in ``DROP_COUNT``; frame 0 of the
+next ramp                               new ramp is presented in that cycle
 set switch and a write to the old set   requests are taken in ring order; a write before the
                                         switch is done; from the switch until the lock ends a
                                         write is not accepted
@@ -182,4 +188,12 @@ counter increment and ``clear``         clear wins
 core reset during a ring request        the request is answered as not accepted; a calibration
                                         write that the core had completed stays in the SRAM
 ring reset during a core access         the access completes in the core; no response
+ring reset as the core takes a request  the core executes the whole command, since the command
+                                        fields keep their values through a ring reset
+core reset as the ring takes a          the ring node sends the whole response of the request
+response                                finished before the reset, or not accepted; a request
+                                        found waiting after a core reset is refused from the
+                                        core's 32nd cycle after it
+packet directly behind a request for    discarded, for this node or another, until the
+this node                               response's last byte has been sent
 ======================================  ====================================================

@@ -225,15 +225,21 @@ is presented on ``frm_valid``, ``frm_flux`` and ``frm_chan`` in cycle ``B + D``,
 A frame is transferred at each edge at which both ``frm_valid`` and ``frm_ready`` are high. A
 presented frame stays on the port, unchanged, until it is transferred.
 
-At cycle ``B' + D`` of the next reported ramp, closed at ``B'``, the unsent frames of the previous
-ramp are discarded and counted in ``DROP_COUNT``. A frame that is on the port at that cycle is
-not discarded; it stays until transferred, and the new ramp's frames follow it. The window for
-``D`` follows from this rule: ``D`` lies after the last frame write of its ramp and before the
+At cycle ``B' + D`` of the next reported ramp, closed at ``B'``, every frame of the previous ramp
+that has not been transferred is discarded and counted in ``DROP_COUNT``. This includes a frame
+that waits on the port and is not transferred at edge ``B' + D``. It is withdrawn, and frame 0 of
+the new ramp takes its place in cycle ``B' + D``. The offset of frame 0 is therefore fixed whatever
+``frm_ready`` did, and the packetizer, which stamps frames by their offset from the boundary, never
+receives a frame of the previous ramp after ``B' + D``. This withdrawal is the only case in which a
+presented frame changes before it is transferred. The window for ``D`` follows from this rule: ``D`` lies after the last frame write of its ramp and before the
 first frame write of the ramp after next at the shortest ramp, so a page is never overwritten
 while it still holds frames that can be sent.
 
 A frame read has priority on ``frame_buffer``. A waiting unwrap write takes the port once it has
-waited 3 cycles, so no write waits longer. Writes come at least 24 cycles apart.
+waited 3 cycles, so no write waits longer. Writes come at least 24 cycles apart. With one lane the
+last write of a ramp closed at ``B`` is done by ``B + 9,268``, and the frame output starts to read
+that ramp's page at ``B + D - 16``, so no frame is read ahead of its write, even while the previous
+ramp's frames are read in every cycle.
 
 Calibration sets
 ----------------
@@ -294,8 +300,19 @@ response fields are held while the request and the acknowledge are high. Each si
 half. The ring node synchronizes ``rst_core_n`` to see the core in reset, and answers requests for
 this block with the not-accepted status while it is. The core executes a request only after it
 has seen the request low once since its reset. A request that it finds already high after a reset
-is answered as not accepted, so the handshake always completes. A request that the core has taken
+is answered as not accepted, so the handshake always completes. That answer waits until the 32nd
+core cycle after the reset, more than three ring cycles, because a core reset shorter than a ring
+cycle may pass unseen by the ring node, which can then still take the response of the request
+that the core finished before the reset. A request that the core has taken
 completes even if the ring resets, so a write cut by a ring reset is either done or not done.
+
+The command fields (write flag, address and write data) and the response fields (accepted flag
+and read data) have no reset. A ring reset therefore leaves the command of a request in flight as
+it was, and a core that takes the request before it sees the request fall executes the whole
+command. A core reset leaves the response as it was, so the ring node takes either the whole
+response of the request finished before the reset or the not-accepted answer given after it. The ring node writes the
+command fields only while its request is low, and the core writes the response fields only while
+its acknowledge is low.
 
 Clock gates (``sg13g2_slgcp_1``, test enable on ``scan_en``) gate each accumulate slice and each
 lane. Every flip-flop is a scan flip-flop. Scan has eight ``clk_core`` chains and one

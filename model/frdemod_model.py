@@ -31,6 +31,7 @@ RING_RESET_BIT = 1 << 27
 FOREIGN_BIT = 1 << 28
 KEEP_TRAFFIC_BIT = 1 << 29
 HOLD_TRAFFIC_BIT = 1 << 30
+BEHIND_BIT = 1 << 31
 IDLE_LINE = READY_BIT
 
 # counters in register order from 0x20
@@ -173,7 +174,8 @@ def carrier_fields(word):
 class Op:
     """One register ring operation; start is None for a setup operation."""
 
-    def __init__(self, start, cmd, addr, data=0, ff=False, chain=False, note="", mask=MASK32):
+    def __init__(self, start, cmd, addr, data=0, ff=False, chain=False, note="", mask=MASK32,
+                 either=None, cut=None, behind=False):
         self.start = start
         self.cmd = cmd
         self.addr = addr
@@ -182,6 +184,12 @@ class Op:
         self.mask = mask
         self.chain = chain
         self.note = note
+        # either: a second accepted read value; cut: the data of an accepted response to a
+        # request cut by a core reset, which may also be refused; behind: sent directly behind
+        # the previous request and discarded by the node
+        self.either = either
+        self.cut = cut
+        self.behind = behind
         self.status = None
         self.rdata = 0
         self.applied_at = None
@@ -194,6 +202,7 @@ class ModelError(Exception):
 class Result:
     def __init__(self):
         self.frames = []
+        self.ramps = []
         self.events = []
         self.counters = None
         self.edges = 0
@@ -383,6 +392,7 @@ class Frdemod:
                 fluxes.append(self.unwrap_words[channel][0] if self.state_valid[channel] else 0)
                 self.schedule(start + LANE_LATENCY + UNWRAP_DELAY, lambda: self.count(MISSING))
         self.queue.append(PendingRamp(t, fluxes, t + self.offset))
+        self.result.ramps.append((t, fluxes))
 
     def strobe_rise(self, t):
         self.result.events.append(("strobe", t))
@@ -443,6 +453,10 @@ class Frdemod:
     def present(self, t):
         if self.queue and self.queue[0].start == t:
             ramp = self.queue.pop(0)
+            # a frame still waiting on the port is withdrawn with the rest of its ramp
+            if self.port is not None:
+                self.port = None
+                self.count(DROP)
             if self.current is not None and self.current.next < CHANNELS:
                 for _ in range(CHANNELS - self.current.next):
                     self.count(DROP)
@@ -502,6 +516,10 @@ def simulate(lines, ops, lanes=LANES, delay=150):
     due = {}
     last_due = -1
     for index, op in enumerate(ops):
+        if op.behind or op.cut is not None:
+            # the node discards a request behind another, and a core reset clears what a cut one did
+            op.status, op.rdata = op.cmd, 0 if op.cut is None else op.cut
+            continue
         if op.start is not None:
             # operations execute one after the other
             at = max(op.start + (delay(index) if callable(delay) else delay), last_due + 1)

@@ -88,6 +88,7 @@ class Run:
         self.data = {}
         self.ops = []
         self.ring_resets = []
+        self.checks = []
         self.flags = 0
         self.measured = 0
         self.measured_length = 0
@@ -149,11 +150,17 @@ class Run:
         for edge in range(t, t + length):
             self.lines[edge] |= fm.CORE_RESET_BIT
 
-    def ring_reset(self, t, keep=False, hold=False):
+    def ring_reset(self, t, keep=False, hold=False, at_edge=False):
         self.grow(t + 1)
+        if at_edge:
+            keep = hold = True
         self.lines[t] |= (fm.RING_RESET_BIT | (fm.KEEP_TRAFFIC_BIT if keep else 0)
                           | (fm.HOLD_TRAFFIC_BIT if hold else 0))
         self.ring_resets.append(t)
+
+    def behind(self, t):
+        self.grow(t + 1)
+        self.lines[t] |= fm.BEHIND_BIT
 
     def foreign(self, t):
         self.grow(t + 1)
@@ -161,8 +168,8 @@ class Run:
 
     # ring operations
 
-    def op(self, start, cmd, addr, data=0, ff=False, chain=False, note="", mask=fm.MASK32):
-        self.ops.append(Op(start, cmd, addr, data, ff=ff, chain=chain, note=note, mask=mask))
+    def op(self, start, cmd, addr, data=0, **kw):
+        self.ops.append(Op(start, cmd, addr, data, **kw))
 
     def write(self, start, addr, data, **kw):
         self.op(start, WRITE, addr, data, **kw)
@@ -265,13 +272,13 @@ class Run:
 def check_schedule(run, result):
     """Every timed operation keeps its distance from the events it could change."""
     problems = []
-    stimulus = [op for op in run.ops if op.start is not None]
+    stimulus = [op for op in run.ops if op.start is not None and not op.behind]
     for before, after in zip(stimulus, stimulus[1:]):
         gap = after.start - before.start
         if gap < CHAIN_SPACING or (gap < OP_SPACING and not (before.chain and after.chain)):
             problems.append("operations at %d and %d too close" % (before.start, after.start))
     for op in stimulus:
-        if op.ff:
+        if op.ff or op.cut is not None:
             continue
         for kind, t in result.events:
             if op.chain and kind == "strobe":
@@ -283,11 +290,15 @@ def check_schedule(run, result):
         for op in stimulus:
             if not op.ff and op.start <= t < op.start + OP_SPACING:
                 problems.append("ring reset at %d during operation at %d" % (t, op.start))
+    for op in run.ops:
+        if op.cut is not None and (op.cmd, op.addr) == (WRITE, fm.REG_CAL_CTRL):
+            problems.append("calibration access at %d cut by a core reset" % op.start)
     return problems
 
 
 def outcome(result, ops):
-    responses = [(op.status, op.rdata & op.mask) for op in ops if not op.ff]
+    responses = [(op.status, op.rdata & op.mask) for op in ops
+                 if not (op.ff or op.behind or op.either is not None or op.cut is not None)]
     return result.frames, responses, result.counters
 
 
@@ -305,6 +316,8 @@ def evaluate(run):
     for op, (status, rdata) in zip(run.ops, saved):
         op.status, op.rdata = status, rdata
     problems = check_schedule(run, result)
+    for check in run.checks:
+        problems += check(result)
     if problems:
         raise SystemExit("%s: %s" % (run.name, "; ".join(problems[:8])))
     return result
@@ -321,11 +334,15 @@ def write_run(run, result):
     ring = []
     for op in run.ops:
         status = 0xFF if op.ff else op.status
+        flags = ((1 << 24 if op.either is not None else 0) | (1 << 25 if op.cut is not None else 0)
+                 | (1 << 26 if op.behind else 0))
+        expected = 0 if op.ff or op.behind else op.rdata & op.mask
+        mask = 0 if op.ff or op.behind else op.mask
+        if op.either is not None:
+            mask = op.either
         ring += [0xFFFFFFFF if op.start is None else op.start,
-                 (op.cmd << 16) | (op.addr << 8) | status,
-                 op.data,
-                 0 if op.ff else op.rdata & op.mask,
-                 0 if op.ff else op.mask]
+                 flags | (op.cmd << 16) | (op.addr << 8) | status,
+                 op.data, expected, mask]
     frames = []
     for boundary, channel, flux, edge in result.frames:
         frames += [boundary, channel, flux, edge]
@@ -439,6 +456,11 @@ def blanking():
     run.strobe(b3, 1)
     run.strobe(b3 + 2, 3)
 
+    # early strobes while the lanes read the bank of the ramp closed at b6
+    run.strobe(b6 + MIN_RAMP // 2, 3)
+    run.strobe(b6 + MIN_RAMP // 2 + 2000, 5)
+    run.strobe(b6 + MIN_RAMP - 2, 1)
+
     # window moved, then start above stop and start equal to stop, one ramp each
     run.write(b3 + 2850, fm.REG_BLANK, 1000 | (1800 << 16))
     run.read(b3 + 3250, fm.REG_BLANK)
@@ -453,6 +475,7 @@ def blanking():
 
 SWITCH_PLANS = [("release", k) for k in (1, 2, 3, 4)] + [("period", p) for p in (2, 3, 4)] + [("random", 40)]
 EDGE_PLANS = [("release", 0), ("release", 1), ("period", 2)]
+HOLD_PLANS = [(20, 60), (25, 45), (30, 30)]
 
 
 def stall_at_switches(run, boundaries, plans, first, ready_at_switch, rng):
@@ -477,7 +500,8 @@ def backpressure():
     run = Run("backpressure", 404, "random frm_ready, a stall longer than a ramp, stalls at switches")
     run.share_profiles(4)
     run.standard_setup()
-    boundaries = [600 + k * MIN_RAMP for k in range(6 + len(SWITCH_PLANS))]
+    first_hold = 6 + len(SWITCH_PLANS)
+    boundaries = [600 + k * MIN_RAMP for k in range(first_hold + 2 * len(HOLD_PLANS))]
     for b in boundaries:
         run.strobe(b)
     end = run.final_reads(boundaries[-1] + D + 128 + 800)
@@ -489,6 +513,30 @@ def backpressure():
 
     # frames in flight at B + D of the next ramp, but no transfer at that edge
     stall_at_switches(run, boundaries, SWITCH_PLANS, 5, False, random.Random(4041))
+
+    # released shortly before B' + D and high through the next ramp's frames, so the old
+    # ramp is read every cycle while the new ramp's last unwrap writes wait
+    held = []
+    for index, (into, lead) in enumerate(HOLD_PLANS):
+        j = first_hold + 2 * index
+        switch = boundaries[j + 1] + D
+        run.ready(boundaries[j] + D + into, switch - lead, False)
+        run.ready(switch - lead, switch + 200, True)
+        held.append(j)
+
+    def stale_words_differ(result):
+        fluxes = dict(result.ramps)
+        problems = []
+        for j in held:
+            older = fluxes[boundaries[j - 1]]
+            newer = fluxes[boundaries[j + 1]]
+            same = [c for c in range(120, fm.CHANNELS) if older[c] == newer[c]]
+            if same:
+                problems.append("ramps at %d and %d share the flux of channels %s"
+                                % (boundaries[j - 1], boundaries[j + 1], same))
+        return problems
+
+    run.checks.append(stale_words_differ)
     return run
 
 
@@ -768,7 +816,33 @@ def ring_reset():
     run.foreign(t + 2400)
     run.ring_reset(t + 2400, hold=True)
     run.read(t + 2800, fm.REG_STATUS)
-    end = run.final_reads(max(boundaries[-1] + D + 128 + 400, t + 3200))
+
+    # packets directly behind a request (another node's, then a second request for this
+    # node), and another node's packet right after a response
+    t = quiet(t + 3200, 1600, boundaries)
+    run.behind(t)
+    run.read(t, fm.REG_STATUS)
+    run.write(t + 400, fm.REG_CAL_DATA_LO, 0x0F1E2D3C)
+    run.behind(t + 400)
+    run.write(t + 400, fm.REG_BLANK, 100 | (8000 << 16), behind=True)
+    run.read(t + 800, fm.REG_CAL_DATA_LO)
+    run.read(t + 1200, fm.REG_STATUS)
+    run.foreign(t + 1230)
+    run.read(t + 1600, fm.REG_BLANK)
+
+    # ring resets that fall at a core edge, swept from the last byte of a CAL_DATA_LO write
+    # on ring_in past the core's take of it; each write replaces every bit
+    rng = random.Random(9090)
+    t += 2000
+    for offset in range(40, 90):
+        old = rng.getrandbits(32)
+        t = quiet(t, 1020, boundaries)
+        run.write(t, fm.REG_CAL_DATA_LO, old, chain=True)
+        run.write(t + 400, fm.REG_CAL_DATA_LO, ~old, ff=True)
+        run.ring_reset(t + 400 + offset, at_edge=True)
+        run.read(t + 800, fm.REG_CAL_DATA_LO, either=old, chain=True)
+        t += 1020
+    end = run.final_reads(max(boundaries[-1] + D + 128 + 400, t))
     run.nominal(0, end)
     return run
 
@@ -788,6 +862,21 @@ def short_core_reset():
     for addr in (fm.REG_CTRL, fm.REG_STATUS, fm.REG_RAMP_PERIOD, fm.REG_BLANK,
                  fm.REG_CAL_DATA_LO, fm.REG_CAL_DATA_HI, fm.REG_COUNTERS + 8, fm.REG_ID):
         run.read(t, addr)
+        t += OP_SPACING
+
+    # one-cycle core resets swept from the core's take of a request to past the ring's take of
+    # its response, on a read of a written RAMP_PERIOD and on a write
+    rng = random.Random(1011)
+    periods = rng.sample(range(0x1000, 0xF000), 22)
+    for value, offset in zip(periods, range(56, 100, 2)):
+        run.write(t, fm.REG_RAMP_PERIOD, value)
+        t += 520
+        run.read(t, fm.REG_RAMP_PERIOD, cut=value, either=0xFFFF)
+        run.core_reset(t + offset, 1)
+        t += OP_SPACING
+    for offset in range(57, 100, 4):
+        run.write(t, fm.REG_BLANK, rng.getrandbits(32), cut=0)
+        run.core_reset(t + offset, 1)
         t += OP_SPACING
     for addr, value in registers + [(fm.REG_COMMAND, 1), (fm.REG_CTRL, 1)]:
         run.write(t, addr, value)
@@ -815,8 +904,14 @@ def missing():
     run.write(b[3] + MIN_RAMP + 2000, fm.REG_CTRL, 1)
     ramps = b + after
     absent = {1: {3, 17, 64, 100, 127}, 2: {3, 40, 41}, 3: {41}, 6: {100, 17}}
+
+    # channel 5 is never sampled, and channel 9 only from the third reported ramp on
+    def skip(t, channel):
+        ramp = ramp_of(ramps, t)
+        return channel == 5 or (channel == 9 and ramp < 3) or channel in absent.get(ramp, ())
+
     end = run.final_reads(after[-1] + D + 128 + 400)
-    run.nominal(0, end, skip=lambda t, c: c in absent.get(ramp_of(ramps, t), ()))
+    run.nominal(0, end, skip=skip)
     return run
 
 
