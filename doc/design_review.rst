@@ -41,6 +41,49 @@ DR8     moderate  north macro row needs 2,124 um of a    ``unwrap_state`` on the
                   in it                                  and ``frame_buffer``
 ======  ========  =====================================  ==========================================  ==================================  ===============
 
+A second review of the plan worked six more cases through it. Each directed test in the table
+was first run on the design as it stood. There, ``backpressure`` failed on DR12, ``ring_reset``
+and ``short_core_reset`` tripped the bridge assertions of DR10, and the tests of DR9, DR11, DR13
+and DR14 passed, so those cases needed no change of the design. The first fix of DR10 still
+tripped ``response_steady`` in ``short_core_reset``. A one-cycle core reset can fall between two
+ring edges, so the ring node never sees it and may still take the response of the request
+finished before it, while the core, finding the request high, rewrote the response fields for its
+refusal. The refusal now waits.
+
+======  ========  =====================================  ==========================================  ==================================  ===============
+id      severity  failing case                           fix                                         covered by                          state
+======  ========  =====================================  ==========================================  ==================================  ===============
+DR9     serious   ``frm_ready`` released shortly before  held by the design: a waiting unwrap        bench run ``backpressure``          passes
+                  ``B' + D``: the old ramp's frames are  write takes the port after 3 cycles, so     (release at ``B' + D - 60``, -45
+                  read every cycle, the new ramp's last  every write of a ramp lands 16 cycles       and -30, then high); assertion
+                  writes wait, and its reads overtake    before its page is read                     ``write_first``
+                  them and send the older page's flux
+DR10    serious   a ring reset while the core takes a    command and response fields have no         bench runs ``ring_reset`` and       passes
+                  request clears the held command, and   reset; the ring writes the command only     ``short_core_reset`` (reset
+                  a core reset clears the response       with its request low, the core writes the   sweeps across the bridge);
+                  while the ring takes it: zeros or a    response only with its acknowledge low,     assertions ``command_steady`` and
+                  mixture are executed or returned       and a request found high after a core       ``response_steady``
+                                                         reset is refused only from the core's
+                                                         32nd cycle, after the ring has taken any
+                                                         response it saw before the reset
+DR11    serious   an early strobe during the lanes'      held by the specification: an early strobe  bench run ``blanking`` (early       passes
+                  reads reuses the bank that they still  is ignored, the ramp goes on in its bank,   strobes at 4,608, 6,608 and 9,214
+                  read                                   and the lanes finish the earlier ramp       positions, boundary at 9,216)
+DR12    moderate  a frame waits on the port at           the waiting frame is withdrawn and counted  bench runs ``backpressure`` and     passes
+                  ``B' + D``: held, it leaves after      as dropped, and frame 0 of the new ramp is  ``switch_edge``
+                  ``B' + D`` and is stamped with the     presented in cycle ``B' + D``; the only
+                  new ramp's count; withdrawn, it        exception to a steady waiting frame
+                  breaks valid/ready
+DR13    moderate  a channel without samples since        held by the specification and the design:   bench run ``missing`` (channel 5
+                  reset repeats power-up SRAM contents   such a frame is zero, counted as missing,   never sampled, channel 9 from the   passes
+                  as its flux                            and leaves the state not valid              third ramp), in the four-state
+                                                                                                     simulator and from random starts
+DR14    moderate  a packet directly behind a request     the master keeps at most one request        bench run ``ring_reset`` (packets   passes
+                  meets a busy node with no flow         outstanding on the whole ring; a packet     directly behind a request and
+                  control: it may be forwarded into the  that arrives while the node holds a         after its response)
+                  response, held, or lost                request is discarded
+======  ========  =====================================  ==========================================  ==================================  ===============
+
 The review also recomputed, and found to close, the macro area and utilization, the west stack
 (948 um with two 200 um channels), the pin counts on each edge, the lane cycle budget
 (64 x 72 = 4,608 cycles with no spare cycle), the idle-cycle bandwidth (2 of 8 idle cycles in

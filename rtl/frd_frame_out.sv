@@ -67,6 +67,7 @@ module frd_frame_out #(
   entry_t      head;
   logic        head_ready;
   logic        free;
+  logic        withdraw;
   logic        load;
   logic [7:0]  loaded;
   logic [7:0]  drop_left;
@@ -284,8 +285,10 @@ module frd_frame_out #(
   end
 
   assign head_ready = go_live ? (held[!live_gen] != '0) : (stored != '0 && head.gen == live_gen);
+  // at the switch a frame that still waits is withdrawn, so that frame 0 keeps its fixed offset
   assign free = !frm_valid || frm_ready;
-  assign load = free && head_ready;
+  assign withdraw = go_live && frm_valid && !frm_ready;
+  assign load = (free || go_live) && head_ready;
 
   always_ff @(posedge clk) begin
     if (stage_valid[2]) begin
@@ -353,7 +356,7 @@ module frd_frame_out #(
     if (!rst_n) begin
       frm_valid <= 1'b0;
     end else begin
-      frm_valid <= load || (frm_valid && !frm_ready);
+      frm_valid <= load || (frm_valid && !frm_ready && !go_live);
     end
   end
 
@@ -376,7 +379,7 @@ module frd_frame_out #(
       drop_inc <= drop_left != 8'd0;
       if (go_live) begin
         if (live_valid) begin
-          drop_left <= drop_idle;
+          drop_left <= drop_idle + 8'(withdraw);
         end
         loaded <= 8'(load);
       end else begin

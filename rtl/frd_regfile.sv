@@ -47,8 +47,9 @@ module frd_regfile #(
   state_t state;
 
   logic        req_seen;
-  logic [1:0]  settle;
+  logic [4:0]  settle;
   logic        trusted;
+  logic        quiet;
   logic        low_seen;
   logic        dropped;
 
@@ -81,13 +82,18 @@ module frd_regfile #(
   // the synchronizer shows zero until it has sampled the pin twice
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      settle <= 2'd0;
-    end else if (!trusted) begin
-      settle <= settle + 2'd1;
+      settle <= 5'd0;
+    end else if (!quiet) begin
+      settle <= settle + 5'd1;
     end
   end
 
-  assign trusted = settle == 2'd3;
+  assign trusted = settle >= 5'd3;
+
+  // a request found high after a reset is refused only once the ring node has had more than three
+  // ring cycles to take a response that it saw before the reset, so that the refusal never
+  // rewrites the response fields while the ring may be reading them
+  assign quiet = settle == 5'd31;
 
   // decode
   assign busy = switch_pending || set_locked;
@@ -148,6 +154,17 @@ module frd_regfile #(
     end
   end
 
+  // response fields, kept through a core reset because the ring may still be taking them
+  always_ff @(posedge clk) begin
+    if (state == IDLE && quiet && req_seen && !low_seen) begin
+      br_ok <= 1'b0;
+      br_rdata <= 32'd0;
+    end else if (state == EXECUTE) begin
+      br_ok <= accept;
+      br_rdata <= (!cmd_write && accept) ? read_value : 32'd0;
+    end
+  end
+
   // core half of the handshake
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -155,8 +172,6 @@ module frd_regfile #(
       low_seen <= 1'b0;
       dropped <= 1'b0;
       br_ack <= 1'b0;
-      br_ok <= 1'b0;
-      br_rdata <= 32'd0;
       cmd_write <= 1'b0;
       cmd_addr <= 8'd0;
       cmd_data <= 32'd0;
@@ -189,17 +204,13 @@ module frd_regfile #(
               cmd_addr <= br_addr;
               cmd_data <= br_wdata;
               state <= EXECUTE;
-            end else begin
-              br_ok <= 1'b0;
-              br_rdata <= 32'd0;
+            end else if (quiet) begin
               state <= ANSWER;
             end
           end
         end
 
         EXECUTE: begin
-          br_ok <= accept;
-          br_rdata <= (!cmd_write && accept) ? read_value : 32'd0;
           if (cmd_write && cmd_addr == 8'h03) begin
             switch_req <= do_switch;
             count_clear <= cmd_data[1];

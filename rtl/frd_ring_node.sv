@@ -138,14 +138,21 @@ module frd_ring_node (
 
   assign bridge_free = ack_low == 2'd3;
 
+  // command fields, kept through a ring reset because the core may still be taking them
+  always_ff @(posedge clk) begin
+    if (state == RECEIVE && req_done) begin
+      // the last data byte is still in the input register
+      br_write <= req_cmd == WRITE_CMD;
+      br_addr <= req_addr;
+      br_wdata <= {req_upper, in_data};
+    end
+  end
+
   // request and response
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= RECEIVE;
       br_req <= 1'b0;
-      br_write <= 1'b0;
-      br_addr <= 8'd0;
-      br_wdata <= 32'd0;
       status <= 8'd0;
       reply <= 32'd0;
       send_index <= 3'd0;
@@ -154,10 +161,6 @@ module frd_ring_node (
         RECEIVE: begin
           send_index <= 3'd0;
           if (req_done) begin
-            // the last data byte is still in the input register
-            br_write <= req_cmd == WRITE_CMD;
-            br_addr <= req_addr;
-            br_wdata <= {req_upper, in_data};
             status <= req_cmd | 8'h80;
             reply <= 32'd0;
             state <= (req_known && core_up) ? ISSUE : SEND;
