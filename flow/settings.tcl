@@ -106,8 +106,10 @@ set sram_clock_delay sg13g2_buf_2
 # global route
 # the via stacks from the rails to each TopMetal1 strap take most Metal2 tracks in the strap's
 # gcell column, where 0.65 on Metal2 left one edge over capacity, and horizontal wires leaving the
-# middle band crowd the north-east corner of sums_q2, where 0.5 on Metal3 left one edge over
-set route_adjustment {Metal2 0.55 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+# middle band crowd the north-east corner of sums_q2, where 0.5 on Metal3 left one edge over;
+# the north channel's wires turn south past the south-east corner of sums_q1, where 0.55 on
+# Metal2 left one edge over by one track
+set route_adjustment {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set route_setup_margin 0.1
