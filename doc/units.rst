@@ -89,7 +89,8 @@ Register file and ring
 ``frd_ring_node`` (``clk_ring``) holds ``br_req``, ``br_write``, ``br_addr[7:0]`` and
 ``br_wdata[31:0]``, and takes ``br_ack``, ``br_ok`` and ``br_rdata[31:0]`` through its own
 synchronizer on ``br_ack``. ``frd_regfile`` synchronizes ``br_req`` and holds its response fields
-stable while ``br_ack`` is high. The ring node also synchronizes ``rst_core_n``. The register file
+stable while ``br_ack`` is high. Neither side resets its fields, so that a reset of one domain
+never changes what the other is taking. The ring node also synchronizes ``rst_core_n``. The register file
 gives ``enable``, ``ramp_period``, ``blank_start``, ``blank_stop``, ``switch_req`` and the
 calibration request, and counts ``sat_inc[3:0]``, ``missing_inc``, ``drop_inc``, ``early_inc``,
 ``collision_inc`` and ``ramp_inc``.

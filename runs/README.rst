@@ -15,4 +15,8 @@ run   commit                    stage reached          WNS      TNS       hold  
 04    255136c (one lane)        whole sign-off         +0.748   0         +0.063  0         0      663,287  ``04_signoff_run1.rst``
 05    11b62ff (frozen outline)  route, timing          +0.769   0         +0.067  0         0      663,913  ``03_outline_freeze.rst``
 06    1cfe770 (frozen outline)  whole sign-off, OPEN   +0.774   0         +0.077  0         0      663,913  ``05_signoff_run2.rst``
+07    52c7401 (frozen outline)  make signoff, OPEN     +0.774   0         +0.077  0         0      664,284  ``06_make_signoff.rst``
+08    uncommitted (fixes)       global route, stopped  -        -         -       1         -      -        ``07_second_review.rst``
+09    3353f84 (review fixes)    route, timing          +0.747   0         +0.049  0         0      663,468  ``07_second_review.rst``
+10    3353f84 (review fixes)    make signoff, OPEN     +0.697   0         +0.057  0         0      663,468  ``07_second_review.rst``
 ====  ========================  =====================  =======  ========  ======  ========  =====  =======  ==========================
