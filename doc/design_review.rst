@@ -74,8 +74,8 @@ DR12    moderate  a frame waits on the port at           the waiting frame is wi
                   ``B' + D`` and is stamped with the     presented in cycle ``B' + D``; the only
                   new ramp's count; withdrawn, it        exception to a steady waiting frame
                   breaks valid/ready
-DR13    moderate  a channel without samples since        held by the specification and the design:   bench run ``missing`` (channel 5
-                  reset repeats power-up SRAM contents   such a frame is zero, counted as missing,   never sampled, channel 9 from the   passes
+DR13    moderate  a channel without samples since        held by the specification and the design:   bench run ``missing`` (channel 5    passes
+                  reset repeats power-up SRAM contents   such a frame is zero, counted as missing,   never sampled, channel 9 from the
                   as its flux                            and leaves the state not valid              third ramp), in the four-state
                                                                                                      simulator and from random starts
 DR14    moderate  a packet directly behind a request     the master keeps at most one request        bench run ``ring_reset`` (packets   passes
