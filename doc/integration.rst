@@ -51,8 +51,8 @@ the workload's power, is 0.062% of the supply, so nearly all of the 3% budget is
 whose drop adds to it.
 
 The abstract carries antenna data for every signal pin. The block has no metal fill, and the
-kit's density rules and extra DRC rules were not run on it, so fill and those checks are left to
-the top. The SRAMs are black boxes to the block's DRC and LVS.
+kit's density rules were not run on it, so fill and the density check are left to the top. The
+kit's main and extra DRC rules are clean on the block. The SRAMs are black boxes to the block's DRC and LVS.
 
 Clocks, modes and resets
 ------------------------

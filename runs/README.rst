@@ -19,4 +19,5 @@ run   commit                    stage reached          WNS      TNS       hold  
 08    uncommitted (fixes)       global route, stopped  -        -         -       1         -      -        ``07_second_review.rst``
 09    3353f84 (review fixes)    route, timing          +0.747   0         +0.049  0         0      663,468  ``07_second_review.rst``
 10    3353f84 (review fixes)    make signoff, OPEN     +0.697   0         +0.057  0         0      663,468  ``07_second_review.rst``
+11    3353f84 (review fixes)    DRC, extra rules, 0    -        -         -       -         -      663,468  ``08_extra_rules.rst``
 ====  ========================  =====================  =======  ========  ======  ========  =====  =======  ==========================

@@ -83,8 +83,8 @@ scheme = "qualified"
 from = ["u_regs.br_ok", "u_regs.br_rdata"]
 reason = "response fields, held by the core while the acknowledge is high and taken by the ring node only after its synchronized acknowledge rises"
 
-# the kit's extra DRC rules on this 2.4 mm2 die had not finished after 110 minutes on one core each,
-# while the main rules (front end, back end, wells) ran clean; a release of over 10,000 cells leaves
-# them out as well
+# the kit's extra DRC rules take 142 minutes on this die, 138 of them in the latch-up rules LU.c
+# and LU.c1 on one core, against 16 for the main rules; they ran clean on run 10's layout from a
+# copy of this configuration, and a release of over 10,000 cells leaves them out as well
 [decks]
 extra_rules = false

@@ -1,0 +1,33 @@
+The kit's extra DRC rules on run 10
+===================================
+
+The sign-off configuration leaves the kit's extra DRC rules out (``extra_rules = false``),
+because in sign-off run 1 they had not finished after 110 minutes. To learn which of them are
+slow and whether the layout meets the rest, sign-off's ``drc`` check ran once more on run 10's
+GDS (commit 3353f84) from a local copy of the configuration with ``extra_rules = true`` and a
+longer time-out (``patience = 12``). The copy is not part of the repository, and the committed
+configuration is unchanged.
+
+Sign-off split the extra rules into six parts and ran four at a time, next to the main rules.
+The check passed (``PASS drc 3 of 3 items passed, 8548 s``) with no marker of any rule.
+
+==============================  ===========  =======
+part                            time         markers
+==============================  ===========  =======
+main rules: front end           32 min       0
+main rules: back end            33 min       0
+main rules: wells               27 min       0
+extra part 1                    12 min       0
+extra part 2                    12 min       0
+extra part 5                    20 min       0
+extra part 3                    25 min       0
+extra part 0                    84 min       0
+extra part 4 (LU.c, LU.c1)      138 min      0
+==============================  ===========  =======
+
+Part 4 holds only the latch-up rules LU.c and LU.c1, the longest extension of an abutted well
+or substrate tie beyond its contact, and it alone took 138 minutes on one core. The whole check
+took 142 minutes, against 16 minutes for the main rules in run 10, so the configuration keeps
+``extra_rules = false`` for the whole run, and the extra rules are run this way after a change of
+the layout. The main rules took longer here than in run 10 because seven deck runs shared the
+machine. Density was not checked.
