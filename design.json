@@ -88,7 +88,7 @@
     ]
   },
   "goal": {
-    "figure": "bench_max_frame_latency_cycles",
+    "figure": "bench_frame_latency_cycles",
     "claimed": null
   },
   "lineage": {
