@@ -5,7 +5,7 @@
 set -u
 
 cd "$(dirname "$0")/.."
-out=build/xcheck
+out=${XCHECK_OUT:-build/xcheck}
 mkdir -p "$out"
 models="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 cells="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v"

@@ -5,7 +5,7 @@
 set -u
 
 cd "$(dirname "$0")/.."
-out=build/checks/scan
+out=${SCAN_OUT:-build/checks/scan}
 flow=${FLOW_RESULTS:-build/flow}
 pnr=${PNR_EXE:-laypnr}
 simulator=${SIM:-poppy sim}
