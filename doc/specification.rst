@@ -384,6 +384,83 @@ register ring, test        south    ``clk_ring``, ``rst_ring_n``, ``ring_*``,
                                     ``scan_*``
 =========================  =======  ============================================
 
+Size by unit
+~~~~~~~~~~~~
+
+The plan allowed about 31,000 placed cells, and the placed design of run 10 has 42,223. The table
+below gives the cells and standard-cell area of each unit in the netlist synthesized from the RTL
+of commit 3353f84, the commit of run 10 (one lane, RTL unchanged since commit 6afbe32). The placed
+columns count the same instances in the routed netlist that the layout flow built from that
+netlist with run 10's settings, which has run 10's 42,223 cells and 663,468 um2. A unit's placed
+figure holds the instances that the layout keeps, as scan flip-flops or resized cells, and the
+cells that only the layout adds have rows of their own. Areas are LEF sizes, as in the layout's
+figures. The synthesis report takes the Liberty areas and gives 525,949 um2, because
+``sg13g2_a22oi_1`` is 0.038 um2 larger in the LEF.
+
+The read-ahead queue is not a module, so its row is found from the netlist's connections. It holds
+the queue registers (24 entries of 33 bits), the read multiplexer up to the head entry, and every
+cell of the frame output whose outputs go only into these, such as the write enables and the
+buffers of the read data. The queue's pointers and counters stay in the frame output's row. The
+layout gives every tied macro pin a tie cell of its own and removes the wrappers' buffers, which
+fanned out the two synthesized ties.
+
+.. size table begin
+.. written by scripts/size_by_unit.py, do not edit by hand
+
+=================================  ==========================  ======  =======  ============  ==========
+unit                               instance                    cells   um2      placed cells  placed um2
+=================================  ==========================  ======  =======  ============  ==========
+accumulate slices (4)              ``u_accum_*``                6,852  106,614         6,528     119,055
+sample-seen bits                   ``u_seen``                     918   18,024           834      20,996
+input and ramp timer               ``u_input``                    227    6,349           222       7,855
+reference generator                ``u_refgen``                 2,013   29,615         1,954      33,029
+its sine tables (2)                ``u_refgen.u_sincos_*``      3,905   43,420         3,818      45,638
+lane scheduler                     ``u_sched``                  1,797   37,890         1,680      44,984
+lane, Newton datapath and control  ``gen_lane[0].u_lane``       7,201   88,136         6,711      91,116
+lane, CORDIC                       ``u_lane.u_cordic``            941   11,200           875      11,494
+lane, sine table                   ``u_lane.u_sincos``          1,989   22,128         1,934      23,068
+unwrap                             ``u_unwrap``                 1,352   29,887         1,281      35,497
+frame output                       ``u_frame``                  1,189   21,317         1,135      24,796
+read-ahead queue                   in ``u_frame``               3,596   63,147         3,052      70,029
+register file                      ``u_regs``                   1,857   31,237         1,736      35,256
+ring node                          ``u_ring``                     578   11,195           537      13,046
+SRAM wrappers (8)                  around ``u_macro``             260    1,887             0           0
+clock gates (5)                    ``u_cg``, ``u_clock_gate``       5      154             5         154
+synchronizers (5)                  ``u_rst_*``, ``u_*_sync``       10      490            10         637
+top level                          ``frdemod``                    376    3,442           316       2,981
+hold repair at SRAM inputs                                                               956      14,454
+hold repair elsewhere                                                                     43         572
+clock tree buffers                                                                     1,564      18,407
+port buffers                                                                              90         691
+repair buffers                                                                         4,909      34,290
+setup repair, remapped gates                                                             336       3,110
+tie cells                                                                              1,696      12,309
+antenna diodes                                                                             1           5
+---------------------------------  --------------------------  ------  -------  ------------  ----------
+standard cells                                                 35,066  526,132        42,223     663,468
+SRAM macros (LEF size)             ``u_macro``                      8  691,766             8     691,766
+=================================  ==========================  ======  =======  ============  ==========
+
+The queue row holds 792 registers, 529 cells of the read multiplexer and 2,275 cells whose outputs
+go only into these. Scan flip-flops replace every register in place, which adds 74,111 um2 to the
+placed area of the units and no cell. The layout removes 2,438 synthesized cells (20,434 um2), 2,125
+of them buffers and inverters, and places its own repair buffers.
+
+.. size table end
+
+The table is written by ``scripts/size_by_unit.py`` from the two netlists and the kit's LEF views:
+
+::
+
+    python3 scripts/size_by_unit.py build/synth/frdemod.v build/flow/final/frdemod.v \
+        --update doc/specification.rst
+
+Besides the four accumulate slices, the largest units are the lane with its CORDIC and sine table,
+the reference generator's two sine tables and the read-ahead queue. The layout adds about a fifth
+to the synthesized cells, mostly repair buffers, tie cells, the clock trees and hold repair. The
+hold repair at the SRAM inputs comes close to the 14,000 um2 of delay cells budgeted under
+Memories.
+
 Power grid and routing
 ----------------------
 
