@@ -114,6 +114,34 @@ foreach {key side} $macro_facing {
     pass macro "$key [$inst getOrient] at [um [$box xMin]] [um [$box yMin]], pins face $side"
   }
 }
+
+# after an ECO, every macro keeps the place and orientation that it has in the start layout;
+# the start's DEF names orientations as DEF does (FS), the database as transforms (MX)
+if {[info exists ::env(CHECK_REFERENCE_DEF)]} {
+  set file [open $::env(CHECK_REFERENCE_DEF)]
+  set reference [read $file]
+  close $file
+  foreach inst $macros {
+    set key [macro_key $inst]
+    set pattern "\n\\s*- [regsub -all {[][{}()*+?.\\^$|]} [$inst getName] {\\&}] "
+    set line ""
+    if {[regexp -indices -- $pattern $reference found]} {
+      set start [lindex $found 0]
+      set line [string range $reference $start [string first ";" $reference $start]]
+    }
+    if {![regexp {\+ (?:FIXED|PLACED|LOCKED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)} $line -> x y orient]} {
+      failed reference "$key is not placed in $::env(CHECK_REFERENCE_DEF)"
+      continue
+    }
+    set orient [string map {FN MY FS MX FW MXR90 FE MYR90 N R0 S R180 W R90 E R270} $orient]
+    lassign [$inst getLocation] here_x here_y
+    if {$x != $here_x || $y != $here_y || $orient ne [$inst getOrient]} {
+      failed reference "$key [$inst getOrient] at [um $here_x] [um $here_y], the start has $orient at [um $x] [um $y]"
+    } else {
+      pass reference "$key [$inst getOrient] at [um $here_x] [um $here_y], as in the start"
+    }
+  }
+}
 foreach first $macros {
   foreach second $macros {
     if {[string compare [$first getName] [$second getName]] >= 0} {
