@@ -1,9 +1,16 @@
 # views
 VIEWS ?= build/views
-FINAL_DB := $(FLOW)/10_final.odb
-FINAL_DEF := $(FLOW)/final/$(DESIGN_TOP).def
-FINAL_GDS := $(FLOW)/final/$(DESIGN_TOP).gds
-FINAL_NETLIST := $(FLOW)/final/$(DESIGN_TOP).v
+VIEW_FLOW ?= $(FLOW)
+VIEW_STAGE ?= 10_final
+VIEW_TARGET ?= final
+VIEW_SDC_FUNC ?= $(SDC_FUNC)
+VIEW_SDC_SHIFT ?= $(SDC_SHIFT)
+# constraints that the mode's files source, copied beside them
+VIEW_SDC_SOURCED ?=
+FINAL_DB := $(VIEW_FLOW)/$(VIEW_STAGE).odb
+FINAL_DEF := $(VIEW_FLOW)/final/$(DESIGN_TOP).def
+FINAL_GDS := $(VIEW_FLOW)/final/$(DESIGN_TOP).gds
+FINAL_NETLIST := $(VIEW_FLOW)/final/$(DESIGN_TOP).v
 VIEW_CORNERS := slow typ fast
 VIEW_LIBS_slow = $(STDCELL_LIB_SLOW) $(SRAM_LIB_SLOW)
 VIEW_LIBS_typ = $(STDCELL_LIB_TYP) $(SRAM_LIB_TYP)
@@ -14,7 +21,7 @@ VIEW_LEF := $(VIEWS)/lef/$(DESIGN_TOP).lef
 VIEW_LIBERTY := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lib/$(DESIGN_TOP)_$(corner).lib)
 VIEW_SPEF := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/spef/$(DESIGN_TOP)_$(corner).spef)
 VIEW_NETLIST := $(VIEWS)/verilog/$(DESIGN_TOP).v
-VIEW_SDC := $(VIEWS)/sdc/$(notdir $(SDC_FUNC)) $(VIEWS)/sdc/$(notdir $(SDC_SHIFT))
+VIEW_SDC := $(foreach sdc,$(VIEW_SDC_SOURCED) $(VIEW_SDC_FUNC) $(VIEW_SDC_SHIFT),$(VIEWS)/sdc/$(notdir $(sdc)))
 MODEL_SDC := $(VIEWS)/work/$(DESIGN_TOP)_model.sdc
 
 # every script of a view keeps its scratch files in work/, away from the flow's results
@@ -34,7 +41,7 @@ views-sdc: $(VIEW_SDC)
 
 # a missing layout is built by the flow, and a view never reruns a stage by itself
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST) &:
-	$(MAKE) final
+	$(MAKE) $(VIEW_TARGET)
 
 $(VIEW_GDS): $(FINAL_GDS)
 	@mkdir -p $(dir $@)
@@ -57,10 +64,12 @@ $(VIEW_SPEF) &: $(FINAL_DB) flow/view_parasitics.tcl flow/setup.tcl flow/setting
 	$(view_env) VIEW_SPEF_DIR=$(VIEWS)/spef $(call pnr,flow/view_parasitics.tcl,$(VIEWS)/logs/spef.log)
 
 # the port drivers are left out of the model's constraints, because a driving cell on the clock
-# port would be counted into every arc of the model and the top would read hold too optimistically
-$(MODEL_SDC): $(SDC_FUNC)
+# port would be counted into every arc of the model and the top would read hold too optimistically;
+# sourced files are written in ahead of the file that sources them
+$(MODEL_SDC): $(VIEW_SDC_SOURCED) $(VIEW_SDC_FUNC)
 	@mkdir -p $(dir $@)
-	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+	cat $(filter %_func.sdc,$(VIEW_SDC_SOURCED)) $(VIEW_SDC_FUNC) \
+	  | grep -v -e '^[[:space:]]*set_driving_cell' -e '^source \[file join' > $@
 	@! grep -q set_driving_cell $@ || { echo "$@ still sets a driving cell"; exit 1; }
 
 $(VIEWS)/lib/$(DESIGN_TOP)_%.lib: $(FINAL_DB) $(VIEWS)/spef/$(DESIGN_TOP)_%.spef $(MODEL_SDC) flow/view_timing.tcl flow/setup.tcl flow/settings.tcl
@@ -75,7 +84,7 @@ check-views: $(VIEW_GDS) $(VIEW_LEF) $(VIEW_LIBERTY) $(VIEW_SPEF) $(VIEW_NETLIST
 	@mkdir -p $(VIEWS)/logs
 	@cmp -s $(VIEW_GDS) $(FINAL_GDS) || { echo "check-views: $(VIEW_GDS) differs from $(FINAL_GDS)"; exit 1; }
 	@cmp -s $(VIEW_NETLIST) $(FINAL_NETLIST) || { echo "check-views: $(VIEW_NETLIST) differs from $(FINAL_NETLIST)"; exit 1; }
-	@for sdc in $(SDC_FUNC) $(SDC_SHIFT); do \
+	@for sdc in $(VIEW_SDC_SOURCED) $(VIEW_SDC_FUNC) $(VIEW_SDC_SHIFT); do \
 	  cmp -s $$sdc $(VIEWS)/sdc/$$(basename $$sdc) || { echo "check-views: $(VIEWS)/sdc/$$(basename $$sdc) differs from $$sdc"; exit 1; }; \
 	done
 	@python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); top = layout.top_cell(); \
@@ -89,35 +98,60 @@ check-views: $(VIEW_GDS) $(VIEW_LEF) $(VIEW_LIBERTY) $(VIEW_SPEF) $(VIEW_NETLIST
 	    $(call view,flow/view_check.tcl,$(VIEWS)/logs/check_spef_$(corner).log) && \
 	  grep -E '^spef ' $(VIEWS)/logs/check_spef_$(corner).log && ) true
 
-# sign-off
-SIGNOFF_OUT ?= build/signoff/frdemod
-SIGNOFF_LOGS ?= build/checks/signoff
+# clock arrival at the registers of each port group, one corner a session
+PORT_CLOCKS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/port_clocks/$(DESIGN_TOP)_$(corner).rpt)
 
-# the floorplan rules on the routed design, as check-floorplan-final judges them, without a make of its own
+.PHONY: port-clocks
+
+port-clocks: $(PORT_CLOCKS)
+	@cat $^
+
+$(VIEWS)/port_clocks/$(DESIGN_TOP)_%.rpt: $(FINAL_DB) $(VIEW_SDC_SOURCED) $(VIEW_SDC_FUNC) scripts/port_clocks.tcl flow/setup.tcl flow/settings.tcl
+	@mkdir -p $(dir $@) $(VIEWS)/logs
+	$(view_env) VIEW_CORNER=$* VIEW_SDC=$(VIEW_SDC_FUNC) VIEW_REPORT=$@ \
+	  $(call pnr,scripts/port_clocks.tcl,$(VIEWS)/logs/port_clocks_$*.log)
+
+# sign-off
+SIGNOFF_LOGS ?= build/checks/signoff
+# --record renews runs/signoff.csv, --release applies the release bars
+SIGNOFF_FLAGS ?=
+
+# the floorplan rules on a routed design, as check-floorplan-final judges them, without a make of its own
 # because a line that calls make runs even in a dry run and would leave a result in the summary
-signoff_floorplan = mkdir -p $(FLOW)/check && $(call check,routed,$(FLOW)/final/$(DESIGN_TOP).def,$(FLOW)/check/final.log) && \
-  grep -E '^(PASS|FAIL|----|note)' $(FLOW)/check/final.log
+# usage: $(call signoff_floorplan,flow results,environment)
+signoff_floorplan = mkdir -p $(1)/check && \
+  $(2) CHECK_STAGE=routed CHECK_DEF=$(1)/final/$(DESIGN_TOP).def FLOW_RESULTS=$(1)/check \
+  $(call pnr,scripts/check_floorplan.tcl,$(1)/check/final.log) && grep -E '^(PASS|FAIL|----|note)' $(1)/check/final.log
 
 # each check runs to its end whatever the others gave, and leaves a line in the summary
 # usage: $(call signoff_check,name,command)
 signoff_check = @mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); \
   if ( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then result=PASS; else result=FAIL; fi; \
   tail -3 $(SIGNOFF_LOGS)/$(1).log; \
-  printf '%-4s  %-20s %6d s   %s\n' $$result $(1) $$(( $$(date +%s) - start )) $(SIGNOFF_LOGS)/$(1).log \
+  printf '%-4s  %-22s %6d s   %s\n' $$result $(1) $$(( $$(date +%s) - start )) $(SIGNOFF_LOGS)/$(1).log \
     | tee -a $(SIGNOFF_LOGS)/summary.txt
+
+# the whole sign-off and the own checks of one stepping
+# usage: $(call signoff_stepping,name,configuration,flow results,floorplan environment)
+define signoff_stepping
+$(call signoff_check,$(1)-signoff-run,signoff run signoff/$(2).toml $(SIGNOFF_FLAGS) --out build/signoff/$(2))
+$(call signoff_check,$(1)-scan-shift,SCAN_OUT=build/checks/scan_$(1) tools/scan_shift.sh $(3)/final/$(DESIGN_TOP).v)
+$(call signoff_check,$(1)-scan-shift-test,SCAN_OUT=build/checks/scan_$(1) tools/scan_shift.sh --self-test $(3)/final/$(DESIGN_TOP).v)
+$(call signoff_check,$(1)-hold-share,python3 scripts/hold_share.py $(3)/final/$(DESIGN_TOP).def --lef $(STDCELL_LEF))
+$(call signoff_check,$(1)-hold-share-test,python3 scripts/hold_share.py --self-test $(3)/final/$(DESIGN_TOP).def --lef $(STDCELL_LEF))
+$(call signoff_check,$(1)-reset-xcheck,XCHECK_OUT=build/checks/xcheck_$(1) tools/reset_xcheck.sh $(3)/final/$(DESIGN_TOP).v)
+$(call signoff_check,$(1)-reset-xcheck-test,XCHECK_OUT=build/checks/xcheck_$(1) tools/reset_xcheck.sh --self-test)
+$(call signoff_check,$(1)-floorplan,$(call signoff_floorplan,$(3),$(4)))
+endef
 
 signoff:
 	$(MAKE) synth
 	$(MAKE) final
 	$(MAKE) views
+	$(MAKE) eco-gds
+	$(MAKE) views-b
 	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/summary.txt
-	$(call signoff_check,signoff-run,signoff run signoff/frdemod.toml --out $(SIGNOFF_OUT))
-	$(call signoff_check,scan-shift,tools/scan_shift.sh)
-	$(call signoff_check,scan-shift-test,tools/scan_shift.sh --self-test)
-	$(call signoff_check,hold-share,python3 scripts/hold_share.py $(FINAL_DEF) --lef $(STDCELL_LEF))
-	$(call signoff_check,hold-share-test,python3 scripts/hold_share.py --self-test $(FINAL_DEF) --lef $(STDCELL_LEF))
-	$(call signoff_check,reset-xcheck,tools/reset_xcheck.sh)
-	$(call signoff_check,reset-xcheck-test,tools/reset_xcheck.sh --self-test)
-	$(call signoff_check,floorplan,$(signoff_floorplan))
+	$(call signoff_stepping,a,frdemod,$(FLOW),)
+	$(call signoff_stepping,b,frdemod_b,$(ECO),CHECK_REFERENCE_DEF=$(ECO_START_DEF))
 	@echo "signoff summary:"; cat $(SIGNOFF_LOGS)/summary.txt
 	@! grep -q '^FAIL' $(SIGNOFF_LOGS)/summary.txt
