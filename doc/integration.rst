@@ -54,6 +54,42 @@ The abstract carries antenna data for every signal pin. The block has no metal f
 kit's density rules were not run on it, so fill and the density check are left to the top. The
 kit's main and extra DRC rules are clean on the block. The SRAMs are black boxes to the block's DRC and LVS.
 
+Power
+-----
+
+In ``func`` the sign-off workload draws 40.3 mW (est.) at the typical corner, 33.6 mA (est.)
+from the 1.2 V supply (run 10). The workload streams samples in only 30% of its cycles and
+spends the rest on reset and the register setup, so this is an average and not the streaming
+power. Figures marked (est.) rest on the kit's SRAM Liberty or its datasheets. The power tool
+counts a macro's accesses only in part, because it treats the macro's enables as independent
+signals. For the supply, a pessimistic figure adds to each macro the largest access energy that
+the kit states for it (the write-through at the fast corner) on every port in every cycle at
+144 MHz, plus 25% (run 12).
+
+========================  ====================  =====================
+part                      workload (run 10)     pessimistic (run 12)
+========================  ====================  =====================
+registers                 23.9 mW               23.9 mW
+clock network             10.2 mW               10.2 mW
+combinational logic       2.9 mW                2.9 mW
+SRAM macros               3.3 mW (est.)         125.3 mW (est.)
+total                     40.3 mW (est.)        162.3 mW (est.)
+supply current            33.6 mA (est.)        135.3 mA (est.)
+========================  ====================  =====================
+
+The pessimistic figure gives each of the four sum SRAMs 17 mW (est.), ``cal_carrier`` and
+``cal_curve`` 16.5 mW (est.) each, ``unwrap_state`` 12.5 mW (est.) and ``frame_buffer``
+8.5 mW (est.), on top of their share in the workload. Leakage is 0.01 mW.
+
+The static drop from the block's TopMetal1 straps is 0.74 mV on ``VDD`` and 0.61 mV on ``VSS``
+under both figures, 0.062% of the supply or about a fiftieth of the 3% budget. The worst points lie in the cell rows and do not
+move, and the macros' supply pins see at most 0.50 mV (est.) under the pessimistic figure. The
+drop inside the macros is not modeled, and the top's own drop adds to the block's.
+
+``shift`` power was not measured. Both clocks then run at 25 MHz, every flip-flop shifts, and
+every SRAM enable comes from a scan flip-flop, so the SRAMs can be read and written in shift as
+well. Scaled to 25 MHz, the pessimistic macro figure is 21.2 mW (est.).
+
 Clocks, modes and resets
 ------------------------
 
