@@ -46,9 +46,6 @@ clock at which its reset pin is sampled high, and it takes its inputs from the t
 accepts a transfer while its domain is in reset: samples and strobes are ignored, ``frm_valid``
 is low, ring bytes are ignored and ``ring_out_valid`` is low.
 
-While the core is in reset, and until it takes its inputs again, every ring request addressed to
-this block is answered as not accepted.
-
 A core reset alone clears the datapath, the registers, the counters, the state-valid bits, the
 sample-seen bits and the calibration set state (active set 0, no switch pending, nothing
 locked). SRAM contents are kept, and no frame depends on them until they are written again. While
@@ -58,6 +55,55 @@ not-accepted status, and it forwards other packets as usual.
 A ring reset alone clears the ring node. Demodulation, the registers and the frames go on. A
 request that the core has already taken is completed in the core, so a write cut by a ring reset
 is either done or not done. The response of a cut request is lost.
+
+First cycles after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tables give the first cycle in which each port takes part in a transfer after a reset. Edges
+are counted from the first rising edge of the domain's clock at which its reset pin is sampled
+high, which is edge 1. A core reset also clears ``CTRL.enable``, so no sample or strobe has an
+effect, and no frame is presented, until a ring write sets it again. The first transfers that the
+core takes after its reset are therefore register requests.
+
+==========================================  ====================================================
+port (``clk_core`` edges)                   first cycle after ``rst_core_n`` rises
+==========================================  ====================================================
+``smp_valid``, ``smp_data``, ``smp_chan``   sampled from edge 3, but no sample is accepted until
+                                            ``CTRL.enable`` is set again
+``ramp_strobe``                             sampled from edge 3, where a high strobe is a rise,
+                                            but no boundary is taken until ``CTRL.enable`` is
+                                            set again
+``frm_valid``, ``frm_flux``, ``frm_chan``   ``frm_valid`` low from the fall of ``rst_core_n`` to
+                                            cycle ``B + D`` of the first ramp reported after the
+                                            reset, in which its frame 0 is presented
+``frm_ready``                               no effect while ``frm_valid`` is low, so the first
+                                            transfer is at edge ``B + D + 1`` at the earliest
+register requests                           taken when the ring node raises the request after
+                                            edge 4, refused when it rises before edge 4
+==========================================  ====================================================
+
+The ring node raises its request to the core at ring edge ``e + 2``, where ``e`` is the ring edge
+that samples the request's last byte. A request that is already high at core edge 4 is answered
+as not accepted, and the core acknowledges the refusal at core edge 35. The ring node drives the
+first byte of that response from the fourth ring edge after core edge 35. A request can be high
+this early only when the ring node has not seen the core reset, which happens when no ``clk_ring``
+edge samples ``rst_core_n`` low. In silicon a request raised close to core edge 4 may fall on
+either side of it.
+
+The ring node sees the core reset through its own synchronizer. Counted in ``clk_ring`` edges
+from the first at which ``rst_core_n`` is sampled high, a request whose last byte is sampled at
+edge 2 or later is passed to the core, and one whose last byte comes at edge 1 or earlier is
+answered at once as not accepted.
+
+=================================================  ============================================
+port (``clk_ring`` edges)                          first cycle after ``rst_ring_n`` rises
+=================================================  ============================================
+``ring_in_valid``, ``ring_in_sop``,                taken from edge 3, and bytes at edges 1 and
+``ring_in_data``                                   2 are ignored
+``ring_out_valid``, ``ring_out_sop``,              low from the fall of ``rst_ring_n`` to edge
+``ring_out_data``                                  4, and the byte taken at edge 3 is driven
+                                                   from edge 4 to edge 5
+=================================================  ============================================
 
 Samples and strobe
 ------------------
@@ -113,6 +159,33 @@ byte   request                                  response
 A request is not accepted when the core is in reset, when the command is neither write nor read,
 when the address is not in the map, when it writes a read-only register, or where the table below
 says so.
+
+Control outputs
+---------------
+
+The control outputs have a defined value in every cycle from their domain's reset on, whether or
+not they qualify a transfer. Edges are counted as under First cycles after a reset.
+
+====================  ========================================================================
+output                value
+====================  ========================================================================
+``frm_valid``         low from a core reset to cycle ``B + D`` of the first ramp reported after
+                      it, then high while a frame is presented (see Frames) and low otherwise
+``ring_out_valid``    low from a ring reset to edge 4, then high for each forwarded byte and for
+                      the 7 bytes of a response, and low otherwise
+``ring_out_sop``      low from a ring reset to edge 4, then high with the first byte of a
+                      response, and outside a response equal to ``ring_in_sop`` two edges
+                      earlier, whether or not that byte is forwarded
+``ring_out_data``     zero from a ring reset to edge 4, then the response byte, and outside a
+                      response equal to ``ring_in_data`` two edges earlier
+====================  ========================================================================
+
+``ring_out_sop`` and ``ring_out_data`` qualify a byte only while ``ring_out_valid`` is high. The
+first byte of a request for this block, which the node takes off the ring, shows two edges later
+as ``ring_out_sop`` high with ``ring_out_valid`` low, so a receiver must ignore ``ring_out_sop``
+while ``ring_out_valid`` is low. ``frm_flux`` and ``frm_chan`` have no reset. They are unknown
+until the first frame after power-up, and while ``frm_valid`` is low they keep the last frame
+presented, also through a core reset.
 
 Registers
 ---------

@@ -713,6 +713,7 @@ def calibration():
 
 def core_reset():
     run = Run("core_reset", 808, "core reset in traffic, access in the core's first cycle")
+    run.flags = 4
     run.share_profiles(4)
     run.standard_setup()
     boundaries = [600 + k * MIN_RAMP for k in range(4)]
