@@ -5,7 +5,7 @@ ECO_SDC_SHIFT ?= constraints/frdemod_b_shift.sdc
 ECO_START_DB := $(FLOW)/10_final.odb
 ECO_START_DEF := $(FLOW)/final/$(DESIGN_TOP).def
 ECO_THREADS ?= 8
-ECO_TARGETS := eco eco-final eco-gds eco-picture check-floorplan-eco check-reference-test
+ECO_TARGETS := eco eco-gds eco-picture check-floorplan-eco check-reference-test
 $(ECO_TARGETS): THREADS = $(ECO_THREADS)
 
 .PHONY: $(ECO_TARGETS) views-b port-clocks-b
@@ -29,11 +29,8 @@ eco: final-db
 	$(call eco_stage,11_eco,$(FLOW)/10_final.key eco/eco.tcl eco/settings.tcl $(SDC_FUNC) $(ECO_SDC_FUNC),eco/eco.tcl,\
 	  ECO_START=$(ECO_START_DB) ECO_SDC=$(ECO_SDC_FUNC))
 
-eco-final: eco
-	$(call eco_stage,13_final,$(ECO)/11_eco.key eco/final.tcl,eco/final.tcl,ECO_FINAL_FROM=11_eco)
-
 # the GDS is streamed again only when the final DEF or the merge script changes
-eco-gds: eco-final
+eco-gds: eco
 	@key=$$(cat $(ECO)/final/$(DESIGN_TOP).def scripts/def_to_gds.py | sha256sum | cut -d' ' -f1); \
 	if [ -f $(ECO)/final/$(DESIGN_TOP).gds ] && [ "$$key" = "$$(cat $(ECO)/final/gds.key 2>/dev/null)" ]; then \
 	  echo "eco-gds: inputs unchanged"; \
@@ -51,7 +48,7 @@ eco-picture: eco-gds
 	magick $(ECO)/final/$(DESIGN_TOP).png -colors 64 PNG8:$(ECO)/final/$(DESIGN_TOP).png
 
 # the B views and clock arrivals, from the ECO's database and B's constraints, which source A's
-ECO_VIEWS = VIEWS=build/views_b VIEW_FLOW=$(ECO) VIEW_STAGE=13_final VIEW_TARGET=eco-gds \
+ECO_VIEWS = VIEWS=build/views_b VIEW_FLOW=$(ECO) VIEW_STAGE=11_eco VIEW_TARGET=eco-gds \
   VIEW_SDC_FUNC=$(ECO_SDC_FUNC) VIEW_SDC_SHIFT=$(ECO_SDC_SHIFT) VIEW_SDC_SOURCED="$(SDC_FUNC) $(SDC_SHIFT)"
 
 views-b: eco-gds
@@ -61,13 +58,13 @@ port-clocks-b: eco-gds
 	$(MAKE) port-clocks $(ECO_VIEWS)
 
 # the floorplan rules on the ECO's layout, with every macro held to its place in A
-check-floorplan-eco: eco-final
+check-floorplan-eco: eco
 	@mkdir -p $(ECO)/check
 	@CHECK_REFERENCE_DEF=$(ECO_START_DEF) $(call check,routed,$(ECO)/final/$(DESIGN_TOP).def,$(ECO)/check/final.log); status=$$?; \
 	  grep -E '^(PASS|FAIL|----|note)' $(ECO)/check/final.log; exit $$status
 
 # a start in which cal_curve stands elsewhere and turned must fail the ECO's layout
-check-reference-test: eco-final
+check-reference-test: eco
 	@mkdir -p $(ECO)/check
 	sed -e '/ cal_curve.u_macro RM_/s/( \([0-9]*\) \([0-9]*\) ) N ;/( \1 1 ) FN ;/' $(ECO_START_DEF) > $(ECO)/check/reference_bad.def
 	@if CHECK_REFERENCE_DEF=$(ECO)/check/reference_bad.def $(call check,routed,$(ECO)/final/$(DESIGN_TOP).def,$(ECO)/check/reference_bad.log); then \

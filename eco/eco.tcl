@@ -278,6 +278,7 @@ puts "antenna violations: $antennas"
 set opens [check_wiring]
 puts "wiring faults: $opens"
 global_connect
+check_placement -verbose
 
 # counts against the start
 set added 0
@@ -321,6 +322,15 @@ puts $report [join $summary \n]
 close $report
 puts [join $summary \n]
 write_figures eco_figures
-if {$antennas > 0 || $opens > 0} {
-  fail "the ECO leaves $antennas antenna violations and $opens wiring faults"
+
+# the router's own rule check on the whole layout, then the final views
+drt::check_drc -output_file $results/reports/eco_drc.rpt
+set category [$block findMarkerCategory DRC]
+set markers [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
+puts "router check: $markers markers"
+if {$antennas > 0 || $opens > 0 || $markers > 0} {
+  fail "the ECO leaves $antennas antenna violations, $opens wiring faults and $markers rule markers"
 }
+file mkdir $results/final
+write_def $results/final/$design.def
+write_verilog -remove_cells $fill_cells $results/final/$design.v
