@@ -6,12 +6,13 @@ plan. They worked concrete cases through it and reported the faults below, each 
 case. Every fix is part of the specification.
 
 The last two columns name the bench run, assertion or sign-off item that covers each case, and
-its state. A bench state rests on the twelve bench runs of commit fcec820, which all end with
-BENCH PASS in the four-state simulator (``tools/bench_sim.sh``) and in Verilator (the sign-off
-bench). The four-state simulator fails a run on a failed assertion, so the assertions named below
-held in every run there. The four-state reset check passed at the same commit. A state of run 10
-rests on the ``make signoff`` of commit 3353f84, recorded in the run record "Second review: frame
-withdrawal and bridge fields", in which every own check passed.
+its state. A bench state rests on the twelve bench runs of commit ac8cb4d, which all end with
+BENCH PASS in Verilator in run 16's sign-off of both steppings and in the four-state simulator
+(``tools/bench_sim.sh``) in the CI run of that commit. The four-state simulator fails a run on a
+failed assertion, so the assertions named below held in every run there. The four-state reset
+check passed in run 16 on each stepping's routed netlist. A state of run 16 rests on that ``make
+signoff`` of commit ac8cb4d, in which both steppings ended SIGNOFF PASS and every own check
+passed.
 
 ======  ========  =====================================  ==========================================  ========================================  ================
 id      severity  failing case                           fix                                         covered by                                state
@@ -38,11 +39,11 @@ DR5     moderate  ``frm_ready`` low for 5,000 cycles:    unsent frames discarded
 DR6     moderate  a quarter-scale tone over 32 samples   products shifted right by 9 bits, so full   bench runs ``long_ramp`` and              passes, bench
                   saturates full-width 32-bit sums       scale over 65,535 positions fits in 31      ``saturation``
                                                          bits; saturation counted
-DR7     moderate  plan's SRAM figures differ from the    Liberty figures quoted; two delay cells of  sign-off timing at the slow and fast      passes, run 10
+DR7     moderate  plan's SRAM figures differ from the    Liberty figures quoted; two delay cells of  sign-off timing at the slow and fast      passes, run 16
                   kit's slow Liberty (5.31 to 5.38 ns    hold padding budgeted on each data and      corners; own check ``hold-share``; hold
                   clock to output, positive MEN/WEN      address pin                                 repair at the SRAM inputs
                   setup, up to 1.08 ns hold)                                                         (specification, Size by unit)
-DR8     moderate  north macro row needs 2,124 um of a    ``unwrap_state`` on the east edge, turned   own check ``floorplan`` on the routed     passes, run 10
+DR8     moderate  north macro row needs 2,124 um of a    ``unwrap_state`` on the east edge, turned   own check ``floorplan`` on the routed     passes, run 16
                   2,185 um core with ``unwrap_state``    with its pins west; frame pins between it   layout: macros inside the core without
                   in it                                  and ``frame_buffer``                        overlap, each facing its side
                                                                                                      (``unwrap_state`` west), ``frm_*`` on

@@ -7,11 +7,22 @@ clocks it from the channelizer and the register ring, and connects its frame por
 packetizer. Ports and registers are given in the interface reference, and the schedule and the
 physical plan in the specification.
 
+Steppings
+---------
+
+Two steppings share the RTL, the outline, the pins and the clock tree. A is the layout that the
+flow builds from the RTL. B is a timing ECO on A's routed database for a hold uncertainty of 60 ps
+and a maximum transition of 0.8 ns. It resizes three drivers and adds two buffers, and moves one
+cell. Release 1.0 delivers both, and B is the stepping for tape-out. The figures below come from
+run 16, a ``make signoff`` of both steppings from a clean checkout, and the run records in
+``runs/`` name every other source.
+
 Views
 -----
 
-``make views`` builds every view from the routed database and reads each one back. ``make
-signoff`` builds them as part of the whole run. Each view also has a target of its own.
+``make views`` builds A's views from its routed database and reads each one back, and ``make
+views-b`` does the same for B under ``build/views_b/``. ``make signoff`` builds both as part of
+the whole run. Each view also has a target of its own.
 
 ===========  ==================  =========================================  ===============================
 view         target              file under ``build/views/``                content
@@ -29,45 +40,71 @@ constraints  ``views-sdc``       ``sdc/frdemod_func.sdc``,                  the 
                                  ``sdc/frdemod_shift.sdc``                  off
 ===========  ==================  =========================================  ===============================
 
+B's constraints, ``frdemod_b_func.sdc`` and ``frdemod_b_shift.sdc``, source A's files from their
+own folder and then set the hold uncertainty and the transition limit, so B's ``sdc/`` folder
+holds all four files. A's files source ``/opt/signoff/sdc.tcl`` for the budgets that count from
+the mean clock arrival, and the top must provide that procedure or replace those lines.
+
 The timing models come from the ``func`` constraints without their ``set_driving_cell`` lines,
 so each arc starts at the pin and the top applies its own drivers. The models carry the block's
-clock insertion delay in their arcs. At the slow corner the clock reaches the registers 2.20 ns
-after the ``clk_core`` pin and 0.45 ns after the ``clk_ring`` pin (0.94 ns and 0.21 ns at the
-fast corner), and the port budgets of the specification's Timing section are met with that delay.
+clock insertion delay in their arcs. The sessions that write them read a hold miss at the input
+ports of up to 0.076 ns (A) and 0.096 ns (B) at the slow corner with an ideal edge and no input
+delay, so the top must drive the inputs through a cell like ``sg13g2_buf_4``, as the
+specification's budgets assume, or give them that much minimum input delay.
 
 Physical
 --------
 
-Signal pins lie on the die edge, at least 2 um apart, on Metal3 on the west and east edges and on Metal2
-on the north and south edges. The edges follow the data flow: samples, ``clk_core`` and
+Signal pins lie on the die edge, at least 2 um apart, on Metal3 on the west and east edges and on
+Metal2 on the north and south edges. The edges follow the data flow: samples, ``clk_core`` and
 ``rst_core_n`` on the west, ``ramp_strobe`` on the north, frames on the east, and the ring, its
-clock and reset and the scan ports on the south.
+clock and reset and the scan ports on the south. B keeps every pin, its shape and its order.
 
 The abstract blocks Metal1 to TopMetal1 over the whole block, so the top routes over it only on
 TopMetal2. The supply pins are the block's TopMetal1 straps, 4 um wide and 100 um apart for each
 net, running north to south (``VDD`` from x = 22.44 um, ``VSS`` from x = 33.08 um). The top joins
 them with TopMetal2 straps and vias. The block's own static drop, measured from these straps with
-the workload's power, is 0.062% of the supply, so nearly all of the 3% budget is left to the top,
-whose drop adds to it.
+the workload's power, is 0.062% of the supply in both steppings, so nearly all of the 3% budget
+is left to the top, whose drop adds to it.
 
-The abstract carries antenna data for every signal pin. The block has no metal fill, and the
-kit's density rules were not run on it, so fill and the density check are left to the top. The
-kit's main and extra DRC rules are clean on the block. The SRAMs are black boxes to the block's DRC and LVS.
+The abstract carries antenna data for every signal pin. The kit's main DRC rules, LVS and the
+antenna check are clean on both steppings, and the kit's extra rules are clean on A (run 11). The
+SRAMs are black boxes to the block's DRC and LVS.
+
+Fill and density
+----------------
+
+The block is delivered without fill, and the top fills the whole chip, the block included, on
+every layer from Activ to TopMetal2, and judges density over the chip. The kit's density rules are
+global over the chip or over windows of 800 x 800 um that cross the block's edge, and neither fill
+tried on the block closes them there (run 13, ``runs/10_fill_density.rst``). The router's fill
+(``flow/fill.tcl``, not part of ``make``) left Metal1 to Metal4 under the global minimum of 35%, and
+the kit's filler script, which fills only inside a seal ring and alone draws Activ and GatPoly
+fill, left Activ at 32% and Metal1 to Metal5 at 24 to 28%. The top's fill must therefore be denser
+than either, and must keep out of the SRAMs or be checked against their layout. TopMetal2 is the
+top's layer as well.
+
+The block's extracted parasitics and views hold no fill, and the sign-off command's extraction
+ignores fill even where the DEF has it, so the top must extract the block with its fill. On A the
+trial fills cost 12 to 31 ps of setup, which the setup slack of +0.697 ns covers, and 6 to 12 ps
+of hold, because the clock to the input registers slows more than the mean arrival that the input
+budgets count from. A's hold slack of +0.057 ns covers that. B's +0.035 ns leaves about 23 ps after
+the larger loss, and B was not measured with fill.
 
 Power
 -----
 
 In ``func`` the sign-off workload draws 40.3 mW (est.) at the typical corner, 33.6 mA (est.)
-from the 1.2 V supply (run 10). The workload streams samples in only 30% of its cycles and
+from the 1.2 V supply (run 16; run 10 gave the same). The workload streams samples in only 30% of its cycles and
 spends the rest on reset and the register setup, so this is an average and not the streaming
 power. Figures marked (est.) rest on the kit's SRAM Liberty or its datasheets. The power tool
 counts a macro's accesses only in part, because it treats the macro's enables as independent
 signals. For the supply, a pessimistic figure adds to each macro the largest access energy that
 the kit states for it (the write-through at the fast corner) on every port in every cycle at
-144 MHz, plus 25% (run 12).
+144 MHz, plus 25% (run 12, on run 10's layout, which B changes by five cells).
 
 ========================  ====================  =====================
-part                      workload (run 10)     pessimistic (run 12)
+part                      workload              pessimistic
 ========================  ====================  =====================
 registers                 23.9 mW               23.9 mW
 clock network             10.2 mW               10.2 mW
@@ -90,6 +127,49 @@ drop inside the macros is not modeled, and the top's own drop adds to the block'
 every SRAM enable comes from a scan flip-flop, so the SRAMs can be read and written in shift as
 well. Scaled to 25 MHz, the pessimistic macro figure is 21.2 mW (est.).
 
+Clocks at the port registers
+----------------------------
+
+The clock reaches the registers of each port group after the insertion delay below, measured
+from the clock pin by ``make port-clocks`` (A) and ``make port-clocks-b`` (B) on the routed
+database, one corner a session, without the port driver that the constraints assume. Each
+register's arrival is the midpoint of its early and late arrival, and skew is the spread over the
+group. B's figures equal A's within 3 ps.
+
+==========  =====================================  ========  ==============  ==============  ==============
+clock       registers                              count     slow, mean      typical, mean   fast, mean
+                                                             (skew)          (skew)          (skew)
+==========  =====================================  ========  ==============  ==============  ==============
+clk_core    capturing ``smp_*``, ``ramp_strobe``,  106       2.063 (0.126)   1.315 (0.078)   0.887 (0.046)
+            ``frm_ready``
+clk_core    launching ``frm_*``                    40        2.061 (0.040)   1.314 (0.024)   0.886 (0.015)
+clk_core    all                                    4,941     2.063 (0.194)   1.315 (0.123)   0.892 (0.085)
+clk_ring    capturing ``ring_in_*``                10        0.388 (0.004)   0.249 (0.003)   0.171 (0.002)
+clk_ring    launching ``ring_out_*``               10        0.387 (0.004)   0.249 (0.003)   0.171 (0.002)
+clk_ring    all                                    160       0.386 (0.008)   0.248 (0.006)   0.171 (0.004)
+==========  =====================================  ========  ==============  ==============  ==============
+
+Times are in ns. The port budgets of the specification's Timing section count from the mean
+arrival and are met with these delays.
+
+Timing margins
+--------------
+
+Both steppings are timed in both modes at the slow, typical and fast corners, on parasitics that
+the sign-off command extracts from the routed layout (run 16). A is held to a hold uncertainty of
+40 ps and a transition limit of 1.2 ns, B to 60 ps and 0.8 ns. Slack and the worst transition
+are in ns.
+
+========  =====  =======  =======  =======  ======  ======  ======  ==========
+stepping  mode   setup    setup    setup    hold    hold    hold    transition
+                 slow     typ      fast     slow    typ     fast    slow
+========  =====  =======  =======  =======  ======  ======  ======  ==========
+A         func   +0.697   +1.819   +2.326   +0.170  +0.105  +0.057  0.907
+A         shift  +20.663  +23.443  +25.003  +0.170  +0.105  +0.057  -
+B         func   +0.697   +1.819   +2.326   +0.150  +0.085  +0.035  0.769
+B         shift  +20.669  +23.446  +25.005  +0.150  +0.085  +0.035  -
+========  =====  =======  =======  =======  ======  ======  ======  ==========
+
 Clocks, modes and resets
 ------------------------
 
@@ -104,10 +184,12 @@ Scan
 ----
 
 Every flip-flop is a scan flip-flop. There are nine chains, each starting at ``scan_in[k]`` and
-ending at ``scan_out[k]``. Chains 0 to 7 run on ``clk_core`` with 616 or 617 flops each, and
-chain 8 runs on ``clk_ring`` with 160 flops. A chain holds flops of one clock only, so it needs
-no lock-up latch. The block's scan-shift simulation flushes every chain on the routed netlist.
-No test patterns are generated.
+ending at ``scan_out[k]``. Chains 0 to 6 run on ``clk_core`` with 616 flops each, chain 7 on
+``clk_core`` with 617, and chain 8 on ``clk_ring`` with 160, in both steppings. A chain holds flops
+of one clock only, so it needs no lock-up latch. The block's scan-shift simulation flushes every
+chain on each stepping's routed netlist. No test patterns are generated. Every SRAM enable comes
+from a scan flip-flop without gating, so shifting can read and write the SRAMs, and the
+calibration sets and the unwrap state must be written again after a scan test.
 
 Agreements with the neighbours
 ------------------------------
@@ -124,3 +206,14 @@ next packet only after the response has returned. The block's node address is ``
 The timing block's strobe counts only on its rise. A rise less than 9,216 cycles after the open
 ramp's boundary is ignored and counted in ``EARLY_COUNT``, so the flux ramp must be at least
 9,216 core cycles long with one lane.
+
+Open items
+----------
+
+* The SRAM figures in the power section rest on the kit's SRAM Liberty and datasheets and are
+  estimates. ``shift`` power was not measured.
+* The drop inside the macros and the current density of the block's grid are not checked.
+* The block holds no fill, and the kit's density rules fail on it alone (run 13). B's hold
+  margin with the top's fill rests on A's trial.
+* Scan shift can change the SRAM contents, as the Scan section says.
+* The block's timing models, like its sign-off, rest on parasitics without fill.

@@ -1,8 +1,9 @@
 Runs
 ====
 
-Each row is a run of synthesis or layout that decided something. Figures are at the slow corner
-in ``func`` unless the row says otherwise. WNS and TNS are setup slack in ns, hold the worst hold
+Each row is a run of synthesis, layout or sign-off that decided something. Figures are at the
+slow corner in ``func`` unless the row says otherwise, and from run 14 on they are B's where a
+row holds both steppings. WNS and TNS are setup slack in ns, hold the worst hold
 slack in ns, overflow the global-route overflow and DRC the router's violations. Area is the
 standard-cell area in um2, without the macros.
 
@@ -20,4 +21,9 @@ run   commit                    stage reached          WNS      TNS       hold  
 09    3353f84 (review fixes)    route, timing          +0.747   0         +0.049  0         0      663,468  ``07_second_review.rst``
 10    3353f84 (review fixes)    make signoff, OPEN     +0.697   0         +0.057  0         0      663,468  ``07_second_review.rst``
 11    3353f84 (review fixes)    DRC, extra rules, 0    -        -         -       -         -      663,468  ``08_extra_rules.rst``
+12    3353f84 (review fixes)    power, IR, SRAM est.   -        -         -       -         -      663,468  ``09_power_estimate.rst``
+13    3353f84 (review fixes)    DRC, density rules     -        -         -       -         -      663,468  ``10_fill_density.rst``
+14    47d0e62 (A under B)       timing, B limits       +0.697   0         +0.037  -         -      663,468  ``11_b_before.rst``
+15    a18d86b (B ECO)           sign-off of B, FAIL    +0.697   0         +0.035  0         0      663,488  ``12_b_eco.rst``
+16    ac8cb4d (A and B)         make signoff, PASS     +0.697   0         +0.035  0         0      663,488  ``13_release.rst``
 ====  ========================  =====================  =======  ========  ======  ========  =====  =======  ==========================
