@@ -63,5 +63,18 @@ the ports can reach are now caught by the bench. Nothing in the layout of A chan
 Release run
 -----------
 
-Run 17 repeats run 16 with ``SIGNOFF_FLAGS=--release`` on the release commit. Its result is
-added below once it has run.
+Run 17 was ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit 4034fef, the
+release commit, with the locked limits beside it. It took 36 min 50 s. Every own check passed on
+both steppings, as in run 16, and the sign-off command judged both configurations by the release
+bars::
+
+    PASS  a-signoff-run             943 s
+    PASS  b-signoff-run             957 s
+    SIGNOFF PASS frdemod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS frdemod_b: 31 passed; not applicable: rebuilt, levels, faults
+
+``record`` passed in both against the figures of run 16, and B's final DEF is again byte for byte
+run 15's. Slack, cells and the ECO's counts equal run 16's. A release of over 10,000 cells leaves
+the kit's extra DRC rules out, as the run notes, and the ``rtl`` check rests 306 of 17,485
+compare points of each stepping on 20,000 random cycles where its proof is incomplete. The CI
+run on a clean checkout of the release commit passed in 4 min 33 s.
