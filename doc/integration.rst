@@ -68,7 +68,7 @@ the workload's power, is 0.062% of the supply in both steppings, so nearly all o
 is left to the top, whose drop adds to it.
 
 The abstract carries antenna data for every signal pin. The kit's main DRC rules, LVS and the
-antenna check are clean on both steppings, and the kit's extra rules are clean on A (run 11). The
+antenna check are clean on both steppings, and so are the kit's extra rules (runs 11 and 18). The
 SRAMs are black boxes to the block's DRC and LVS.
 
 Fill and density

@@ -31,3 +31,14 @@ took 142 minutes, against 16 minutes for the main rules in run 10, so the config
 ``extra_rules = false`` for the whole run, and the extra rules are run this way after a change of
 the layout. The main rules took longer here than in run 10 because seven deck runs shared the
 machine. Density was not checked.
+
+B stepping
+----------
+
+The extra rules ran once more on B's GDS, from a local copy of B's configuration with
+``extra_rules = true`` and ``--only drc`` (run 18). That GDS was streamed from the ECO's DEF of
+commit a18d86b's script, which is byte for byte the DEF of runs 16 and 17 (sha256 38f9f48b...).
+The check passed with no marker of any rule (``PASS drc 3 of 3 items passed, 10173 s``). The
+latch-up part took longer than on A, 170 minutes in all, because runs 16 and 17 shared the
+machine with it. The copy of the configuration is not part of the repository.
+

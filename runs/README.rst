@@ -27,4 +27,5 @@ run   commit                    stage reached          WNS      TNS       hold  
 15    a18d86b (B ECO)           sign-off of B, FAIL    +0.697   0         +0.035  0         0      663,488  ``12_b_eco.rst``
 16    ac8cb4d (A and B)         make signoff, PASS     +0.697   0         +0.035  0         0      663,488  ``13_release.rst``
 17    4034fef (release 1.0)     release run, PASS      +0.697   0         +0.035  0         0      663,488  ``13_release.rst``
+18    a18d86b (B ECO)           DRC, extra rules, 0    -        -         -       -         -      663,488  ``08_extra_rules.rst``
 ====  ========================  =====================  =======  ========  ======  ========  =====  =======  ==========================
