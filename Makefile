@@ -10,14 +10,14 @@ export FLOW_RESULTS := $(FLOW)
 export NETLIST SDC_FUNC
 
 LAYOUT_THREADS ?= 8
-LAYOUT_TARGETS := floorplan scan grid place-global stitch place cts route-global route final-db gds final \
+LAYOUT_TARGETS := floorplan scan grid place-global spares stitch place cts route-global route final-db gds final \
   timing picture check-floorplan check-floorplan-test check-supply-test check-constraints-test ci-flow
 $(LAYOUT_TARGETS): THREADS = $(LAYOUT_THREADS)
 
-.PHONY: floorplan scan grid place-global stitch place cts route-global route final-db gds final timing picture check-floorplan check-floorplan-test check-supply-test check-constraints-test ci-flow
+.PHONY: floorplan scan grid place-global spares stitch place cts route-global route final-db gds final timing picture check-floorplan check-floorplan-test check-supply-test check-constraints-test ci-flow
 
 # settings sections that a stage reads, besides libraries and routing
-section = awk -v name='$(1)' '/^\# (libraries|floorplan|routing|power grid|scan|placement|clock tree|global route|detailed route)$$/ { on = ($$0 == "\# " name) } on' flow/settings.tcl
+section = awk -v name='$(1)' '/^\# (libraries|floorplan|routing|power grid|scan|placement|spares|clock tree|global route|detailed route)$$/ { on = ($$0 == "\# " name) } on' flow/settings.tcl
 
 # a stage reruns only when the hash of its inputs differs from the one it last ran with
 # usage: $(call stage,name,input files,settings section,script)
@@ -50,8 +50,11 @@ grid: scan
 place-global: grid
 	$(call stage,4_global,$(FLOW)/3_grid.key $(SDC_FUNC) flow/place_global.tcl,placement,flow/place_global.tcl)
 
-stitch: place-global
-	$(call stage,5_stitch,$(FLOW)/4_global.key flow/scan_stitch.tcl,scan,flow/scan_stitch.tcl)
+spares: place-global
+	$(call stage,4_spares,$(FLOW)/4_global.key flow/spares.tcl,spares,flow/spares.tcl)
+
+stitch: spares
+	$(call stage,5_stitch,$(FLOW)/4_spares.key flow/scan_stitch.tcl,scan,flow/scan_stitch.tcl)
 
 place: stitch
 	$(call stage,6_place,$(FLOW)/5_stitch.key $(SDC_FUNC) flow/place_detail.tcl,placement,flow/place_detail.tcl)

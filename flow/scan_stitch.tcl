@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage 4_global
+load_stage 4_spares
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

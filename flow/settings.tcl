@@ -82,6 +82,26 @@ set scan_band 30.0
 # a chain never ends on a synchronizer's first stage
 set sync_first_stage {*u_sync*stage1* *u_rst_*stage1* *sync*stage1*}
 
+# spares
+# a cluster holds what a metal-only fix usually needs; the grid pitch keeps every cell within
+# about one pitch of each kind, and the tie fan-out stays within the library's limit of 8
+set spare_pitch 200.0
+set spare_cells {
+  inverter sg13g2_inv_2    2
+  buffer   sg13g2_buf_2    2
+  nand2    sg13g2_nand2_1  2
+  nor2     sg13g2_nor2_1   2
+  and2     sg13g2_and2_1   1
+  or2      sg13g2_or2_1    1
+  aoi21    sg13g2_a21oi_1  1
+  mux2     sg13g2_mux2_1   1
+  flop     sg13g2_dfrbp_1  1
+}
+set spare_tie_fanout 8
+set spare_cluster_width 28.0
+set spare_rows 2
+set spare_clearance 5.0
+
 # placement
 set place_density 0.60
 set place_padding 1

@@ -410,11 +410,17 @@ proc driver_through_buffers {net} {
 
 if {[from scan]} {
   set plain 0
+  set spare 0
   set loose_enable 0
   set flops {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![string match sg13g2_*df* [$master getName]]} {
+      continue
+    }
+    # spare flops stay off the chains until a fix takes them
+    if {[string match spare_* [clean_name [$inst getName]]]} {
+      incr spare
       continue
     }
     if {[$master getName] ni $scan_names} {
@@ -431,6 +437,9 @@ if {[from scan]} {
     failed scan "$plain flops are not scan flops"
   } else {
     pass scan "[llength $flops] scan flops, no plain flop"
+  }
+  if {$spare} {
+    puts "note: $spare spare flops left out of the scan check"
   }
   if {$loose_enable} {
     failed scan "$loose_enable scan enables not driven from $scan_enable"

@@ -51,6 +51,7 @@ ADDED = [
     ("setup repair, remapped gates", re.compile(r"^remap\d+$")),
     ("tie cells", None),
     ("antenna diodes", None),
+    ("spare cells with their ties", None),
 ]
 # hold repair as the hold-buffer share check counts it
 HOLD_NAME = "hold*"
@@ -305,6 +306,8 @@ def measure(synth_path, routed_path, masters):
             label = unit[name]
             if master.startswith("sg13g2_sdf"):
                 scan_area += area - masters[synth[name][0]][0]
+        elif name.startswith("spare_"):
+            label = "spare cells with their ties"
         elif is_hold(name):
             label = "hold repair at SRAM inputs" if name in at_sram else "hold repair elsewhere"
         elif master in ("sg13g2_tiehi", "sg13g2_tielo"):
