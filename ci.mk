@@ -4,9 +4,9 @@ CI_OUT ?= build/ci
 CI_NETLIST ?= $(FLOW)/frdemod_stitched.v
 CI_DEF ?= $(FLOW)/5_stitch.def
 
-.PHONY: ci ci-function ci-bench-sim ci-equiv ci-early ci-xcheck
+.PHONY: ci ci-function ci-bench-sim ci-spares ci-equiv ci-early ci-xcheck
 
-ci: ci-function ci-bench-sim ci-flow ci-equiv ci-early ci-xcheck
+ci: ci-function ci-bench-sim ci-flow ci-spares ci-equiv ci-early ci-xcheck
 	@echo "ci: every step passed"
 
 # lock, design rules, bench, coverage and mutants on the RTL
@@ -16,6 +16,11 @@ ci-function:
 # the same bench runs in the four-state simulator
 ci-bench-sim:
 	tools/bench_sim.sh
+
+# the spare clusters as placed, and the check itself fails on faulty copies
+ci-spares: ci-flow stitch
+	python3 scripts/check_spares.py $(CI_DEF) --netlist $(CI_NETLIST) --lef $(STDCELL_LEF) $(SRAM_LEF)
+	python3 scripts/check_spares.py --self-test $(CI_DEF) --netlist $(CI_NETLIST) --lef $(STDCELL_LEF) $(SRAM_LEF) --out $(CI_OUT)/spares
 
 # the netlist after the first global placement and the stitching of the chains, against the RTL with scan held off
 ci-equiv: ci-flow stitch

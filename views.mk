@@ -132,7 +132,12 @@ signoff_check = @mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); \
     | tee -a $(SIGNOFF_LOGS)/summary.txt
 
 # the whole sign-off and the own checks of one stepping
-# usage: $(call signoff_stepping,name,configuration,flow results,floorplan environment)
+# the spares of a layout, and on B their places in A
+# usage: $(call spare_check,flow results,more options)
+spare_check = python3 scripts/check_spares.py $(1)/final/$(DESIGN_TOP).def --netlist $(1)/final/$(DESIGN_TOP).v \
+  --lef $(STDCELL_LEF) $(SRAM_LEF) $(2)
+
+# usage: $(call signoff_stepping,name,configuration,flow results,floorplan environment,spare options)
 define signoff_stepping
 $(call signoff_check,$(1)-signoff-run,signoff run signoff/$(2).toml $(SIGNOFF_FLAGS) --out build/signoff/$(2))
 $(call signoff_check,$(1)-scan-shift,SCAN_OUT=build/checks/scan_$(1) tools/scan_shift.sh $(3)/final/$(DESIGN_TOP).v)
@@ -142,6 +147,8 @@ $(call signoff_check,$(1)-hold-share-test,python3 scripts/hold_share.py --self-t
 $(call signoff_check,$(1)-reset-xcheck,XCHECK_OUT=build/checks/xcheck_$(1) tools/reset_xcheck.sh $(3)/final/$(DESIGN_TOP).v)
 $(call signoff_check,$(1)-reset-xcheck-test,XCHECK_OUT=build/checks/xcheck_$(1) tools/reset_xcheck.sh --self-test)
 $(call signoff_check,$(1)-floorplan,$(call signoff_floorplan,$(3),$(4)))
+$(call signoff_check,$(1)-spares,$(call spare_check,$(3),$(5)))
+$(call signoff_check,$(1)-spares-test,$(call spare_check,$(3),$(5) --self-test --out build/checks/spares_$(1)))
 endef
 
 signoff:
@@ -152,6 +159,6 @@ signoff:
 	$(MAKE) views-b
 	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/summary.txt
 	$(call signoff_stepping,a,frdemod,$(FLOW),)
-	$(call signoff_stepping,b,frdemod_b,$(ECO),CHECK_REFERENCE_DEF=$(ECO_START_DEF))
+	$(call signoff_stepping,b,frdemod_b,$(ECO),CHECK_REFERENCE_DEF=$(ECO_START_DEF),--reference $(ECO_START_DEF))
 	@echo "signoff summary:"; cat $(SIGNOFF_LOGS)/summary.txt
 	@! grep -q '^FAIL' $(SIGNOFF_LOGS)/summary.txt
