@@ -59,9 +59,11 @@ $(VIEW_LEF): $(FINAL_DB) flow/view_abstract.tcl flow/setup.tcl flow/settings.tcl
 	@mkdir -p $(dir $@) $(VIEWS)/logs
 	$(view_env) VIEW_LEF=$@ $(call pnr,flow/view_abstract.tcl,$(VIEWS)/logs/lef.log)
 
-$(VIEW_SPEF) &: $(FINAL_DB) flow/view_parasitics.tcl flow/setup.tcl flow/settings.tcl
+# extracted by OpenROAD from the final DEF, as sign-off extracts, because the router's extraction of its
+# own database read 3.6% more wire capacitance on the same layout
+$(VIEW_SPEF) &: $(FINAL_DEF) flow/view_parasitics.tcl flow/setup.tcl flow/settings.tcl
 	@mkdir -p $(VIEWS)/spef $(VIEWS)/logs
-	$(view_env) VIEW_SPEF_DIR=$(VIEWS)/spef $(call pnr,flow/view_parasitics.tcl,$(VIEWS)/logs/spef.log)
+	$(view_env) VIEW_DEF=$(FINAL_DEF) VIEW_SPEF_DIR=$(VIEWS)/spef $(call view,flow/view_parasitics.tcl,$(VIEWS)/logs/spef.log)
 
 # the port drivers are left out of the model's constraints, because a driving cell on the clock
 # port would be counted into every arc of the model and the top would read hold too optimistically;
@@ -80,7 +82,7 @@ $(VIEWS)/lib/$(DESIGN_TOP)_%.lib: $(FINAL_DB) $(VIEWS)/spef/$(DESIGN_TOP)_%.spef
 	@grep -E '^$* worst (setup|hold) slack' $(VIEWS)/logs/lib_$*.log
 
 # each view is read back by the layout viewer, the SPEF of each corner against the final netlist
-check-views: $(VIEW_GDS) $(VIEW_LEF) $(VIEW_LIBERTY) $(VIEW_SPEF) $(VIEW_NETLIST) $(VIEW_SDC)
+check-views: $(VIEW_GDS) $(VIEW_LEF) $(VIEW_LIBERTY) $(VIEW_SPEF) $(VIEW_NETLIST) $(VIEW_SDC) check-standalone check-standalone-test
 	@mkdir -p $(VIEWS)/logs
 	@cmp -s $(VIEW_GDS) $(FINAL_GDS) || { echo "check-views: $(VIEW_GDS) differs from $(FINAL_GDS)"; exit 1; }
 	@cmp -s $(VIEW_NETLIST) $(FINAL_NETLIST) || { echo "check-views: $(VIEW_NETLIST) differs from $(FINAL_NETLIST)"; exit 1; }
@@ -110,6 +112,76 @@ $(VIEWS)/port_clocks/$(DESIGN_TOP)_%.rpt: $(FINAL_DB) $(VIEW_SDC_SOURCED) $(VIEW
 	@mkdir -p $(dir $@) $(VIEWS)/logs
 	$(view_env) VIEW_CORNER=$* VIEW_SDC=$(VIEW_SDC_FUNC) VIEW_REPORT=$@ \
 	  $(call pnr,scripts/port_clocks.tcl,$(VIEWS)/logs/port_clocks_$*.log)
+
+# standalone constraints, one file a mode and corner
+# the budgets are resolved by OpenROAD, as sign-off resolves them, because the router's session takes the
+# other branch of the sign-off helper, which picked other reference pins
+VIEW_MODES := func shift
+view_sdc_func = $(VIEW_SDC_FUNC)
+view_sdc_shift = $(VIEW_SDC_SHIFT)
+view_sdc_name = $(basename $(notdir $(view_sdc_$(1))))
+# usage: $(call standalone_sdc,mode,corner) and $(call standalone_figures,mode,corner,committed or standalone)
+standalone_sdc = $(VIEWS)/sdc/$(call view_sdc_name,$(1))_$(2).standalone.sdc
+standalone_figures = $(VIEWS)/check_sdc/$(call view_sdc_name,$(1))_$(2).$(3).txt
+VIEW_STANDALONE := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call standalone_sdc,$(mode),$(corner))))
+VIEW_STANDALONE_CHECKS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call standalone_figures,$(mode),$(corner),standalone)))
+
+# usage: $(call sdc_check,mode,corner,constraints,kind,figures,log,more environment)
+sdc_check = $(view_env) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(3) VIEW_SDC_KIND=$(4) VIEW_FIGURES=$(5) \
+  VIEW_NETLIST=$(VIEW_NETLIST) VIEW_SPEF=$(VIEWS)/spef/$(DESIGN_TOP)_$(2).spef $(7) \
+  $(call view,flow/view_sdc_check.tcl,$(6))
+
+.PHONY: views-standalone check-standalone check-standalone-test
+
+views-standalone: $(VIEW_STANDALONE)
+
+define standalone_rules
+$(call standalone_sdc,$(1),$(2)): $(FINAL_DEF) $(VIEWS)/spef/$(DESIGN_TOP)_$(2).spef $(VIEW_SDC_SOURCED) $(view_sdc_$(1)) \
+  flow/view_sdc.tcl flow/setup.tcl flow/settings.tcl
+	@mkdir -p $$(dir $$@) $(VIEWS)/logs
+	$(view_env) VIEW_DEF=$(FINAL_DEF) VIEW_CORNER=$(2) VIEW_SDC=$(view_sdc_$(1)) \
+	  VIEW_SPEF=$(VIEWS)/spef/$(DESIGN_TOP)_$(2).spef VIEW_STANDALONE=$$@ \
+	  $$(call view,flow/view_sdc.tcl,$(VIEWS)/logs/standalone_$(1)_$(2).log)
+	@grep '^standalone ' $(VIEWS)/logs/standalone_$(1)_$(2).log
+
+$(call standalone_figures,$(1),$(2),committed): $(VIEW_NETLIST) $(VIEWS)/spef/$(DESIGN_TOP)_$(2).spef $(VIEW_SDC_SOURCED) \
+  $(view_sdc_$(1)) flow/view_sdc_check.tcl flow/setup.tcl flow/settings.tcl
+	@mkdir -p $$(dir $$@) $(VIEWS)/logs
+	$$(call sdc_check,$(1),$(2),$(view_sdc_$(1)),committed,$$@,$(VIEWS)/logs/check_sdc_$(1)_$(2)_committed.log)
+
+$(call standalone_figures,$(1),$(2),standalone): $(call standalone_sdc,$(1),$(2)) $(call standalone_figures,$(1),$(2),committed)
+	@mkdir -p $$(dir $$@) $(VIEWS)/logs
+	@$$(call sdc_check,$(1),$(2),$$<,standalone,$$@,$(VIEWS)/logs/check_sdc_$(1)_$(2).log,\
+	  VIEW_REFERENCE=$(call standalone_figures,$(1),$(2),committed)); \
+	  status=$$$$?; grep -E '^(PASS|FAIL)  |figures, ' $(VIEWS)/logs/check_sdc_$(1)_$(2).log | grep -v '^PASS' ; exit $$$$status
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call standalone_rules,$(mode),$(corner)))))
+
+# the standalone file of each mode and corner against the committed files, on the view's netlist and parasitics
+check-standalone: $(VIEW_STANDALONE_CHECKS)
+	@cat $^
+
+# a standalone file with the frm_ready budget 10 ps later, and one without the hold cut from the resets, must fail
+STANDALONE_TEST_SDC := $(call standalone_sdc,func,slow)
+STANDALONE_TEST_REFERENCE := $(call standalone_figures,func,slow,committed)
+STANDALONE_TEST_DIR := $(VIEWS)/check_sdc/test
+
+check-standalone-test: $(STANDALONE_TEST_SDC) $(STANDALONE_TEST_REFERENCE)
+	@mkdir -p $(STANDALONE_TEST_DIR)
+	awk '/^set_input_delay .* -max .*\{frm_ready\}/ { $$2 = sprintf("%.6f", $$2 + 0.010) } { print }' \
+	  $(STANDALONE_TEST_SDC) > $(STANDALONE_TEST_DIR)/budget.sdc
+	awk '{ block = block $$0 "\n" } /\\$$/ { next } !(block ~ /^set_false_path -hold/ && block ~ /rst_core_n/) { printf "%s", block } { block = "" }' \
+	  $(STANDALONE_TEST_SDC) > $(STANDALONE_TEST_DIR)/exception.sdc
+	@for case in budget exception; do \
+	  ! cmp -s $(STANDALONE_TEST_SDC) $(STANDALONE_TEST_DIR)/$$case.sdc || { echo "check-standalone-test: the $$case case changed nothing"; exit 1; }; \
+	  if $(call sdc_check,func,slow,$(STANDALONE_TEST_DIR)/$$case.sdc,standalone,$(STANDALONE_TEST_DIR)/$$case.txt,\
+	    $(STANDALONE_TEST_DIR)/$$case.log,VIEW_REFERENCE=$(STANDALONE_TEST_REFERENCE)) >/dev/null; then \
+	    echo "check-standalone-test: the $$case case passed"; exit 1; fi; \
+	  grep '^FAIL  ' $(STANDALONE_TEST_DIR)/$$case.log; \
+	done
+	@grep -q '^FAIL  func slow   setup from frm_ready .* difference 0.0100 ns' $(STANDALONE_TEST_DIR)/budget.log
+	@grep -q '^FAIL  func slow   hold from rst_core_n  *committed none  standalone ' $(STANDALONE_TEST_DIR)/exception.log
+	@echo "check-standalone-test: both bad files failed as they should"
 
 # sign-off
 SIGNOFF_LOGS ?= build/checks/signoff

@@ -33,17 +33,20 @@ abstract     ``views-lef``       ``lef/frdemod.lef``                        pins
                                                                             data, obstructions
 timing       ``views-liberty``   ``lib/frdemod_{slow,typ,fast}.lib``        one model a corner, each
                                                                             written in a session of its own
-parasitics   ``views-spef``      ``spef/frdemod_{slow,typ,fast}.spef``      extracted at each corner
+parasitics   ``views-spef``      ``spef/frdemod_{slow,typ,fast}.spef``      extracted at each corner as
+                                                                            sign-off extracts
 netlist      ``views-netlist``   ``verilog/frdemod.v``                      the routed netlist, scan
                                                                             chains included
 constraints  ``views-sdc``       ``sdc/frdemod_func.sdc``,                  the block's modes as signed
                                  ``sdc/frdemod_shift.sdc``                  off
+standalone   ``views-``          ``sdc/frdemod_*_*.standalone.sdc``         each mode and corner, for the
+constraints  ``standalone``                                                 top, sourcing nothing
 ===========  ==================  =========================================  ===============================
 
 B's constraints, ``frdemod_b_func.sdc`` and ``frdemod_b_shift.sdc``, source A's files from their
 own folder and then set the hold uncertainty and the transition limit, so B's ``sdc/`` folder
-holds all four files. A's files source ``/opt/signoff/sdc.tcl`` for the budgets that count from
-the mean clock arrival, and the top must provide that procedure or replace those lines.
+holds all four files. A's files source the sign-off command's ``sdc.tcl`` for the budgets that
+count from the mean clock arrival, so the top reads the standalone files below instead.
 
 The timing models come from the ``func`` constraints without their ``set_driving_cell`` lines,
 so each arc starts at the pin and the top applies its own drivers. The models carry the block's
@@ -51,6 +54,35 @@ clock insertion delay in their arcs. The sessions that write them read a hold mi
 ports of up to 0.076 ns (A) and 0.096 ns (B) at the slow corner with an ideal edge and no input
 delay, so the top must drive the inputs through a cell like ``sg13g2_buf_4``, as the
 specification's budgets assume, or give them that much minimum input delay.
+
+Constraints for the top
+-----------------------
+
+The top reads the standalone constraint files, not the committed ones. ``make views`` writes
+one for each mode and corner under ``sdc/``, named ``frdemod_MODE_CORNER.standalone.sdc`` for A
+and ``frdemod_b_MODE_CORNER.standalone.sdc`` for B, with MODE ``func`` or ``shift`` and CORNER
+``slow``, ``typ`` or ``fast``. Each holds the clocks, propagated once the tree is built, their
+uncertainty, the case analysis, the derates, the transition limit, the port drivers and loads and
+every exception of the committed files. It sources nothing and names its units (ns, pF).
+
+The committed files count each port budget from the register nearest the mean clock arrival of
+its clock, which the sign-off helper finds in the session that reads them. A standalone file has
+that choice resolved: every input and output delay keeps its value and names the register's
+clock pin as ``-reference_pin``, and the file lists these registers in its first lines. The
+register differs from corner to corner, because the tree's spread does, so one file serves one
+corner. The files are written by OpenROAD from the final DEF and the view's SPEF, one corner a
+session, as sign-off times. The view's SPEF is extracted the way sign-off extracts, so the
+registers are the ones that sign-off's timing used.
+
+``make check-standalone``, which ``make check-views`` runs, times the view's netlist with the
+SPEF of each corner in two sessions for each mode and corner: one reads the committed files with
+the tree marked as built, as sign-off does, and one reads the standalone file alone. It compares
+the worst setup and hold slack, the worst slack of each path group and of each port group, the
+worst transition slack with its limit, and the reference pins, and fails on a slack more than
+1 ps apart, on a figure that only one session gives or on another reference pin.
+``make check-standalone-test`` requires two faulty files to fail, one with the ``frm_ready``
+budget 10 ps later and one without the hold cut from the reset ports. The figures of the release
+are in the README.
 
 Physical
 --------

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set_thread_count $::env(VIEW_THREADS)
 
 read_physical
-read_db $::env(VIEW_DB)
+read_def $::env(VIEW_DEF)
 
 # the extraction rules hold no via resistance, so each cut layer takes the value of the technology LEF
 set tech_lef [open $platform_dir/lef/sg13g2_tech.lef]
@@ -22,7 +22,7 @@ foreach line [split [read $tech_lef] \n] {
 close $tech_lef
 
 define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $extraction_rules
 
 set spef_dir $::env(VIEW_SPEF_DIR)
 file mkdir $spef_dir
