@@ -3,7 +3,7 @@
 set -u
 
 cd "$(dirname "$0")/.."
-out=build/bench_sim
+out=${BENCH_SIM_OUT:-build/bench_sim}
 mkdir -p "$out"
 models="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 cells="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
