@@ -67,22 +67,24 @@ DR9     serious   ``frm_ready`` released shortly before  held by the design: a w
                   read every cycle, the new ramp's last  write of a ramp lands 16 cycles before its  high); assertion ``write_first``
                   writes wait, and its reads overtake    page is read
                   them and send the older page's flux
-DR10    serious   a ring reset while the core takes a    command and response fields have no reset;  bench runs ``ring_reset`` (ring resets    open, runs pass
+DR10    serious   a ring reset while the core takes a    command and response fields have no reset;  bench runs ``ring_reset`` (ring resets    passes, bench
                   request clears the held command, and   the ring writes the command only with its   at every core edge across the core's
-                  a core reset clears the response       request low, the core writes the response   take) and ``short_core_reset`` (core
-                  while the ring takes it: zeros or a    only with its acknowledge low, and a        resets at every second or fourth edge);
-                  mixture are executed or returned       request found high after a core reset is    assertions ``command_steady`` and
-                                                         refused only from the core's 32nd cycle,    ``response_steady``
-                                                         after the ring has taken any response it
-                                                         saw before the reset
+                  a core reset clears the response       request low, the core writes the response   take) and ``short_core_reset`` (a
+                  while the ring takes it: zeros or a    only with its acknowledge low, and a        one-cycle core reset at each core edge
+                  mixture are executed or returned       request found high after a core reset is    from the rise of the request to past the
+                                                         refused only from the core's 32nd cycle,    ring's take of the response, on reads
+                                                         after the ring has taken any response it    and on writes); assertions
+                                                         saw before the reset                        ``command_steady`` and
+                                                                                                     ``response_steady``
 DR11    serious   an early strobe during the lanes'      held by the specification: an early strobe  bench run ``blanking`` (early strobes at  passes, bench
                   reads reuses the bank that they still  is ignored, the ramp goes on in its bank,   4,608, 6,608 and 9,214 positions,
                   read                                   and the lanes finish the earlier ramp       boundary at 9,216)
-DR12    moderate  a frame waits on the port at           the waiting frame is withdrawn and counted  bench runs ``backpressure`` and           open, runs pass
-                  ``B' + D``: held, it leaves after      as dropped, and frame 0 of the new ramp is  ``switch_edge``
-                  ``B' + D`` and is stamped with the     presented in cycle ``B' + D``; the only
-                  new ramp's count; withdrawn, it        exception to a steady waiting frame
-                  breaks valid/ready
+DR12    moderate  a frame waits on the port at           the waiting frame is withdrawn and counted  bench runs ``backpressure`` and           passes, bench
+                  ``B' + D``: held, it leaves after      as dropped, and frame 0 of the new ramp is  ``switch_edge`` (withdrawals at
+                  ``B' + D`` and is stamped with the     presented in cycle ``B' + D``; the only     ``B' + D``, one of a frame shown for a
+                  new ramp's count; withdrawn, it        exception to a steady waiting frame         single cycle); frame contents checked in
+                  breaks valid/ready                                                                 every cycle of ``frm_valid``, and every
+                                                                                                     withdrawal against the model
 DR13    moderate  a channel without samples since reset  held by the specification and the design:   bench run ``missing`` (channel 5 never    passes, bench
                   repeats power-up SRAM contents as its  such a frame is zero, counted as missing,   sampled, channel 9 from the third ramp),
                   flux                                   and leaves the state not valid              in the four-state simulator and in
@@ -93,13 +95,18 @@ DR14    moderate  a packet directly behind a request     the master keeps at mos
                   response, held, or lost                request is discarded
 ======  ========  =====================================  ==========================================  ========================================  ================
 
-Two cases stay open although their runs pass, because their tests leave a gap. For DR10, the
-one-cycle core resets of ``short_core_reset`` start at every second core edge on reads and every
-fourth on writes, so not every edge of the window in which the ring node takes a response carries
-a reset. The ring resets of ``ring_reset`` do take every edge. For DR12, the bench flags a frame
-presented before its ramp's ``B + D`` only when it is the frame expected next, and it checks the
-contents of a frame only at its transfer, so a wrong frame that is shown before ``B' + D`` and
-withdrawn exactly at ``B' + D`` would not be seen.
+DR10 and DR12 stayed open at release 1.0 because their tests left a gap. The one-cycle core
+resets of ``short_core_reset`` started at every second core edge on reads and every fourth on
+writes, and the bench checked the contents of a frame only at its transfer, so a wrong frame
+that was shown before ``B' + D`` and withdrawn exactly there would not have been seen. The bench
+now times each core reset of ``short_core_reset`` from the rise of the node's request, at each of
+core edges 1 to 31 on 31 reads and on 31 writes, which spans the core's take, its acknowledge and
+the node's take of the response whatever the phase of the ring clock. It compares ``frm_chan``
+and ``frm_flux`` with the frame due in every cycle in which ``frm_valid`` is high, and it accepts
+a withdrawal only at ``B' + D`` and only of the frame that the model withdraws there.
+``switch_edge`` adds three withdrawals to those of ``backpressure``. These two states rest on the
+twelve runs of the changed bench, which all ended with BENCH PASS in Verilator (the sign-off
+bench check) and in the four-state simulator (``tools/bench_sim.sh``).
 
 The review also recomputed, and found to close, the macro area and utilization, the west stack
 (948 um with two 200 um channels), the pin counts on each edge, the lane cycle budget

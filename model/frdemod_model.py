@@ -175,7 +175,7 @@ class Op:
     """One register ring operation; start is None for a setup operation."""
 
     def __init__(self, start, cmd, addr, data=0, ff=False, chain=False, note="", mask=MASK32,
-                 either=None, cut=None, behind=False):
+                 either=None, cut=None, behind=False, reset_at=0):
         self.start = start
         self.cmd = cmd
         self.addr = addr
@@ -186,10 +186,12 @@ class Op:
         self.note = note
         # either: a second accepted read value; cut: the data of an accepted response to a
         # request cut by a core reset, which may also be refused; behind: sent directly behind
-        # the previous request and discarded by the node
+        # the previous request and discarded by the node; reset_at: a one-cycle core reset that the
+        # bench places at this core edge after the request reaches the core
         self.either = either
         self.cut = cut
         self.behind = behind
+        self.reset_at = reset_at
         self.status = None
         self.rdata = 0
         self.applied_at = None
@@ -202,6 +204,7 @@ class ModelError(Exception):
 class Result:
     def __init__(self):
         self.frames = []
+        self.withdrawn = []
         self.ramps = []
         self.events = []
         self.counters = None
@@ -237,6 +240,8 @@ class Frdemod:
     # core reset
 
     def clear_core(self):
+        if getattr(self, "port", None) is not None:
+            raise ModelError("edge %d: core reset while a frame is presented" % self.now)
         self.enable = 0
         self.ramp_period = 0xFFFF
         self.blank_start = 0
@@ -455,6 +460,7 @@ class Frdemod:
             ramp = self.queue.pop(0)
             # a frame still waiting on the port is withdrawn with the rest of its ramp
             if self.port is not None:
+                self.result.withdrawn.append(self.port[:3] + (t,))
                 self.port = None
                 self.count(DROP)
             if self.current is not None and self.current.next < CHANNELS:

@@ -29,6 +29,7 @@ MARGIN_AFTER = 550
 DELAY_NOMINAL = 150
 DELAY_RANGE = (20, 330)
 NODE_BYTES = 0x3C3C3C3C
+SWEEP_EDGES = 31
 
 
 def cal_ctrl(channel, memory, write):
@@ -299,7 +300,7 @@ def check_schedule(run, result):
 def outcome(result, ops):
     responses = [(op.status, op.rdata & op.mask) for op in ops
                  if not (op.ff or op.behind or op.either is not None or op.cut is not None)]
-    return result.frames, responses, result.counters
+    return result.frames, result.withdrawn, responses, result.counters
 
 
 def evaluate(run):
@@ -334,8 +335,10 @@ def write_run(run, result):
     ring = []
     for op in run.ops:
         status = 0xFF if op.ff else op.status
+        if not 0 <= op.reset_at < 32:
+            raise SystemExit("%s: core reset at edge %d of a request, 31 at most" % (run.name, op.reset_at))
         flags = ((1 << 24 if op.either is not None else 0) | (1 << 25 if op.cut is not None else 0)
-                 | (1 << 26 if op.behind else 0))
+                 | (1 << 26 if op.behind else 0) | (op.reset_at << 27))
         expected = 0 if op.ff or op.behind else op.rdata & op.mask
         mask = 0 if op.ff or op.behind else op.mask
         if op.either is not None:
@@ -346,12 +349,16 @@ def write_run(run, result):
     frames = []
     for boundary, channel, flux, edge in result.frames:
         frames += [boundary, channel, flux, edge]
+    withdrawn = []
+    for boundary, channel, flux, edge in result.withdrawn:
+        withdrawn += [boundary, channel, flux, edge]
     info = [len(run.lines), len(run.ops), len(result.frames), run.flags, run.measured,
-            run.measured_length]
+            run.measured_length, len(result.withdrawn)]
     dump("info.hex", info)
     dump("core.hex", run.lines)
     dump("ring.hex", ring)
     dump("frames.hex", frames)
+    dump("withdrawn.hex", withdrawn)
 
 
 def setup_cycles(run):
@@ -476,6 +483,7 @@ def blanking():
 SWITCH_PLANS = [("release", k) for k in (1, 2, 3, 4)] + [("period", p) for p in (2, 3, 4)] + [("random", 40)]
 EDGE_PLANS = [("release", 0), ("release", 1), ("period", 2)]
 HOLD_PLANS = [(20, 60), (25, 45), (30, 30)]
+WITHDRAW_PLANS = ["single", "last", "whole"]
 
 
 def stall_at_switches(run, boundaries, plans, first, ready_at_switch, rng):
@@ -540,17 +548,40 @@ def backpressure():
     return run
 
 
+def withdraw_at_switches(run, boundaries, plans, first):
+    """Holds frm_ready low at B' + D with a frame of the previous ramp on the port: one shown for
+    a single cycle, the last channel, and channel 0 after a whole ramp of waiting."""
+    for index, kind in enumerate(plans):
+        frames = boundaries[first + index] + D
+        switch = boundaries[first + index + 1] + D
+        if kind == "single":
+            run.ready(frames + 30, switch - 1, False)
+            run.ready(switch, switch + 1, False)
+        elif kind == "last":
+            run.ready(frames + 128, switch + 2, False)
+        else:
+            run.ready(frames + 2, switch + 5, False)
+
+
 def switch_edge():
-    run = Run("switch_edge", 1212, "a waiting frame taken at the edge B + D of the next ramp")
+    run = Run("switch_edge", 1212, "a waiting frame taken or withdrawn at the edge B + D of the next ramp")
     run.share_profiles(4)
     run.standard_setup()
-    boundaries = [600 + k * MIN_RAMP for k in range(2 + len(EDGE_PLANS))]
+    boundaries = [600 + k * MIN_RAMP for k in range(2 + len(EDGE_PLANS) + len(WITHDRAW_PLANS))]
     for b in boundaries:
         run.strobe(b)
     end = run.final_reads(boundaries[-1] + D + 128 + 800)
     run.nominal(0, end)
     run.ready(0, end, True)
     stall_at_switches(run, boundaries, EDGE_PLANS, 1, True, random.Random(1213))
+    withdraw_at_switches(run, boundaries, WITHDRAW_PLANS, 1 + len(EDGE_PLANS))
+
+    def every_plan_withdraws(result):
+        switches = [boundaries[1 + len(EDGE_PLANS) + index + 1] + D for index in range(len(WITHDRAW_PLANS))]
+        seen = [edge for _, _, _, edge in result.withdrawn]
+        return ["no frame withdrawn at %d" % edge for edge in switches if edge not in seen]
+
+    run.checks.append(every_plan_withdraws)
     return run
 
 
@@ -865,19 +896,17 @@ def short_core_reset():
         run.read(t, addr)
         t += OP_SPACING
 
-    # one-cycle core resets swept from the core's take of a request to past the ring's take of
-    # its response, on a read of a written RAMP_PERIOD and on a write
+    # one-cycle core resets at every core edge from the first that can sample a request to past
+    # the ring's take of its response, on a read of a written RAMP_PERIOD and on a write
     rng = random.Random(1011)
-    periods = rng.sample(range(0x1000, 0xF000), 22)
-    for value, offset in zip(periods, range(56, 100, 2)):
+    periods = rng.sample(range(0x1000, 0xF000), SWEEP_EDGES)
+    for value, edge in zip(periods, range(1, SWEEP_EDGES + 1)):
         run.write(t, fm.REG_RAMP_PERIOD, value)
         t += 520
-        run.read(t, fm.REG_RAMP_PERIOD, cut=value, either=0xFFFF)
-        run.core_reset(t + offset, 1)
+        run.read(t, fm.REG_RAMP_PERIOD, cut=value, either=0xFFFF, reset_at=edge)
         t += OP_SPACING
-    for offset in range(57, 100, 4):
-        run.write(t, fm.REG_BLANK, rng.getrandbits(32), cut=0)
-        run.core_reset(t + offset, 1)
+    for edge in range(1, SWEEP_EDGES + 1):
+        run.write(t, fm.REG_BLANK, rng.getrandbits(32), cut=0, reset_at=edge)
         t += OP_SPACING
     for addr, value in registers + [(fm.REG_COMMAND, 1), (fm.REG_CTRL, 1)]:
         run.write(t, addr, value)
