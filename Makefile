@@ -161,3 +161,4 @@ ci-flow: place-global check-floorplan-test check-supply-test check-constraints-t
 include ci.mk
 include views.mk
 include eco/eco.mk
+include power.mk

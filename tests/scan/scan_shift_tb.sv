@@ -33,9 +33,14 @@ module scan_shift_tb;
   int arrival [chains];
   int mismatches [chains];
   int unknowns [chains];
-  bit pattern [];
+  bit [chains-1:0] pattern [];
   int longest = 0;
   int failed = 0;
+  bit random_pattern = 1'b0;
+  int unsigned seed = 1;
+  int margin = 100;
+  string activity;
+  bit dumping = 1'b0;
 
   always #(period / 2) clk_core = ~clk_core;
   always #(period / 2) clk_ring = ~clk_ring;
@@ -49,7 +54,18 @@ module scan_shift_tb;
     return index[0];
   endfunction
 
+  // bits that follow the pattern are not checked
+  function automatic bit [chains-1:0] tail_bits();
+    return random_pattern ? chains'($urandom) : '0;
+  endfunction
+
   initial begin
+    random_pattern = $test$plusargs("random_pattern");
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("margin=%d", margin));
+    void'($value$plusargs("activity=%s", activity));
+    void'($urandom(seed));
+
     for (int chain = 0; chain < chains; chain++) begin
       int value;
       if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain]) ||
@@ -61,8 +77,10 @@ module scan_shift_tb;
       arrival[chain] = -1;
       longest = length[chain] > longest ? length[chain] : longest;
     end
-    pattern = new[longest + 100];
-    foreach (pattern[index]) pattern[index] = pattern_bit(index);
+    pattern = new[longest + margin];
+    foreach (pattern[index]) pattern[index] = random_pattern ? chains'($urandom) : {chains{pattern_bit(index)}};
+    // an all-zero draw would leave the chains idle
+    if (random_pattern && pattern.or() == '0) pattern[0] = '1;
 
     // reset with the clocks running; scan_mode bypasses the synchronizers
     repeat (3) @(negedge clk_core);
@@ -71,8 +89,14 @@ module scan_shift_tb;
 
     // after edge cycle, the last flop of a chain holds the bit pushed length - 1 edges earlier
     for (int cycle = 0; cycle < longest + pattern.size(); cycle++) begin
-      for (int chain = 0; chain < chains; chain++)
-        scan_in[chain] = cycle < pattern.size() ? pattern[cycle] : 1'b0;
+      // the dump starts once the longest chain is full, so it holds steady shifting only
+      if (activity != "" && cycle == longest) begin
+        $dumpfile(activity);
+        $dumpvars(1, dut);
+        dumping = 1'b1;
+        $display("activity: %s from %0t, %0d cycles", activity, $realtime, pattern.size());
+      end
+      scan_in = cycle < pattern.size() ? pattern[cycle] : tail_bits();
       @(negedge clk_core);
       for (int chain = 0; chain < chains; chain++) begin
         automatic int index = cycle - length[chain] + 1;
@@ -80,7 +104,7 @@ module scan_shift_tb;
         if (seen === 1'b1 && arrival[chain] < 0) arrival[chain] = cycle + 1;
         if (index >= pattern.size()) continue;
         if (index >= 0 && $isunknown(seen)) unknowns[chain]++;
-        else if (index >= 0 ? seen !== pattern[index] : seen === 1'b1) mismatches[chain]++;
+        else if (index >= 0 ? seen !== pattern[index][chain] : seen === 1'b1) mismatches[chain]++;
       end
     end
 
@@ -99,3 +123,26 @@ module scan_shift_tb;
   end
 
 endmodule
+
+// accesses of one SRAM port while the activity is dumped
+module sram_port_count (input logic clock, input logic enable, input logic read, input logic write);
+
+  int cycles = 0;
+  int accesses = 0;
+
+  always @(posedge clock)
+    if (scan_shift_tb.dumping) begin
+      cycles++;
+      if (enable === 1'b1 && (read === 1'b1 || write === 1'b1)) accesses++;
+    end
+
+  final
+    if (scan_shift_tb.dumping) $display("sram port %m: %0d accesses in %0d cycles", accesses, cycles);
+
+endmodule
+
+bind RM_IHPSG13_2P_256x32_c2_bm_bist sram_port_count port_a (.clock(A_CLK), .enable(A_MEN), .read(A_REN), .write(A_WEN));
+bind RM_IHPSG13_2P_256x32_c2_bm_bist sram_port_count port_b (.clock(B_CLK), .enable(B_MEN), .read(B_REN), .write(B_WEN));
+bind RM_IHPSG13_1P_256x64_c2_bm_bist sram_port_count port_a (.clock(A_CLK), .enable(A_MEN), .read(A_REN), .write(A_WEN));
+bind RM_IHPSG13_1P_256x48_c2_bm_bist sram_port_count port_a (.clock(A_CLK), .enable(A_MEN), .read(A_REN), .write(A_WEN));
+bind RM_IHPSG13_1P_256x32_c2_bm_bist sram_port_count port_a (.clock(A_CLK), .enable(A_MEN), .read(A_REN), .write(A_WEN));
