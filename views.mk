@@ -223,12 +223,13 @@ $(call signoff_check,$(1)-spares,$(call spare_check,$(3),$(5)))
 $(call signoff_check,$(1)-spares-test,$(call spare_check,$(3),$(5) --self-test --out build/checks/spares_$(1)))
 endef
 
+# the views of a stepping are written three at a time, each session with its own threads
 signoff:
 	$(MAKE) synth
 	$(MAKE) final
-	$(MAKE) views
+	$(MAKE) -j 3 views
 	$(MAKE) eco-gds
-	$(MAKE) views-b
+	$(MAKE) -j 3 views-b
 	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/summary.txt
 	$(call signoff_stepping,a,frdemod,$(FLOW),)
 	$(call signoff_stepping,b,frdemod_b,$(ECO),CHECK_REFERENCE_DEF=$(ECO_START_DEF),--reference $(ECO_START_DEF))
