@@ -55,6 +55,17 @@ proc read_timing {} {
   }
 }
 
+# one corner a session, with the typical libraries that the flow's corners leave out
+proc read_corner {corner} {
+  set ::lib_corner(typ) typ_1p20V_25C
+  if {![info exists ::lib_corner($corner)]} {
+    fail "no libraries for corner $corner"
+  }
+  set ::corners [list $corner]
+  read_physical
+  read_timing
+}
+
 proc set_layer_values {} {
   set ::env(MIN_ROUTING_LAYER) [lindex $::signal_layers 0]
   set ::env(MAX_ROUTING_LAYER) [lindex $::signal_layers 1]

@@ -61,15 +61,16 @@ proc free_point {x y} {
   fail "no free place for a spare cluster near [um $x] [um $y]"
 }
 
-proc centroid {insts} {
+# of instances or instance pins
+proc centroid {objects} {
   set sum_x 0.0
   set sum_y 0.0
-  foreach inst $insts {
-    set box [$inst getBBox]
+  foreach object $objects {
+    set box [$object getBBox]
     set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
     set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
   }
-  set count [llength $insts]
+  set count [llength $objects]
   return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
 }
 
@@ -83,15 +84,7 @@ foreach inst [sram_instances] {
       lappend pins $iterm
     }
   }
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $pins {
-    set box [$iterm getBBox]
-    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-  }
-  set pin_x [expr {round($sum_x / [llength $pins])}]
-  set pin_y [expr {round($sum_y / [llength $pins])}]
+  lassign [centroid $pins] pin_x pin_y
   set box [$inst getBBox]
   set distance [list \
     [expr {$pin_x - [$box xMin]}] west \

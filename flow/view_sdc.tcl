@@ -4,13 +4,7 @@ set_thread_count $::env(VIEW_THREADS)
 # one corner a session, as sign-off times, because each port budget takes the register nearest the
 # mean clock arrival of that corner as its reference pin
 set corner $::env(VIEW_CORNER)
-set lib_corner(typ) typ_1p20V_25C
-if {![info exists lib_corner($corner)]} {
-  fail "no libraries for corner $corner"
-}
-set corners [list $corner]
-read_physical
-read_timing
+read_corner $corner
 read_def $::env(VIEW_DEF)
 read_spef -corner $corner $::env(VIEW_SPEF)
 

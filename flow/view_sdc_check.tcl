@@ -3,13 +3,7 @@ set_thread_count $::env(VIEW_THREADS)
 
 # netlist and parasitics of one corner, as sign-off times them
 set corner $::env(VIEW_CORNER)
-set lib_corner(typ) typ_1p20V_25C
-if {![info exists lib_corner($corner)]} {
-  fail "no libraries for corner $corner"
-}
-set corners [list $corner]
-read_physical
-read_timing
+read_corner $corner
 read_verilog $::env(VIEW_NETLIST)
 link_design $design
 read_spef -corner $corner $::env(VIEW_SPEF)

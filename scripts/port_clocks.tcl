@@ -6,13 +6,7 @@ file delete $report
 # one corner a session, because with several corners loaded the arrivals of the corners mix;
 # the flow's settings name the slow and fast libraries only
 set corner $::env(VIEW_CORNER)
-set lib_corner(typ) typ_1p20V_25C
-if {![info exists lib_corner($corner)]} {
-  fail "no libraries for corner $corner"
-}
-set corners [list $corner]
-read_physical
-read_timing
+read_corner $corner
 read_db $::env(VIEW_DB)
 
 set ::clock_tree_built 1
