@@ -369,10 +369,10 @@ if {$judged < $low || $judged > $high} {
 
 # scan
 set scan_names [dict values $scan_flops]
-# buffers and inverters pass a signal on; the count of inverters is kept
+# buffers, delay cells and inverters pass a signal on; the count of inverters is kept
 proc passes_through {inst} {
   set master [[$inst getMaster] getName]
-  if {[string match sg13g2_buf_* $master]} {
+  if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
     return X
   }
   if {[string match sg13g2_inv_* $master]} {
