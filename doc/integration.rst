@@ -103,6 +103,17 @@ The abstract carries antenna data for every signal pin. The kit's main DRC rules
 antenna check are clean on both steppings, and so are the kit's extra rules (runs 11 and 18). The
 SRAMs are black boxes to the block's DRC and LVS.
 
+Spare cells
+-----------
+
+The block carries clusters of spare cells for a metal-only fix (specification, Spare cells).
+Their instance names begin with ``spare_``, and their inputs hang on tie cells named
+``spare_*_tie_*``. The logic spares and the ties are marked so that repair leaves them alone, and
+the top's optimization must leave them alone too. The spare flip-flops are sinks of the block's
+clock trees with their data input tied, so they start and end no timed path.
+A fix that takes spares is an ECO of the block: it rewires metal in the block's database, and
+the block's views are written again.
+
 Fill and density
 ----------------
 

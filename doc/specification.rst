@@ -387,11 +387,11 @@ register ring, test        south    ``clk_ring``, ``rst_ring_n``, ``ring_*``,
 Size by unit
 ~~~~~~~~~~~~
 
-The plan allowed about 31,000 placed cells, and the placed design of run 10 has 42,223. The table
-below gives the cells and standard-cell area of each unit in the netlist synthesized from the RTL
-of commit 3353f84, the commit of run 10 (one lane, RTL unchanged since commit 6afbe32). The placed
-columns count the same instances in the routed netlist that the layout flow built from that
-netlist with run 10's settings, which has run 10's 42,223 cells and 663,468 um2. A unit's placed
+The plan allowed about 31,000 placed cells, and the routed A of release 1.1 (run 21) has 43,031,
+of which 1,105 are spare cells and their ties. The table below gives the cells and standard-cell
+area of each unit in the netlist synthesized from the RTL of release 1.1 (one lane, RTL unchanged
+since commit 6afbe32). The placed columns count the same instances in the routed netlist that the
+layout flow built from that netlist, which has 43,031 cells and 675,726 um2. A unit's placed
 figure holds the instances that the layout keeps, as scan flip-flops or resized cells, and the
 cells that only the layout adds have rows of their own. Areas are LEF sizes, as in the layout's
 figures. The synthesis report takes the Liberty areas and gives 525,949 um2, because
@@ -410,40 +410,41 @@ fanned out the two synthesized ties.
 =================================  ==========================  ======  =======  ============  ==========
 unit                               instance                    cells   um2      placed cells  placed um2
 =================================  ==========================  ======  =======  ============  ==========
-accumulate slices (4)              ``u_accum_*``                6,852  106,614         6,528     119,055
+accumulate slices (4)              ``u_accum_*``                6,852  106,614         6,539     119,268
 sample-seen bits                   ``u_seen``                     918   18,024           834      20,996
 input and ramp timer               ``u_input``                    227    6,349           222       7,855
-reference generator                ``u_refgen``                 2,013   29,615         1,954      33,029
-its sine tables (2)                ``u_refgen.u_sincos_*``      3,905   43,420         3,818      45,638
-lane scheduler                     ``u_sched``                  1,797   37,890         1,680      44,984
-lane, Newton datapath and control  ``gen_lane[0].u_lane``       7,201   88,136         6,711      91,116
-lane, CORDIC                       ``u_lane.u_cordic``            941   11,200           875      11,494
+reference generator                ``u_refgen``                 2,013   29,615         1,955      33,126
+its sine tables (2)                ``u_refgen.u_sincos_*``      3,905   43,420         3,809      45,630
+lane scheduler                     ``u_sched``                  1,797   37,890         1,677      44,943
+lane, Newton datapath and control  ``gen_lane[0].u_lane``       7,201   88,136         6,703      91,116
+lane, CORDIC                       ``u_lane.u_cordic``            941   11,200           877      11,518
 lane, sine table                   ``u_lane.u_sincos``          1,989   22,128         1,934      23,068
-unwrap                             ``u_unwrap``                 1,352   29,887         1,281      35,497
-frame output                       ``u_frame``                  1,189   21,317         1,135      24,796
-read-ahead queue                   in ``u_frame``               3,596   63,147         3,052      70,029
-register file                      ``u_regs``                   1,857   31,237         1,736      35,256
+unwrap                             ``u_unwrap``                 1,352   29,887         1,282      35,502
+frame output                       ``u_frame``                  1,189   21,317         1,135      24,805
+read-ahead queue                   in ``u_frame``               3,596   63,147         3,054      70,049
+register file                      ``u_regs``                   1,857   31,237         1,737      35,265
 ring node                          ``u_ring``                     578   11,195           537      13,046
 SRAM wrappers (8)                  around ``u_macro``             260    1,887             0           0
 clock gates (5)                    ``u_cg``, ``u_clock_gate``       5      154             5         154
 synchronizers (5)                  ``u_rst_*``, ``u_*_sync``       10      490            10         637
-top level                          ``frdemod``                    376    3,442           316       2,981
-hold repair at SRAM inputs                                                               956      14,454
-hold repair elsewhere                                                                     43         572
-clock tree buffers                                                                     1,564      18,407
-port buffers                                                                              90         691
-repair buffers                                                                         4,909      34,290
-setup repair, remapped gates                                                             336       3,110
+top level                          ``frdemod``                    376    3,442           315       2,968
+hold repair at SRAM inputs                                                               901      13,862
+hold repair elsewhere                                                                     47         631
+clock tree buffers                                                                     1,292      18,184
+port buffers                                                                              88         675
+repair buffers                                                                         4,950      34,829
+setup repair, remapped gates                                                             326       3,021
 tie cells                                                                              1,696      12,309
 antenna diodes                                                                             1           5
+spare cells with their ties                                                            1,105      12,265
 ---------------------------------  --------------------------  ------  -------  ------------  ----------
-standard cells                                                 35,066  526,132        42,223     663,468
+standard cells                                                 35,066  526,132        43,031     675,726
 SRAM macros (LEF size)             ``u_macro``                      8  691,766             8     691,766
 =================================  ==========================  ======  =======  ============  ==========
 
 The queue row holds 792 registers, 529 cells of the read multiplexer and 2,275 cells whose outputs
-go only into these. Scan flip-flops replace every register in place, which adds 74,111 um2 to the
-placed area of the units and no cell. The layout removes 2,438 synthesized cells (20,434 um2), 2,125
+go only into these. Scan flip-flops replace every register in place, which adds 74,205 um2 to the
+placed area of the units and no cell. The layout removes 2,441 synthesized cells (20,445 um2), 2,131
 of them buffers and inverters, and places its own repair buffers.
 
 .. size table end
@@ -469,6 +470,85 @@ which join its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!``, and across the rows 
 and TopMetal1 straps over the whole core, which are the block's supply pins. TopMetal2 is left to
 the top. The static drop is at most 3% on each of VDD and VSS, measured from the TopMetal1 pins
 with the workload's power, which is expected at 100 to 200 mW.
+
+Spare cells
+-----------
+
+Spare cells let a logic fix after the base layers are made reach silicon with new metal masks
+only. They are placed in clusters right after global placement, so that legalization, the clock
+tree and routing treat them like any other cell, and the B stepping keeps them where A put them.
+Each cluster holds the cells that a metal-only fix usually needs:
+
+=======================  =====  ===================================================
+cell                     count  use
+=======================  =====  ===================================================
+``sg13g2_inv_2``         2      inversion, a stronger drive on a long new wire
+``sg13g2_buf_2``         2      delay for a hold fix, repeaters
+``sg13g2_nand2_1``       2      gating and general logic
+``sg13g2_nor2_1``        2      gating and general logic
+``sg13g2_and2_1``        1      an enable on a strobe or a valid
+``sg13g2_or2_1``         1      an extra set or clear term
+``sg13g2_a21oi_1``       1      and-or-invert, a qualified term in one stage
+``sg13g2_mux2_1``        1      a select, or a register that must hold its value
+``sg13g2_dfrbp_1``       1      a retimed signal or a new state bit
+``sg13g2_tielo``         3      holds the inputs low, at most 8 loads each
+``sg13g2_tiehi``         1      holds the flip-flop's reset inactive
+=======================  =====  ===================================================
+
+The 13 spares of a cluster take 159.7 um2 and its four tie cells 29.0 um2, in two rows of
+about 28 um. Every input is tied, with at most 8 loads on a tie cell because that is the
+library's fan-out limit. The flip-flop's reset is held inactive, so a fix that takes the
+flip-flop rewires only its data input and output. Outputs are left unconnected. The logic
+spares and every tie cell are marked so that repair can neither resize nor remove them.
+
+The flip-flop's clock pin is on the clock tree of the nearest registers (``clk_core``, or
+``clk_ring`` near the register ring), so it is a sink of the tree. Its data input is tied
+low, so it starts no path. A clock pin left without a clock would be an unclocked register for
+the timer, and a fix that takes the flip-flop would need a clock wire from the tree anyway. It is
+a plain flip-flop and stays off the scan chains: while spare it holds a constant and has nothing
+to test, and the chains keep their lengths. A fix that takes it leaves one register outside scan.
+
+Clusters stand at three kinds of place:
+
+* outside the pin edge of every SRAM, at the middle of its address, data and control pins,
+  so that a fix on an SRAM's enable, address or data has cells at hand,
+* beside the registers of each port group (samples in the west, the strobe, the frames in the
+  east and the register ring in the south), and in the middle of the lane,
+* on a grid of 200 um over the whole core, each point moved onto the nearest rows where it
+  falls on a macro, and left out within 67 um of a cluster of the first two kinds. The pitch
+  keeps a spare of every kind within about 250 um of any logic cell, for under 2% of the cell
+  area.
+
+The stage is ``flow/spares.tcl`` with its settings under ``spares`` in ``flow/settings.tcl``.
+The spare check (``scripts/check_spares.py``) reads the routed DEF and netlist of each stepping
+and prints the spares by kind, the farthest distance from a logic cell to the nearest spare of
+each kind, and any spare that is loaded or connected against the rules above. On B it also
+requires every spare to keep A's master, place and orientation.
+
+The routed A of release 1.1 (run 21) holds 65 clusters: 8 at the SRAM pin edges, 4 beside the
+port groups, 1 in the lane and 52 on the grid. B keeps every spare in A's place. The check on A
+gave:
+
+=============  ======  ========  ==============================
+kind           cells   um2       farthest logic cell from the
+                                 nearest spare (median), um
+=============  ======  ========  ==============================
+inverter       130     943.5     242.5 (86.8)
+buffer         130     1,179.4   237.0 (86.4)
+NAND2          130     943.5     232.0 (86.5)
+NOR2           130     943.5     226.9 (86.5)
+AND2           65      589.7     224.2 (88.2)
+OR2            65      589.7     221.3 (87.9)
+and-or-invert  65      589.7     218.5 (87.9)
+multiplexer    65      1,179.4   235.1 (88.3)
+flip-flop      65      3,420.1   238.4 (88.2)
+spares         845     10,378.4  1.54% of the standard-cell area
+tie cells      260     1,887.0   0.28%
+=============  ======  ========  ==============================
+
+Distances are Manhattan, between cell centres, over the 41,925 logic cells. The farthest cells
+lie at the east edge, below ``unwrap_state`` beside the frame pins. For each kind, half of the
+logic cells lie within 89 um of one.
 
 Targets
 -------
