@@ -6,13 +6,13 @@ plan. They worked concrete cases through it and reported the faults below, each 
 case. Every fix is part of the specification.
 
 The last two columns name the bench run, assertion or sign-off item that covers each case, and
-its state. A bench state rests on the twelve bench runs of commit ac8cb4d, which all end with
-BENCH PASS in Verilator in run 16's sign-off of both steppings and in the four-state simulator
-(``tools/bench_sim.sh``) in the CI run of that commit. The four-state simulator fails a run on a
-failed assertion, so the assertions named below held in every run there. The four-state reset
-check passed in run 16 on each stepping's routed netlist. A state of run 16 rests on that ``make
-signoff`` of commit ac8cb4d, in which both steppings ended SIGNOFF PASS and every own check
-passed.
+its state. A bench state rests on the twelve bench runs of release 1.1 (commit f4a94e6), which
+all end with BENCH PASS in Verilator in run 23's sign-off of both steppings and in the four-state
+simulator (``tools/bench_sim.sh``) in the CI run of that commit. The four-state simulator fails a
+run on a failed assertion, so the assertions named below held in every run there. The four-state
+reset check passed in run 23 on each stepping's routed netlist. A state of run 16 rests on that
+``make signoff`` of release 1.0, in which both steppings ended SIGNOFF PASS and every own check
+passed, and run 23 passed the same checks again on release 1.1's layout.
 
 ======  ========  =====================================  ==========================================  ========================================  ================
 id      severity  failing case                           fix                                         covered by                                state

@@ -12,9 +12,10 @@ Steppings
 
 Two steppings share the RTL, the outline, the pins and the clock tree. A is the layout that the
 flow builds from the RTL. B is a timing ECO on A's routed database for a hold uncertainty of 60 ps
-and a maximum transition of 0.8 ns. It resizes three drivers and adds two buffers, and moves one
-cell. Release 1.0 delivers both, and B is the stepping for tape-out. The figures below come from
-run 16, a ``make signoff`` of both steppings from a clean checkout, and the run records in
+and a maximum transition of 0.8 ns. In release 1.1 it resizes three cells, adds four and moves
+three, and keeps every spare cell where A put it. Release 1.1 delivers both, and B is the
+stepping for tape-out. The figures below come from run 21, a ``make signoff`` of both steppings
+from a clean checkout, which run 23 repeated on the release commit, and the run records in
 ``runs/`` name every other source.
 
 Views
@@ -50,9 +51,9 @@ count from the mean clock arrival, so the top reads the standalone files below i
 
 The timing models come from the ``func`` constraints without their ``set_driving_cell`` lines,
 so each arc starts at the pin and the top applies its own drivers. The models carry the block's
-clock insertion delay in their arcs. The sessions that write them read a hold miss at the input
-ports of up to 0.076 ns (A) and 0.096 ns (B) at the slow corner with an ideal edge and no input
-delay, so the top must drive the inputs through a cell like ``sg13g2_buf_4``, as the
+clock insertion delay in their arcs. In run 23 the sessions that write them read a hold miss at
+the input ports of up to 0.089 ns (A) and 0.107 ns (B), at the fast corner, with an ideal edge
+and no input delay, so the top must drive the inputs through a cell like ``sg13g2_buf_4``, as the
 specification's budgets assume, or give them that much minimum input delay.
 
 Constraints for the top
@@ -128,68 +129,77 @@ than either, and must keep out of the SRAMs or be checked against their layout. 
 top's layer as well.
 
 The block's extracted parasitics and views hold no fill, and the sign-off command's extraction
-ignores fill even where the DEF has it, so the top must extract the block with its fill. On A the
-trial fills cost 12 to 31 ps of setup, which the setup slack of +0.697 ns covers, and 6 to 12 ps
-of hold, because the clock to the input registers slows more than the mean arrival that the input
-budgets count from. A's hold slack of +0.057 ns covers that. B's +0.035 ns leaves about 23 ps after
-the larger loss, and B was not measured with fill.
+ignores fill even where the DEF has it, so the top must extract the block with its fill. On
+release 1.0's A the trial fills cost 12 to 31 ps of setup and 6 to 12 ps of hold, because the
+clock to the input registers slows more than the mean arrival that the input budgets count from.
+Release 1.1's setup slack of +0.643 ns covers the first, and its hold slack of +0.050 ns (A) and
++0.032 ns (B) covers the second with about 20 ps to spare for B. Neither release 1.1 stepping
+was measured with fill.
 
 Power
 -----
 
-In ``func`` the sign-off workload draws 40.3 mW (est.) at the typical corner, 33.6 mA (est.)
-from the 1.2 V supply (run 16; run 10 gave the same). The workload streams samples in only 30% of its cycles and
-spends the rest on reset and the register setup, so this is an average and not the streaming
-power. Figures marked (est.) rest on the kit's SRAM Liberty or its datasheets. The power tool
-counts a macro's accesses only in part, because it treats the macro's enables as independent
-signals. For the supply, a pessimistic figure adds to each macro the largest access energy that
-the kit states for it (the write-through at the fast corner) on every port in every cycle at
-144 MHz, plus 25% (run 12, on run 10's layout, which B changes by five cells).
+In ``func`` the sign-off workload draws 41.1 mW (est.) at the typical corner, 34.3 mA (est.)
+from the 1.2 V supply (run 21, both steppings). The workload streams samples in only 30% of its
+cycles and spends the rest on reset and the register setup, so this is an average and not the
+streaming power. Figures marked (est.) rest on the kit's SRAM Liberty or its datasheets. The
+power tool counts a macro's accesses only in part, because it treats the macro's enables as
+independent signals. For the supply, a pessimistic figure adds to each macro the largest access
+energy that the kit states for it (the write-through at the fast corner) on every port in every
+cycle at 144 MHz, plus 25% (run 12, on release 1.0's layout, and not taken again).
 
 ========================  ====================  =====================
-part                      workload              pessimistic
+part                      workload, run 21      pessimistic, run 12
 ========================  ====================  =====================
-registers                 23.9 mW               23.9 mW
-clock network             10.2 mW               10.2 mW
+registers                 24.4 mW               23.9 mW
+clock network             10.5 mW               10.2 mW
 combinational logic       2.9 mW                2.9 mW
 SRAM macros               3.3 mW (est.)         125.3 mW (est.)
-total                     40.3 mW (est.)        162.3 mW (est.)
-supply current            33.6 mA (est.)        135.3 mA (est.)
+total                     41.1 mW (est.)        162.3 mW (est.)
+supply current            34.3 mA (est.)        135.3 mA (est.)
 ========================  ====================  =====================
 
 The pessimistic figure gives each of the four sum SRAMs 17 mW (est.), ``cal_carrier`` and
 ``cal_curve`` 16.5 mW (est.) each, ``unwrap_state`` 12.5 mW (est.) and ``frame_buffer``
 8.5 mW (est.), on top of their share in the workload. Leakage is 0.01 mW.
 
-The static drop from the block's TopMetal1 straps is 0.74 mV on ``VDD`` and 0.61 mV on ``VSS``
-under both figures, 0.062% of the supply or about a fiftieth of the 3% budget. The worst points lie in the cell rows and do not
-move, and the macros' supply pins see at most 0.50 mV (est.) under the pessimistic figure. The
-drop inside the macros is not modeled, and the top's own drop adds to the block's.
+The static drop from the block's TopMetal1 straps is 0.80 mV on ``VDD`` and 0.58 mV on ``VSS``
+with the workload (run 21), 0.067% of the supply or about a fortieth of the 3% budget. Under the
+pessimistic figure it was 0.74 mV on release 1.0's layout, the same as with that layout's
+workload. The worst points lie in the cell rows, and the macros' supply pins saw at most 0.50 mV
+(est.) under the pessimistic figure. The drop inside the macros is not modeled, and the top's own
+drop adds to the block's.
 
-``shift`` power was not measured. Both clocks then run at 25 MHz, every flip-flop shifts, and
-every SRAM enable comes from a scan flip-flop, so the SRAMs can be read and written in shift as
-well. Scaled to 25 MHz, the pessimistic macro figure is 21.2 mW (est.).
+In ``shift`` both clocks run at 25 MHz, every flip-flop shifts, and every SRAM enable comes from
+a scan flip-flop, so the SRAMs are read and written as the chains shift. With random scan data
+on every chain, B draws 17.9 mW (est.), 14.9 mA (est.): registers 7.7 mW, clock network 2.4 mW,
+combinational logic 3.9 mW and SRAM macros 4.0 mW (est.), with 3.5 port accesses a cycle over
+the twelve ports (run 22, ``make shift-power``). The pessimistic macro figure at 25 MHz adds
+22.0 mW (est.), for 39.9 mW (est.). The router's solver gives 0.28 mV on ``VDD`` for this current,
+about 0.16 mV (0.013%) in sign-off's terms, under a third of the ``func`` drop
+(``runs/15_shift_power.rst``). This is the project's own estimate, because the sign-off power
+check runs bench workloads only.
 
 Clocks at the port registers
 ----------------------------
 
 The clock reaches the registers of each port group after the insertion delay below, measured
 from the clock pin by ``make port-clocks`` (A) and ``make port-clocks-b`` (B) on the routed
-database, one corner a session, without the port driver that the constraints assume. Each
-register's arrival is the midpoint of its early and late arrival, and skew is the spread over the
-group. B's figures equal A's within 3 ps.
+database of run 23, one corner a session, without the port driver that the constraints assume.
+Each register's arrival is the midpoint of its early and late arrival, and skew is the spread over
+the group. B's figures equal A's. The groups of all registers include the spare flip-flops.
 
 ==========  =====================================  ========  ==============  ==============  ==============
 clock       registers                              count     slow, mean      typical, mean   fast, mean
                                                              (skew)          (skew)          (skew)
 ==========  =====================================  ========  ==============  ==============  ==============
-clk_core    capturing ``smp_*``, ``ramp_strobe``,  106       2.063 (0.126)   1.315 (0.078)   0.887 (0.046)
+clk_core    capturing ``smp_*``, ``ramp_strobe``,  106       2.056 (0.111)   1.308 (0.059)   0.892 (0.027)
             ``frm_ready``
-clk_core    launching ``frm_*``                    40        2.061 (0.040)   1.314 (0.024)   0.886 (0.015)
-clk_core    all                                    4,941     2.063 (0.194)   1.315 (0.123)   0.892 (0.085)
-clk_ring    capturing ``ring_in_*``                10        0.388 (0.004)   0.249 (0.003)   0.171 (0.002)
-clk_ring    launching ``ring_out_*``               10        0.387 (0.004)   0.249 (0.003)   0.171 (0.002)
-clk_ring    all                                    160       0.386 (0.008)   0.248 (0.006)   0.171 (0.004)
+clk_core    launching ``frm_*``                    40        2.043 (0.030)   1.302 (0.017)   0.890 (0.008)
+clk_core    all                                    5,004     2.066 (0.216)   1.315 (0.132)   0.897 (0.089)
+clk_ring    capturing ``ring_in_*``                10        0.405 (0.003)   0.257 (0.001)   0.175 (0.001)
+clk_ring    launching ``ring_out_*``               10        0.405 (0.003)   0.257 (0.001)   0.175 (0.001)
+clk_ring    all                                    162       0.406 (0.005)   0.257 (0.004)   0.176 (0.003)
 ==========  =====================================  ========  ==============  ==============  ==============
 
 Times are in ns. The port budgets of the specification's Timing section count from the mean
@@ -199,7 +209,7 @@ Timing margins
 --------------
 
 Both steppings are timed in both modes at the slow, typical and fast corners, on parasitics that
-the sign-off command extracts from the routed layout (run 16). A is held to a hold uncertainty of
+the sign-off command extracts from the routed layout (run 21). A is held to a hold uncertainty of
 40 ps and a transition limit of 1.2 ns, B to 60 ps and 0.8 ns. Slack and the worst transition
 are in ns.
 
@@ -207,10 +217,10 @@ are in ns.
 stepping  mode   setup    setup    setup    hold    hold    hold    transition
                  slow     typ      fast     slow    typ     fast    slow
 ========  =====  =======  =======  =======  ======  ======  ======  ==========
-A         func   +0.697   +1.819   +2.326   +0.170  +0.105  +0.057  0.907
-A         shift  +20.663  +23.443  +25.003  +0.170  +0.105  +0.057  -
-B         func   +0.697   +1.819   +2.326   +0.150  +0.085  +0.035  0.769
-B         shift  +20.669  +23.446  +25.005  +0.150  +0.085  +0.035  -
+A         func   +0.643   +1.815   +2.317   +0.214  +0.113  +0.050  0.829
+A         shift  +20.732  +23.467  +25.031  +0.214  +0.113  +0.050  -
+B         func   +0.643   +1.815   +2.317   +0.194  +0.093  +0.032  0.758
+B         shift  +20.710  +23.454  +25.024  +0.194  +0.093  +0.032  -
 ========  =====  =======  =======  =======  ======  ======  ======  ==========
 
 Clocks, modes and resets
@@ -254,9 +264,10 @@ Open items
 ----------
 
 * The SRAM figures in the power section rest on the kit's SRAM Liberty and datasheets and are
-  estimates. ``shift`` power was not measured.
+  estimates. The ``shift`` figure is the project's own estimate, and its drop is scaled from the
+  router's solver.
 * The drop inside the macros and the current density of the block's grid are not checked.
 * The block holds no fill, and the kit's density rules fail on it alone (run 13). B's hold
-  margin with the top's fill rests on A's trial.
+  margin with the top's fill rests on release 1.0's trial on A.
 * Scan shift can change the SRAM contents, as the Scan section says.
 * The block's timing models, like its sign-off, rest on parasitics without fill.

@@ -28,4 +28,9 @@ run   commit                    stage reached          WNS      TNS       hold  
 16    ac8cb4d (A and B)         make signoff, PASS     +0.697   0         +0.035  0         0      663,488  ``13_release.rst``
 17    4034fef (release 1.0)     release run, PASS      +0.697   0         +0.035  0         0      663,488  ``13_release.rst``
 18    a18d86b (B ECO)           DRC, extra rules, 0    -        -         -       -         -      663,488  ``08_extra_rules.rst``
+19    uncommitted (spares)      sign-off subset, A     +0.755   0         +0.062  0         0      669,913  ``14_spares.rst``
+20    c850fd4 (spares)          sign-off subset, B     +0.643   0         +0.032  0         0      675,761  ``14_spares.rst``
+21    9ae1cc5 (A and B)         make signoff, PASS     +0.643   0         +0.032  0         0      675,761  ``16_release_1_1.rst``
+22    9ae1cc5 (B, shift)        shift power estimate   -        -         -       -         -      675,761  ``15_shift_power.rst``
+23    f4a94e6 (release 1.1)     release run, PASS      +0.643   0         +0.032  0         0      675,761  ``16_release_1_1.rst``
 ====  ========================  =====================  =======  ========  ======  ========  =====  =======  ==========================
