@@ -42,3 +42,13 @@ The check passed with no marker of any rule (``PASS drc 3 of 3 items passed, 101
 latch-up part took longer than on A, 170 minutes in all, because runs 16 and 17 shared the
 machine with it. The copy of the configuration is not part of the repository.
 
+
+Release 1.1
+-----------
+
+The extra rules ran once more on B's GDS of run 21, from a local copy of B's configuration with
+``extra_rules = true`` and ``--only drc`` (run 24). That GDS was streamed from the ECO's DEF of
+run 21, which is byte for byte the DEF of run 23, the release run. The check passed with no
+marker of any rule (``PASS drc 3 of 3 items passed, 9480 s``), in 158 minutes, most of them in
+the latch-up part. A's layout of release 1.1 was not run with the extra rules. The copy of the
+configuration is not part of the repository.

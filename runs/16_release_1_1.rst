@@ -83,5 +83,5 @@ placement, lost 54 ps of setup at the slow corner and 7 ps of hold at the fast c
 holds every target. Its clock tree came out smaller, and the hold repair slightly smaller.
 
 Not run on release 1.1's layouts in these runs: the kit's extra DRC rules, which the
-configuration leaves out (``runs/08_extra_rules.rst``), the density rules, and the pessimistic SRAM
-power, which stays run 12's.
+configuration leaves out (run 24 then ran them clean on B, ``runs/08_extra_rules.rst``; A was not
+run), the density rules, and the pessimistic SRAM power, which stays run 12's.
