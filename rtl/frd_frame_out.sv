@@ -3,6 +3,7 @@ module frd_frame_out #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        close,
   input  logic        close_parity,
   input  logic        fw_valid,

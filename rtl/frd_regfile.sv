@@ -3,6 +3,7 @@ module frd_regfile #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        br_req,
   input  logic        br_write,
   input  logic [7:0]  br_addr,

@@ -1,6 +1,7 @@
 module frd_ring_node (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        rst_core_n,
   input  logic        ring_in_valid,
   input  logic        ring_in_sop,

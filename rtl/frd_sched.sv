@@ -5,6 +5,7 @@ module frd_sched
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   input  logic                          take_valid,
   input  logic [CHAN_BITS-1:0]          take_chan,

@@ -3,6 +3,7 @@ module frd_seen
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               open,
   input  logic               open_parity,

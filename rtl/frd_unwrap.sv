@@ -1,6 +1,7 @@
 module frd_unwrap (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        res_valid,
   input  logic [15:0] res_phase,
   input  logic [8:0]  res_meta,

@@ -175,6 +175,7 @@ module frdemod
   frd_ring_node u_ring (
     .clk           (clk_ring),
     .rst_n         (ring_rst_n),
+    .scan_en       (scan_en),
     .rst_core_n    (rst_core_n),
     .ring_in_valid (ring_in_valid),
     .ring_in_sop   (ring_in_sop),
@@ -196,6 +197,7 @@ module frdemod
   ) u_regs (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .br_req        (br_req),
     .br_write      (br_write),
     .br_addr       (br_addr),
@@ -291,6 +293,7 @@ module frdemod
   frd_seen u_seen (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .open        (open),
     .open_parity (open_parity),
     .sample_valid(seen_valid),
@@ -455,6 +458,7 @@ module frdemod
   ) u_sched (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .take_valid   (take_valid),
     .take_chan    (take_chan),
     .take_set     (take_set),
@@ -565,6 +569,7 @@ module frdemod
   frd_unwrap u_unwrap (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .res_valid  (res_valid),
     .res_phase  (res_phase),
     .res_meta   (res_meta),
@@ -595,6 +600,7 @@ module frdemod
   ) u_frame (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .close       (close),
     .close_parity(close_parity),
     .fw_valid    (fw_valid),
