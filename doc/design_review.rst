@@ -112,3 +112,36 @@ The review also recomputed, and found to close, the macro area and utilization, 
 (948 um with two 200 um channels), the pin counts on each edge, the lane cycle budget
 (64 x 72 = 4,608 cycles with no spare cycle), the idle-cycle bandwidth (2 of 8 idle cycles in
 72), the SRAM read path and the static drop on the Metal1 rails.
+
+The plan of release 1.2, which recovers clock power by clock gates in the RTL and a planned clock
+tree, had the same review. It found five faults, each fixed in that plan.
+
+======  ========  =====================================  ==========================================  ========================================  ================
+id      severity  failing case                           fix                                         covered by                                state
+======  ========  =====================================  ==========================================  ========================================  ================
+PR1     serious   the read-ahead queue cut to 16         the queue keeps 24 entries, the live        bench runs ``backpressure`` and           @PR1@
+                  entries: ``frm_ready`` low across a    ramp's 16 and up to 8 of the next ramp's    ``switch_edge`` (``frm_ready`` low
+                  switch holds the live ramp's 16, the   (specification, Frame output)               across ``B' + D``, frame 0 of the new
+                  next ramp's read never starts and                                                  ramp presented at ``B' + D``)
+                  nothing is loaded at ``B' + D``
+PR2     moderate  power judged over the whole           the target is set on the stimulus phase     run record of the measurement before the  @PR2@
+                  workload: 114,011 of its 163,923       alone (49,912 cycles, a sample in 8 of 9),  change and of release 1.2, from the same
+                  cycles carry no sample, so gating      from the same activity, by unit and group   activity (``make window-power``)
+                  idle registers in reset, setup and
+                  tail shows savings that a streaming
+                  chip never sees
+PR3     serious   leaf clusters above 8 sinks or long   leaves of at most 8 sinks, trunk spacing    sign-off checks ``electrical`` (fan-out   @PR3@
+                  clock wires: the kit's fan-out limit   derived for 0.7 ns at the flow's            8 on clocks) and ``clocks`` (clock-pin
+                  of 8 holds on clock nets, clock-pin    extraction, since B freezes A's tree and    slew at typical at most 150 ps) on both
+                  slew at typical is held to 150 ps,     sign-off reads about 12% more wire          steppings
+                  and B's 0.8 ns transition limit        capacitance
+                  applies to A's frozen tree
+PR4     serious   a gate in front of registers that     a gate replaces its registers' load         the locked bench on the gated RTL and on  @PR4@
+                  keep their hold multiplexer: a gate    enable, so no hold multiplexer stays        both netlists; mutants on the gated RTL
+                  that opens wrongly changes nothing,    behind it
+                  so no test sees a wrong enable
+PR5     moderate  the new layout left unchecked by the  run once on release 1.2's B, the stepping   the extra rules on B's GDS of release     @PR5@
+                  kit's extra DRC rules, which the       for tape-out, and A marked not run          1.2
+                  sign-off run leaves out above 10,000
+                  cells
+======  ========  =====================================  ==========================================  ========================================  ================

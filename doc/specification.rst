@@ -241,6 +241,16 @@ last write of a ramp closed at ``B`` is done by ``B + 9,268``, and the frame out
 that ramp's page at ``B + D - 16``, so no frame is read ahead of its write, even while the previous
 ramp's frames are read in every cycle.
 
+Frames are read from ``frame_buffer`` into a read-ahead queue of 24 entries before they are
+presented. A ramp's reads run up to 16 entries ahead of its transfers, so that the cycles that
+waiting unwrap writes take during a long run of transfers never leave the port empty. The next
+ramp's reads start at ``B' + D - 16``, while the live ramp may still hold its 16 entries, because
+``frm_ready`` can stay low across the switch. The 24 entries are therefore the live ramp's 16 and
+up to 8 of the next ramp's, and frame 0 of the next ramp is in the queue at ``B' + D`` whatever
+``frm_ready`` did. With 16 entries the next ramp's reads would never start while the live ramp
+is held, and nothing could be presented at ``B' + D``. A smaller queue needs a smaller read-ahead
+limit, and a derivation that the port still stays full with it.
+
 Calibration sets
 ----------------
 
