@@ -72,6 +72,8 @@ module frd_frame_out #(
   logic        load;
   logic [7:0]  loaded;
   logic [7:0]  drop_left;
+  logic [DEPTH-1:0] entry_write;
+  logic [DEPTH-1:0] entry_clk;
 
   // write queue
   logic        wq_valid;
@@ -291,9 +293,19 @@ module frd_frame_out #(
   assign withdraw = go_live && frm_valid && !frm_ready;
   assign load = (free || go_live) && head_ready;
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[2]) begin
-      queue[wr_ptr] <= {stage_gen[2], read_q};
+  // one clock gate per entry, open only for its write
+  for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
+    assign entry_write[i] = stage_valid[2] && wr_ptr == PTR_BITS'(i);
+
+    frd_clock_gate u_gate (
+      .clk(clk),
+      .enable(entry_write[i]),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      queue[i] <= {stage_gen[2], read_q};
     end
   end
 
