@@ -80,6 +80,7 @@ module frd_frame_out #(
   logic [7:0]  wq_addr;
   logic [31:0] wq_data;
   logic [1:0]  wq_age;
+  logic        write_clk;
 
   logic [COUNT_BITS-1:0] occupied [2];
   logic [COUNT_BITS-1:0] total;
@@ -193,11 +194,16 @@ module frd_frame_out #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fw_valid) begin
-      wq_addr <= fw_addr;
-      wq_data <= fw_data;
-    end
+  frd_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(fw_valid),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    wq_addr <= fw_addr;
+    wq_data <= fw_data;
   end
 
   // frame_buffer port
