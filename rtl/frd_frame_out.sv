@@ -58,6 +58,7 @@ module frd_frame_out #(
   logic [2:0]  stage_valid;
   logic [2:0]  stage_gen;
   logic [31:0] read_q;
+  logic        read_clk;
 
   // output queue
   entry_t      queue [DEPTH];
@@ -275,6 +276,17 @@ module frd_frame_out #(
 
   always_ff @(posedge clk) begin
     stage_gen <= {stage_gen[1:0], read_gen};
+  end
+
+  // the buffer's output changes only in a read, so the register loads only in the cycle after one
+  frd_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(stage_valid[1]),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_q <= fb_dout;
   end
 
