@@ -82,6 +82,7 @@ module frd_frame_out #(
   logic [31:0] wq_data;
   logic [1:0]  wq_age;
   logic        write_clk;
+  logic        din_clk;
 
   logic [COUNT_BITS-1:0] occupied [2];
   logic [COUNT_BITS-1:0] total;
@@ -214,17 +215,30 @@ module frd_frame_out #(
       fb_wen <= 1'b0;
       fb_ren <= 1'b0;
       fb_addr <= 8'd0;
-      fb_din <= 32'd0;
     end else begin
       fb_men <= do_write || do_read;
       fb_wen <= do_write;
       fb_ren <= do_read;
       if (do_write) begin
         fb_addr <= wq_addr;
-        fb_din <= wq_data;
       end else if (do_read) begin
         fb_addr <= {rd_parity[read_gen], rd_chan[read_gen]};
       end
+    end
+  end
+
+  frd_clock_gate u_din_gate (
+    .clk(clk),
+    .enable(do_write),
+    .test_enable(scan_en),
+    .gated_clk(din_clk)
+  );
+
+  always_ff @(posedge din_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fb_din <= 32'd0;
+    end else begin
+      fb_din <= wq_data;
     end
   end
 
