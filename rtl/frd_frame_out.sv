@@ -71,6 +71,7 @@ module frd_frame_out #(
   logic        free;
   logic        withdraw;
   logic        load;
+  logic        port_clk;
   logic [7:0]  loaded;
   logic [7:0]  drop_left;
   logic [DEPTH-1:0] entry_write;
@@ -405,11 +406,16 @@ module frd_frame_out #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      frm_flux <= head.flux;
-      frm_chan <= go_live ? 7'd0 : loaded[6:0];
-    end
+  frd_clock_gate u_port_gate (
+    .clk(clk),
+    .enable(load),
+    .test_enable(scan_en),
+    .gated_clk(port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    frm_flux <= head.flux;
+    frm_chan <= go_live ? 7'd0 : loaded[6:0];
   end
 
   // discard count
