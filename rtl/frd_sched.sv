@@ -91,6 +91,8 @@ module frd_sched
   logic [LANE_BITS-1:0]     pending_lane;
   logic                     pending_parity;
 
+  logic [LANES-1:0]         sums_clk;
+
   logic [LANES-1:0]         armed;
   logic [LANES-1:0][5:0]    countdown;
 
@@ -208,16 +210,11 @@ module frd_sched
   // operands
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_i1 <= '0;
-      sum_q1 <= '0;
-      sum_i2 <= '0;
-      sum_q2 <= '0;
       a1 <= '0;
       b1 <= '0;
       a2 <= '0;
       b2 <= '0;
       gain <= '0;
-      meta <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (claim_pipe[CAL_READY] && pending_lane == LANE_BITS'(lane)) begin
@@ -227,13 +224,32 @@ module frd_sched
           b2[lane] <= cv_data[63:48];
           gain[lane] <= cc_data[55:40];
         end
-        if (claim_pipe[SUMS_READY] && pending_lane == LANE_BITS'(lane)) begin
-          sum_i1[lane] <= lane_sum_i1;
-          sum_q1[lane] <= lane_sum_q1;
-          sum_i2[lane] <= lane_sum_i2;
-          sum_q2[lane] <= lane_sum_q2;
-          meta[lane] <= {pending_parity, lane_seen, pending_chan};
-        end
+      end
+    end
+  end
+
+  // sums, each lane's behind its own gate
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_sums
+    frd_clock_gate u_sums_gate (
+      .clk(clk),
+      .enable(claim_pipe[SUMS_READY] && pending_lane == LANE_BITS'(lane)),
+      .test_enable(scan_en),
+      .gated_clk(sums_clk[lane])
+    );
+
+    always_ff @(posedge sums_clk[lane] or negedge rst_n) begin
+      if (!rst_n) begin
+        sum_i1[lane] <= '0;
+        sum_q1[lane] <= '0;
+        sum_i2[lane] <= '0;
+        sum_q2[lane] <= '0;
+        meta[lane] <= '0;
+      end else begin
+        sum_i1[lane] <= lane_sum_i1;
+        sum_q1[lane] <= lane_sum_q1;
+        sum_i2[lane] <= lane_sum_i2;
+        sum_q2[lane] <= lane_sum_q2;
+        meta[lane] <= {pending_parity, lane_seen, pending_chan};
       end
     end
   end
