@@ -91,6 +91,7 @@ module frd_sched
   logic [LANE_BITS-1:0]     pending_lane;
   logic                     pending_parity;
 
+  logic [LANES-1:0]         cal_clk;
   logic [LANES-1:0]         sums_clk;
 
   logic [LANES-1:0]         armed;
@@ -207,23 +208,28 @@ module frd_sched
   assign lane_valid = claim_pipe[SUMS_REQUEST];
   assign lane_addr = {pending_parity, pending_chan};
 
-  // operands
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      a1 <= '0;
-      b1 <= '0;
-      a2 <= '0;
-      b2 <= '0;
-      gain <= '0;
-    end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (claim_pipe[CAL_READY] && pending_lane == LANE_BITS'(lane)) begin
-          a1[lane] <= cv_data[15:0];
-          b1[lane] <= cv_data[31:16];
-          a2[lane] <= cv_data[47:32];
-          b2[lane] <= cv_data[63:48];
-          gain[lane] <= cc_data[55:40];
-        end
+  // calibration operands, each lane's behind its own gate
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_cal
+    frd_clock_gate u_cal_gate (
+      .clk(clk),
+      .enable(claim_pipe[CAL_READY] && pending_lane == LANE_BITS'(lane)),
+      .test_enable(scan_en),
+      .gated_clk(cal_clk[lane])
+    );
+
+    always_ff @(posedge cal_clk[lane] or negedge rst_n) begin
+      if (!rst_n) begin
+        a1[lane] <= '0;
+        b1[lane] <= '0;
+        a2[lane] <= '0;
+        b2[lane] <= '0;
+        gain[lane] <= '0;
+      end else begin
+        a1[lane] <= cv_data[15:0];
+        b1[lane] <= cv_data[31:16];
+        a2[lane] <= cv_data[47:32];
+        b2[lane] <= cv_data[63:48];
+        gain[lane] <= cc_data[55:40];
       end
     end
   end
