@@ -105,6 +105,8 @@ module frd_sched
   logic                     ring_mem;
   logic [CAL_BITS-1:0]      cc_data;
   logic [CAL_BITS-1:0]      cv_data;
+  logic                     carrier_din_clk;
+  logic                     curve_din_clk;
 
   // window timing from close
   always_ff @(posedge clk or negedge rst_n) begin
@@ -271,12 +273,10 @@ module frd_sched
       cc_wen <= 1'b0;
       cc_ren <= 1'b0;
       cc_addr <= '0;
-      cc_din <= '0;
       cv_men <= 1'b0;
       cv_wen <= 1'b0;
       cv_ren <= 1'b0;
       cv_addr <= '0;
-      cv_din <= '0;
     end else begin
       if (claim) begin
         cc_men <= 1'b1;
@@ -293,7 +293,6 @@ module frd_sched
         cc_wen <= cal_write;
         cc_ren <= ~cal_write;
         cc_addr <= {~active_set, cal_chan};
-        cc_din <= cal_wdata;
       end else begin
         cc_men <= 1'b0;
         cc_wen <= 1'b0;
@@ -310,12 +309,42 @@ module frd_sched
         cv_wen <= cal_write;
         cv_ren <= ~cal_write;
         cv_addr <= {~active_set, cal_chan};
-        cv_din <= cal_wdata;
       end else begin
         cv_men <= 1'b0;
         cv_wen <= 1'b0;
         cv_ren <= 1'b0;
       end
+    end
+  end
+
+  // write data, loaded only for a register file access
+  frd_clock_gate u_carrier_din_gate (
+    .clk(clk),
+    .enable(ring_go_carrier),
+    .test_enable(scan_en),
+    .gated_clk(carrier_din_clk)
+  );
+
+  always_ff @(posedge carrier_din_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cc_din <= '0;
+    end else begin
+      cc_din <= cal_wdata;
+    end
+  end
+
+  frd_clock_gate u_curve_din_gate (
+    .clk(clk),
+    .enable(ring_go_curve),
+    .test_enable(scan_en),
+    .gated_clk(curve_din_clk)
+  );
+
+  always_ff @(posedge curve_din_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cv_din <= '0;
+    end else begin
+      cv_din <= cal_wdata;
     end
   end
 
