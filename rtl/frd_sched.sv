@@ -107,6 +107,8 @@ module frd_sched
   logic [CAL_BITS-1:0]      cv_data;
   logic                     carrier_din_clk;
   logic                     curve_din_clk;
+  logic                     curve_read;
+  logic                     curve_clk;
 
   // window timing from close
   always_ff @(posedge clk or negedge rst_n) begin
@@ -351,9 +353,25 @@ module frd_sched
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cc_data <= '0;
-      cv_data <= '0;
+      curve_read <= 1'b0;
     end else begin
       cc_data <= cc_dout;
+      curve_read <= cv_ren;
+    end
+  end
+
+  // the curve memory's output changes only in a read, so its register loads only in the cycle after one
+  frd_clock_gate u_curve_gate (
+    .clk(clk),
+    .enable(curve_read),
+    .test_enable(scan_en),
+    .gated_clk(curve_clk)
+  );
+
+  always_ff @(posedge curve_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cv_data <= '0;
+    end else begin
       cv_data <= cv_dout;
     end
   end
