@@ -86,6 +86,8 @@ module frd_lane (
   logic signed [15:0] sin_value;
   logic signed [15:0] cos_value;
 
+  logic result_clk;
+
   // slot counter and clock enable
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -247,7 +249,14 @@ module frd_lane (
   );
 
   // result, zero outside its cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  frd_clock_gate u_result_gate (
+    .clk(clk),
+    .enable(cycle == 7'(CYCLE_RESULT) || result_valid),
+    .test_enable(scan_en),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
       result_phase <= '0;
