@@ -86,6 +86,7 @@ module frd_lane (
   logic signed [15:0] sin_value;
   logic signed [15:0] cos_value;
 
+  logic measured_clk;
   logic result_clk;
 
   // slot counter and clock enable
@@ -137,13 +138,25 @@ module frd_lane (
   always_ff @(posedge lane_clk) begin
     scale <= next_scale;
     if (start) begin
+      gain_value <= gain;
+      meta_value <= meta;
+    end
+  end
+
+  frd_clock_gate u_measured_gate (
+    .clk(clk),
+    .enable(start || cycle == 7'(CYCLE_SHIFT)),
+    .test_enable(scan_en),
+    .gated_clk(measured_clk)
+  );
+
+  always_ff @(posedge measured_clk) begin
+    if (start) begin
       measured_i1 <= sum_i1;
       measured_q1 <= sum_q1;
       measured_i2 <= sum_i2;
       measured_q2 <= sum_q2;
-      gain_value <= gain;
-      meta_value <= meta;
-    end else if (cycle == 7'(CYCLE_SHIFT)) begin
+    end else begin
       measured_i1 <= measured_i1 >>> scale;
       measured_q1 <= measured_q1 >>> scale;
       measured_i2 <= measured_i2 >>> scale;
