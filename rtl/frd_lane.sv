@@ -87,6 +87,7 @@ module frd_lane (
   logic signed [15:0] cos_value;
 
   logic measured_clk;
+  logic start_clk;
   logic result_clk;
 
   // slot counter and clock enable
@@ -137,10 +138,18 @@ module frd_lane (
 
   always_ff @(posedge lane_clk) begin
     scale <= next_scale;
-    if (start) begin
-      gain_value <= gain;
-      meta_value <= meta;
-    end
+  end
+
+  frd_clock_gate u_start_gate (
+    .clk(clk),
+    .enable(start),
+    .test_enable(scan_en),
+    .gated_clk(start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    gain_value <= gain;
+    meta_value <= meta;
   end
 
   frd_clock_gate u_measured_gate (
