@@ -63,6 +63,8 @@ module frd_lane (
   logic store_active;
   logic [1:0] store;
 
+  logic signed [15:0] coefficient [0:3];
+  logic [3:0] harmonic_clk;
   logic signed [17:0] harmonic [0:3];
   logic signed [17:0] operand_x0;
   logic signed [17:0] operand_x1;
@@ -194,14 +196,25 @@ module frd_lane (
   assign store_active = cycle >= 7'(CYCLE_STORE) && cycle < 7'(CYCLE_STORE + 4);
   assign store = 2'(cycle - 7'(CYCLE_STORE));
 
-  always_ff @(posedge lane_clk) begin
-    if (start) begin
-      harmonic[0] <= 18'(a1);
-      harmonic[1] <= 18'(b1);
-      harmonic[2] <= 18'(a2);
-      harmonic[3] <= 18'(b2);
-    end else if (store_active) begin
-      harmonic[store] <= 18'(difference >>> 15);
+  assign coefficient[0] = a1;
+  assign coefficient[1] = b1;
+  assign coefficient[2] = a2;
+  assign coefficient[3] = b2;
+
+  for (genvar k = 0; k < 4; k++) begin : gen_harmonic
+    frd_clock_gate u_gate (
+      .clk(clk),
+      .enable(start || (store_active && store == 2'(k))),
+      .test_enable(scan_en),
+      .gated_clk(harmonic_clk[k])
+    );
+
+    always_ff @(posedge harmonic_clk[k]) begin
+      if (start) begin
+        harmonic[k] <= 18'(coefficient[k]);
+      end else begin
+        harmonic[k] <= 18'(difference >>> 15);
+      end
     end
   end
 
