@@ -66,6 +66,8 @@ module frd_lane (
   logic signed [15:0] coefficient [0:3];
   logic [3:0] harmonic_clk;
   logic signed [17:0] harmonic [0:3];
+  logic operand_load;
+  logic operand_clk;
   logic signed [17:0] operand_x0;
   logic signed [17:0] operand_x1;
   logic signed [15:0] operand_y0;
@@ -224,18 +226,28 @@ module frd_lane (
   assign pass_i = pass[1] ? i2_norm : i1_norm;
   assign pass_q = pass[1] ? q2_norm : q1_norm;
 
-  always_ff @(posedge lane_clk) begin
+  assign operand_load = pass_active
+                        || (newton && (newton_step == STEP_FIRST_HARMONIC || newton_step == STEP_SECOND_HARMONIC));
+
+  frd_clock_gate u_operand_gate (
+    .clk(clk),
+    .enable(operand_load),
+    .test_enable(scan_en),
+    .gated_clk(operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     if (pass_active) begin
       operand_x0 <= pass[0] ? 18'(pass_i) : 18'(pass_q);
       operand_x1 <= pass[0] ? -18'(pass_q) : 18'(pass_i);
       operand_y0 <= 16'(harmonic[{pass[1], 1'b0}]);
       operand_y1 <= 16'(harmonic[{pass[1], 1'b1}]);
-    end else if (newton && newton_step == STEP_FIRST_HARMONIC) begin
+    end else if (newton_step == STEP_FIRST_HARMONIC) begin
       operand_x0 <= harmonic[0];
       operand_x1 <= harmonic[1];
       operand_y0 <= cos_value;
       operand_y1 <= sin_value;
-    end else if (newton && newton_step == STEP_SECOND_HARMONIC) begin
+    end else begin
       operand_x0 <= harmonic[2];
       operand_x1 <= harmonic[3];
       operand_y0 <= cos_value;
