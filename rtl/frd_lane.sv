@@ -72,6 +72,8 @@ module frd_lane (
   logic signed [17:0] operand_x1;
   logic signed [15:0] operand_y0;
   logic signed [15:0] operand_y1;
+  logic product_load;
+  logic product_clk;
   logic signed [33:0] product0;
   logic signed [33:0] product1;
 
@@ -255,7 +257,23 @@ module frd_lane (
     end
   end
 
-  always_ff @(posedge lane_clk) begin
+  // products change only in the cycle after their operands
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_load <= 1'b0;
+    end else begin
+      product_load <= operand_load;
+    end
+  end
+
+  frd_clock_gate u_product_gate (
+    .clk(clk),
+    .enable(product_load),
+    .test_enable(scan_en),
+    .gated_clk(product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     product0 <= operand_x0 * operand_y0;
     product1 <= operand_x1 * operand_y1;
   end
