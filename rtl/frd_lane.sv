@@ -33,6 +33,9 @@ module frd_lane (
   localparam logic [2:0] STEP_DOUBLE = 3'd1;
   localparam logic [2:0] STEP_FIRST_HARMONIC = 3'd2;
   localparam logic [2:0] STEP_SECOND_HARMONIC = 3'd3;
+  localparam logic [2:0] STEP_DIFFERENCE = 3'd4;
+  localparam logic [2:0] STEP_GRADIENT = 3'd5;
+  localparam logic [2:0] STEP_PARTIAL = 3'd6;
   localparam logic [2:0] STEP_UPDATE = 3'd7;
 
   logic [6:0] cycle;
@@ -77,6 +80,9 @@ module frd_lane (
   logic signed [33:0] product0;
   logic signed [33:0] product1;
 
+  logic difference_clk;
+  logic gradient_clk;
+  logic partial_clk;
   logic signed [34:0] difference;
   logic signed [34:0] difference_first;
   logic signed [34:0] derivative;
@@ -282,13 +288,38 @@ module frd_lane (
   assign difference = 35'(product0) - 35'(product1);
   assign derivative = difference_first + (difference <<< 1);
 
-  always_ff @(posedge lane_clk) begin
+  // each stage loads only in its own step of the iteration
+  frd_clock_gate u_difference_gate (
+    .clk(clk),
+    .enable(newton && newton_step == STEP_DIFFERENCE),
+    .test_enable(scan_en),
+    .gated_clk(difference_clk)
+  );
+
+  always_ff @(posedge difference_clk) begin
     difference_first <= difference;
+  end
+
+  frd_clock_gate u_gradient_gate (
+    .clk(clk),
+    .enable(newton && newton_step == STEP_GRADIENT),
+    .test_enable(scan_en),
+    .gated_clk(gradient_clk)
+  );
+
+  always_ff @(posedge gradient_clk) begin
     gradient <= 20'(derivative >>> 15);
   end
 
   // step times gain, split in two halves
-  always_ff @(posedge lane_clk) begin
+  frd_clock_gate u_partial_gate (
+    .clk(clk),
+    .enable(newton && newton_step == STEP_PARTIAL),
+    .test_enable(scan_en),
+    .gated_clk(partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
     partial_low <= 26'(gradient[9:0]) * 26'(gain_value);
     partial_high <= 22'(signed'(gradient[19:10]) * signed'({1'b0, gain_value}));
   end
