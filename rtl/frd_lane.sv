@@ -95,6 +95,7 @@ module frd_lane (
   logic [15:0] estimate;
   logic [15:0] phase;
   logic [15:0] table_phase;
+  logic table_clk;
   logic signed [15:0] sin_value;
   logic signed [15:0] cos_value;
 
@@ -337,8 +338,16 @@ module frd_lane (
 
   assign table_phase = (newton_step == STEP_DOUBLE) ? {phase[14:0], 1'b0} : phase;
 
+  // the table feeds the operands only at the two harmonic steps, so its two stages clock in steps 0 to 2
+  frd_clock_gate u_table_gate (
+    .clk(clk),
+    .enable(newton && newton_step < STEP_SECOND_HARMONIC),
+    .test_enable(scan_en),
+    .gated_clk(table_clk)
+  );
+
   frd_sincos u_sincos (
-    .clk(lane_clk),
+    .clk(table_clk),
     .phase(table_phase),
     .sin_value(sin_value),
     .cos_value(cos_value)
