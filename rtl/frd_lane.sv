@@ -94,6 +94,7 @@ module frd_lane (
   logic cordic_load;
   logic [15:0] estimate;
   logic [15:0] phase;
+  logic phase_clk;
   logic [15:0] table_phase;
   logic table_clk;
   logic signed [15:0] sin_value;
@@ -328,10 +329,17 @@ module frd_lane (
   assign phase_next = 16'(({phase, 16'd0} + {partial_high, 10'd0} + {6'd0, partial_low}) >> 16);
 
   // phase register
-  always_ff @(posedge lane_clk) begin
+  frd_clock_gate u_phase_gate (
+    .clk(clk),
+    .enable(cycle == 7'(CYCLE_ESTIMATE) || (newton && newton_step == STEP_UPDATE)),
+    .test_enable(scan_en),
+    .gated_clk(phase_clk)
+  );
+
+  always_ff @(posedge phase_clk) begin
     if (cycle == 7'(CYCLE_ESTIMATE)) begin
       phase <= estimate;
-    end else if (newton && newton_step == STEP_UPDATE) begin
+    end else begin
       phase <= phase_next;
     end
   end
