@@ -117,12 +117,12 @@ module frd_lane (
     end
   end
 
-  // the gated clock must run through the last phase update
+  // the gated clock must run through the last cordic step
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clock_enable <= 1'b0;
     end else begin
-      clock_enable <= wake || start || (cycle != '0 && cycle < 7'(NEWTON_LAST));
+      clock_enable <= wake || start || (cycle != '0 && cycle < 7'(CYCLE_ESTIMATE));
     end
   end
 
