@@ -61,7 +61,7 @@ module frd_frame_out #(
   logic        read_clk;
 
   // output queue
-  entry_t      queue [DEPTH];
+  entry_t [DEPTH-1:0] queue;
   logic [PTR_BITS-1:0] wr_ptr;
   logic [PTR_BITS-1:0] rd_ptr;
   logic [COUNT_BITS-1:0] held [2];
