@@ -66,9 +66,9 @@ module frd_lane (
   logic store_active;
   logic [1:0] store;
 
-  logic signed [15:0] coefficient [0:3];
+  logic [3:0][15:0] coefficient;
   logic [3:0] harmonic_clk;
-  logic signed [17:0] harmonic [0:3];
+  logic [3:0][17:0] harmonic;
   logic operand_load;
   logic operand_clk;
   logic signed [17:0] operand_x0;
@@ -208,10 +208,7 @@ module frd_lane (
   assign store_active = cycle >= 7'(CYCLE_STORE) && cycle < 7'(CYCLE_STORE + 4);
   assign store = 2'(cycle - 7'(CYCLE_STORE));
 
-  assign coefficient[0] = a1;
-  assign coefficient[1] = b1;
-  assign coefficient[2] = a2;
-  assign coefficient[3] = b2;
+  assign coefficient = {b2, a2, b1, a1};
 
   for (genvar k = 0; k < 4; k++) begin : gen_harmonic
     frd_clock_gate u_gate (
@@ -223,7 +220,7 @@ module frd_lane (
 
     always_ff @(posedge harmonic_clk[k]) begin
       if (start) begin
-        harmonic[k] <= 18'(coefficient[k]);
+        harmonic[k] <= 18'(signed'(coefficient[k]));
       end else begin
         harmonic[k] <= 18'(difference >>> 15);
       end
