@@ -58,9 +58,10 @@ module frd_frame_out #(
   logic [2:0]  stage_valid;
   logic [2:0]  stage_gen;
   logic [31:0] read_q;
+  logic        read_clk;
 
   // output queue
-  entry_t      queue [DEPTH];
+  entry_t [DEPTH-1:0] queue;
   logic [PTR_BITS-1:0] wr_ptr;
   logic [PTR_BITS-1:0] rd_ptr;
   logic [COUNT_BITS-1:0] held [2];
@@ -70,14 +71,19 @@ module frd_frame_out #(
   logic        free;
   logic        withdraw;
   logic        load;
+  logic        port_clk;
   logic [7:0]  loaded;
   logic [7:0]  drop_left;
+  logic [DEPTH-1:0] entry_write;
+  logic [DEPTH-1:0] entry_clk;
 
   // write queue
   logic        wq_valid;
   logic [7:0]  wq_addr;
   logic [31:0] wq_data;
   logic [1:0]  wq_age;
+  logic        write_clk;
+  logic        din_clk;
 
   logic [COUNT_BITS-1:0] occupied [2];
   logic [COUNT_BITS-1:0] total;
@@ -191,11 +197,16 @@ module frd_frame_out #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fw_valid) begin
-      wq_addr <= fw_addr;
-      wq_data <= fw_data;
-    end
+  frd_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(fw_valid),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    wq_addr <= fw_addr;
+    wq_data <= fw_data;
   end
 
   // frame_buffer port
@@ -205,17 +216,30 @@ module frd_frame_out #(
       fb_wen <= 1'b0;
       fb_ren <= 1'b0;
       fb_addr <= 8'd0;
-      fb_din <= 32'd0;
     end else begin
       fb_men <= do_write || do_read;
       fb_wen <= do_write;
       fb_ren <= do_read;
       if (do_write) begin
         fb_addr <= wq_addr;
-        fb_din <= wq_data;
       end else if (do_read) begin
         fb_addr <= {rd_parity[read_gen], rd_chan[read_gen]};
       end
+    end
+  end
+
+  frd_clock_gate u_din_gate (
+    .clk(clk),
+    .enable(do_write),
+    .test_enable(scan_en),
+    .gated_clk(din_clk)
+  );
+
+  always_ff @(posedge din_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fb_din <= 32'd0;
+    end else begin
+      fb_din <= wq_data;
     end
   end
 
@@ -267,6 +291,17 @@ module frd_frame_out #(
 
   always_ff @(posedge clk) begin
     stage_gen <= {stage_gen[1:0], read_gen};
+  end
+
+  // the buffer's output changes only in a read, so the register loads only in the cycle after one
+  frd_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(stage_valid[1]),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_q <= fb_dout;
   end
 
@@ -291,9 +326,19 @@ module frd_frame_out #(
   assign withdraw = go_live && frm_valid && !frm_ready;
   assign load = (free || go_live) && head_ready;
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[2]) begin
-      queue[wr_ptr] <= {stage_gen[2], read_q};
+  // one clock gate per entry, open only for its write
+  for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
+    assign entry_write[i] = stage_valid[2] && wr_ptr == PTR_BITS'(i);
+
+    frd_clock_gate u_gate (
+      .clk(clk),
+      .enable(entry_write[i]),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      queue[i] <= {stage_gen[2], read_q};
     end
   end
 
@@ -361,11 +406,16 @@ module frd_frame_out #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      frm_flux <= head.flux;
-      frm_chan <= go_live ? 7'd0 : loaded[6:0];
-    end
+  frd_clock_gate u_port_gate (
+    .clk(clk),
+    .enable(load),
+    .test_enable(scan_en),
+    .gated_clk(port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    frm_flux <= head.flux;
+    frm_chan <= go_live ? 7'd0 : loaded[6:0];
   end
 
   // discard count

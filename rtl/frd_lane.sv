@@ -33,6 +33,9 @@ module frd_lane (
   localparam logic [2:0] STEP_DOUBLE = 3'd1;
   localparam logic [2:0] STEP_FIRST_HARMONIC = 3'd2;
   localparam logic [2:0] STEP_SECOND_HARMONIC = 3'd3;
+  localparam logic [2:0] STEP_DIFFERENCE = 3'd4;
+  localparam logic [2:0] STEP_GRADIENT = 3'd5;
+  localparam logic [2:0] STEP_PARTIAL = 3'd6;
   localparam logic [2:0] STEP_UPDATE = 3'd7;
 
   logic [6:0] cycle;
@@ -63,14 +66,23 @@ module frd_lane (
   logic store_active;
   logic [1:0] store;
 
-  logic signed [17:0] harmonic [0:3];
+  logic [3:0][15:0] coefficient;
+  logic [3:0] harmonic_clk;
+  logic [3:0][17:0] harmonic;
+  logic operand_load;
+  logic operand_clk;
   logic signed [17:0] operand_x0;
   logic signed [17:0] operand_x1;
   logic signed [15:0] operand_y0;
   logic signed [15:0] operand_y1;
+  logic product_load;
+  logic product_clk;
   logic signed [33:0] product0;
   logic signed [33:0] product1;
 
+  logic difference_clk;
+  logic gradient_clk;
+  logic partial_clk;
   logic signed [34:0] difference;
   logic signed [34:0] difference_first;
   logic signed [34:0] derivative;
@@ -82,9 +94,15 @@ module frd_lane (
   logic cordic_load;
   logic [15:0] estimate;
   logic [15:0] phase;
+  logic phase_clk;
   logic [15:0] table_phase;
+  logic table_clk;
   logic signed [15:0] sin_value;
   logic signed [15:0] cos_value;
+
+  logic measured_clk;
+  logic start_clk;
+  logic result_clk;
 
   // slot counter and clock enable
   always_ff @(posedge clk or negedge rst_n) begin
@@ -99,12 +117,12 @@ module frd_lane (
     end
   end
 
-  // the gated clock must run through the last phase update
+  // the gated clock must run through the last cordic step
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clock_enable <= 1'b0;
     end else begin
-      clock_enable <= wake || start || (cycle != '0 && cycle < 7'(NEWTON_LAST));
+      clock_enable <= wake || start || (cycle != '0 && cycle < 7'(CYCLE_ESTIMATE));
     end
   end
 
@@ -134,14 +152,34 @@ module frd_lane (
 
   always_ff @(posedge lane_clk) begin
     scale <= next_scale;
+  end
+
+  frd_clock_gate u_start_gate (
+    .clk(clk),
+    .enable(start),
+    .test_enable(scan_en),
+    .gated_clk(start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    gain_value <= gain;
+    meta_value <= meta;
+  end
+
+  frd_clock_gate u_measured_gate (
+    .clk(clk),
+    .enable(start || cycle == 7'(CYCLE_SHIFT)),
+    .test_enable(scan_en),
+    .gated_clk(measured_clk)
+  );
+
+  always_ff @(posedge measured_clk) begin
     if (start) begin
       measured_i1 <= sum_i1;
       measured_q1 <= sum_q1;
       measured_i2 <= sum_i2;
       measured_q2 <= sum_q2;
-      gain_value <= gain;
-      meta_value <= meta;
-    end else if (cycle == 7'(CYCLE_SHIFT)) begin
+    end else begin
       measured_i1 <= measured_i1 >>> scale;
       measured_q1 <= measured_q1 >>> scale;
       measured_i2 <= measured_i2 >>> scale;
@@ -170,14 +208,22 @@ module frd_lane (
   assign store_active = cycle >= 7'(CYCLE_STORE) && cycle < 7'(CYCLE_STORE + 4);
   assign store = 2'(cycle - 7'(CYCLE_STORE));
 
-  always_ff @(posedge lane_clk) begin
-    if (start) begin
-      harmonic[0] <= 18'(a1);
-      harmonic[1] <= 18'(b1);
-      harmonic[2] <= 18'(a2);
-      harmonic[3] <= 18'(b2);
-    end else if (store_active) begin
-      harmonic[store] <= 18'(difference >>> 15);
+  assign coefficient = {b2, a2, b1, a1};
+
+  for (genvar k = 0; k < 4; k++) begin : gen_harmonic
+    frd_clock_gate u_gate (
+      .clk(clk),
+      .enable(start || (store_active && store == 2'(k))),
+      .test_enable(scan_en),
+      .gated_clk(harmonic_clk[k])
+    );
+
+    always_ff @(posedge harmonic_clk[k]) begin
+      if (start) begin
+        harmonic[k] <= 18'(signed'(coefficient[k]));
+      end else begin
+        harmonic[k] <= 18'(difference >>> 15);
+      end
     end
   end
 
@@ -187,18 +233,28 @@ module frd_lane (
   assign pass_i = pass[1] ? i2_norm : i1_norm;
   assign pass_q = pass[1] ? q2_norm : q1_norm;
 
-  always_ff @(posedge lane_clk) begin
+  assign operand_load = pass_active
+                        || (newton && (newton_step == STEP_FIRST_HARMONIC || newton_step == STEP_SECOND_HARMONIC));
+
+  frd_clock_gate u_operand_gate (
+    .clk(clk),
+    .enable(operand_load),
+    .test_enable(scan_en),
+    .gated_clk(operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     if (pass_active) begin
       operand_x0 <= pass[0] ? 18'(pass_i) : 18'(pass_q);
       operand_x1 <= pass[0] ? -18'(pass_q) : 18'(pass_i);
       operand_y0 <= 16'(harmonic[{pass[1], 1'b0}]);
       operand_y1 <= 16'(harmonic[{pass[1], 1'b1}]);
-    end else if (newton && newton_step == STEP_FIRST_HARMONIC) begin
+    end else if (newton_step == STEP_FIRST_HARMONIC) begin
       operand_x0 <= harmonic[0];
       operand_x1 <= harmonic[1];
       operand_y0 <= cos_value;
       operand_y1 <= sin_value;
-    end else if (newton && newton_step == STEP_SECOND_HARMONIC) begin
+    end else begin
       operand_x0 <= harmonic[2];
       operand_x1 <= harmonic[3];
       operand_y0 <= cos_value;
@@ -206,7 +262,23 @@ module frd_lane (
     end
   end
 
-  always_ff @(posedge lane_clk) begin
+  // products change only in the cycle after their operands
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_load <= 1'b0;
+    end else begin
+      product_load <= operand_load;
+    end
+  end
+
+  frd_clock_gate u_product_gate (
+    .clk(clk),
+    .enable(product_load),
+    .test_enable(scan_en),
+    .gated_clk(product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     product0 <= operand_x0 * operand_y0;
     product1 <= operand_x1 * operand_y1;
   end
@@ -215,13 +287,38 @@ module frd_lane (
   assign difference = 35'(product0) - 35'(product1);
   assign derivative = difference_first + (difference <<< 1);
 
-  always_ff @(posedge lane_clk) begin
+  // each stage loads only in its own step of the iteration
+  frd_clock_gate u_difference_gate (
+    .clk(clk),
+    .enable(newton && newton_step == STEP_DIFFERENCE),
+    .test_enable(scan_en),
+    .gated_clk(difference_clk)
+  );
+
+  always_ff @(posedge difference_clk) begin
     difference_first <= difference;
+  end
+
+  frd_clock_gate u_gradient_gate (
+    .clk(clk),
+    .enable(newton && newton_step == STEP_GRADIENT),
+    .test_enable(scan_en),
+    .gated_clk(gradient_clk)
+  );
+
+  always_ff @(posedge gradient_clk) begin
     gradient <= 20'(derivative >>> 15);
   end
 
   // step times gain, split in two halves
-  always_ff @(posedge lane_clk) begin
+  frd_clock_gate u_partial_gate (
+    .clk(clk),
+    .enable(newton && newton_step == STEP_PARTIAL),
+    .test_enable(scan_en),
+    .gated_clk(partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
     partial_low <= 26'(gradient[9:0]) * 26'(gain_value);
     partial_high <= 22'(signed'(gradient[19:10]) * signed'({1'b0, gain_value}));
   end
@@ -229,25 +326,47 @@ module frd_lane (
   assign phase_next = 16'(({phase, 16'd0} + {partial_high, 10'd0} + {6'd0, partial_low}) >> 16);
 
   // phase register
-  always_ff @(posedge lane_clk) begin
+  frd_clock_gate u_phase_gate (
+    .clk(clk),
+    .enable(cycle == 7'(CYCLE_ESTIMATE) || (newton && newton_step == STEP_UPDATE)),
+    .test_enable(scan_en),
+    .gated_clk(phase_clk)
+  );
+
+  always_ff @(posedge phase_clk) begin
     if (cycle == 7'(CYCLE_ESTIMATE)) begin
       phase <= estimate;
-    end else if (newton && newton_step == STEP_UPDATE) begin
+    end else begin
       phase <= phase_next;
     end
   end
 
   assign table_phase = (newton_step == STEP_DOUBLE) ? {phase[14:0], 1'b0} : phase;
 
+  // the table feeds the operands only at the two harmonic steps, so its two stages clock in steps 0 to 2
+  frd_clock_gate u_table_gate (
+    .clk(clk),
+    .enable(newton && newton_step < STEP_SECOND_HARMONIC),
+    .test_enable(scan_en),
+    .gated_clk(table_clk)
+  );
+
   frd_sincos u_sincos (
-    .clk(lane_clk),
+    .clk(table_clk),
     .phase(table_phase),
     .sin_value(sin_value),
     .cos_value(cos_value)
   );
 
   // result, zero outside its cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  frd_clock_gate u_result_gate (
+    .clk(clk),
+    .enable(cycle == 7'(CYCLE_RESULT) || result_valid),
+    .test_enable(scan_en),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
       result_phase <= '0;

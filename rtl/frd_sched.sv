@@ -91,6 +91,9 @@ module frd_sched
   logic [LANE_BITS-1:0]     pending_lane;
   logic                     pending_parity;
 
+  logic [LANES-1:0]         cal_clk;
+  logic [LANES-1:0]         sums_clk;
+
   logic [LANES-1:0]         armed;
   logic [LANES-1:0][5:0]    countdown;
 
@@ -102,6 +105,10 @@ module frd_sched
   logic                     ring_mem;
   logic [CAL_BITS-1:0]      cc_data;
   logic [CAL_BITS-1:0]      cv_data;
+  logic                     carrier_din_clk;
+  logic                     curve_din_clk;
+  logic                     curve_read;
+  logic                     curve_clk;
 
   // window timing from close
   always_ff @(posedge clk or negedge rst_n) begin
@@ -205,35 +212,54 @@ module frd_sched
   assign lane_valid = claim_pipe[SUMS_REQUEST];
   assign lane_addr = {pending_parity, pending_chan};
 
-  // operands
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sum_i1 <= '0;
-      sum_q1 <= '0;
-      sum_i2 <= '0;
-      sum_q2 <= '0;
-      a1 <= '0;
-      b1 <= '0;
-      a2 <= '0;
-      b2 <= '0;
-      gain <= '0;
-      meta <= '0;
-    end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (claim_pipe[CAL_READY] && pending_lane == LANE_BITS'(lane)) begin
-          a1[lane] <= cv_data[15:0];
-          b1[lane] <= cv_data[31:16];
-          a2[lane] <= cv_data[47:32];
-          b2[lane] <= cv_data[63:48];
-          gain[lane] <= cc_data[55:40];
-        end
-        if (claim_pipe[SUMS_READY] && pending_lane == LANE_BITS'(lane)) begin
-          sum_i1[lane] <= lane_sum_i1;
-          sum_q1[lane] <= lane_sum_q1;
-          sum_i2[lane] <= lane_sum_i2;
-          sum_q2[lane] <= lane_sum_q2;
-          meta[lane] <= {pending_parity, lane_seen, pending_chan};
-        end
+  // calibration operands, each lane's behind its own gate
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_cal
+    frd_clock_gate u_cal_gate (
+      .clk(clk),
+      .enable(claim_pipe[CAL_READY] && pending_lane == LANE_BITS'(lane)),
+      .test_enable(scan_en),
+      .gated_clk(cal_clk[lane])
+    );
+
+    always_ff @(posedge cal_clk[lane] or negedge rst_n) begin
+      if (!rst_n) begin
+        a1[lane] <= '0;
+        b1[lane] <= '0;
+        a2[lane] <= '0;
+        b2[lane] <= '0;
+        gain[lane] <= '0;
+      end else begin
+        a1[lane] <= cv_data[15:0];
+        b1[lane] <= cv_data[31:16];
+        a2[lane] <= cv_data[47:32];
+        b2[lane] <= cv_data[63:48];
+        gain[lane] <= cc_data[55:40];
+      end
+    end
+  end
+
+  // sums, each lane's behind its own gate
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_sums
+    frd_clock_gate u_sums_gate (
+      .clk(clk),
+      .enable(claim_pipe[SUMS_READY] && pending_lane == LANE_BITS'(lane)),
+      .test_enable(scan_en),
+      .gated_clk(sums_clk[lane])
+    );
+
+    always_ff @(posedge sums_clk[lane] or negedge rst_n) begin
+      if (!rst_n) begin
+        sum_i1[lane] <= '0;
+        sum_q1[lane] <= '0;
+        sum_i2[lane] <= '0;
+        sum_q2[lane] <= '0;
+        meta[lane] <= '0;
+      end else begin
+        sum_i1[lane] <= lane_sum_i1;
+        sum_q1[lane] <= lane_sum_q1;
+        sum_i2[lane] <= lane_sum_i2;
+        sum_q2[lane] <= lane_sum_q2;
+        meta[lane] <= {pending_parity, lane_seen, pending_chan};
       end
     end
   end
@@ -249,12 +275,10 @@ module frd_sched
       cc_wen <= 1'b0;
       cc_ren <= 1'b0;
       cc_addr <= '0;
-      cc_din <= '0;
       cv_men <= 1'b0;
       cv_wen <= 1'b0;
       cv_ren <= 1'b0;
       cv_addr <= '0;
-      cv_din <= '0;
     end else begin
       if (claim) begin
         cc_men <= 1'b1;
@@ -271,7 +295,6 @@ module frd_sched
         cc_wen <= cal_write;
         cc_ren <= ~cal_write;
         cc_addr <= {~active_set, cal_chan};
-        cc_din <= cal_wdata;
       end else begin
         cc_men <= 1'b0;
         cc_wen <= 1'b0;
@@ -288,7 +311,6 @@ module frd_sched
         cv_wen <= cal_write;
         cv_ren <= ~cal_write;
         cv_addr <= {~active_set, cal_chan};
-        cv_din <= cal_wdata;
       end else begin
         cv_men <= 1'b0;
         cv_wen <= 1'b0;
@@ -297,12 +319,59 @@ module frd_sched
     end
   end
 
+  // write data, loaded only for a register file access
+  frd_clock_gate u_carrier_din_gate (
+    .clk(clk),
+    .enable(ring_go_carrier),
+    .test_enable(scan_en),
+    .gated_clk(carrier_din_clk)
+  );
+
+  always_ff @(posedge carrier_din_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cc_din <= '0;
+    end else begin
+      cc_din <= cal_wdata;
+    end
+  end
+
+  frd_clock_gate u_curve_din_gate (
+    .clk(clk),
+    .enable(ring_go_curve),
+    .test_enable(scan_en),
+    .gated_clk(curve_din_clk)
+  );
+
+  always_ff @(posedge curve_din_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cv_din <= '0;
+    end else begin
+      cv_din <= cal_wdata;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cc_data <= '0;
-      cv_data <= '0;
+      curve_read <= 1'b0;
     end else begin
       cc_data <= cc_dout;
+      curve_read <= cv_ren;
+    end
+  end
+
+  // the curve memory's output changes only in a read, so its register loads only in the cycle after one
+  frd_clock_gate u_curve_gate (
+    .clk(clk),
+    .enable(curve_read),
+    .test_enable(scan_en),
+    .gated_clk(curve_clk)
+  );
+
+  always_ff @(posedge curve_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cv_data <= '0;
+    end else begin
       cv_data <= cv_dout;
     end
   end
