@@ -64,6 +64,21 @@ module frd_regfile #(
   logic [COUNTERS-1:0] count_inc;
   logic        count_clear;
 
+  logic        response_load;
+  logic        command_load;
+  logic        config_write;
+  logic        cal_read_done;
+  logic        period_load;
+  logic        blank_load;
+  logic        cal_lo_load;
+  logic        cal_hi_load;
+  logic        response_clk;
+  logic        command_clk;
+  logic        period_clk;
+  logic        blank_clk;
+  logic        cal_lo_clk;
+  logic        cal_hi_clk;
+
   logic        busy;
   logic        mapped;
   logic        writable;
@@ -155,14 +170,122 @@ module frd_regfile #(
     end
   end
 
+  // load enables
+  // a gate in front of registers with a reset opens in reset too, because a simulation that starts
+  // in reset sees no falling edge of rst_n, and the reset then acts only at a clock edge
+  assign response_load = (state == IDLE && quiet && req_seen && !low_seen) || state == EXECUTE;
+  assign command_load = !rst_n || (state == IDLE && trusted && req_seen && low_seen);
+  assign config_write = state == EXECUTE && cmd_write && accept;
+  assign cal_read_done = state == CALIBRATE && cal_done && !cal_write;
+  assign period_load = !rst_n || (config_write && cmd_addr == 8'h04);
+  assign blank_load = !rst_n || (config_write && cmd_addr == 8'h05);
+  assign cal_lo_load = !rst_n || (config_write && cmd_addr == 8'h11) || cal_read_done;
+  assign cal_hi_load = !rst_n || (config_write && cmd_addr == 8'h12) || cal_read_done;
+
+  // clock gates
+  frd_clock_gate u_response_gate (
+    .clk        (clk),
+    .enable     (response_load),
+    .test_enable(scan_en),
+    .gated_clk  (response_clk)
+  );
+
+  frd_clock_gate u_command_gate (
+    .clk        (clk),
+    .enable     (command_load),
+    .test_enable(scan_en),
+    .gated_clk  (command_clk)
+  );
+
+  frd_clock_gate u_period_gate (
+    .clk        (clk),
+    .enable     (period_load),
+    .test_enable(scan_en),
+    .gated_clk  (period_clk)
+  );
+
+  frd_clock_gate u_blank_gate (
+    .clk        (clk),
+    .enable     (blank_load),
+    .test_enable(scan_en),
+    .gated_clk  (blank_clk)
+  );
+
+  frd_clock_gate u_cal_lo_gate (
+    .clk        (clk),
+    .enable     (cal_lo_load),
+    .test_enable(scan_en),
+    .gated_clk  (cal_lo_clk)
+  );
+
+  frd_clock_gate u_cal_hi_gate (
+    .clk        (clk),
+    .enable     (cal_hi_load),
+    .test_enable(scan_en),
+    .gated_clk  (cal_hi_clk)
+  );
+
   // response fields, kept through a core reset because the ring may still be taking them
-  always_ff @(posedge clk) begin
-    if (state == IDLE && quiet && req_seen && !low_seen) begin
-      br_ok <= 1'b0;
-      br_rdata <= 32'd0;
-    end else if (state == EXECUTE) begin
+  always_ff @(posedge response_clk) begin
+    if (state == EXECUTE) begin
       br_ok <= accept;
       br_rdata <= (!cmd_write && accept) ? read_value : 32'd0;
+    end else begin
+      br_ok <= 1'b0;
+      br_rdata <= 32'd0;
+    end
+  end
+
+  // command
+  always_ff @(posedge command_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cmd_write <= 1'b0;
+      cmd_addr <= 8'd0;
+      cmd_data <= 32'd0;
+    end else begin
+      // the ring holds these while its request is high
+      cmd_write <= br_write;
+      cmd_addr <= br_addr;
+      cmd_data <= br_wdata;
+    end
+  end
+
+  // configuration
+  always_ff @(posedge period_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ramp_period <= 16'hFFFF;
+    end else begin
+      ramp_period <= cmd_data[15:0];
+    end
+  end
+
+  always_ff @(posedge blank_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blank_start <= 16'd0;
+      blank_stop <= 16'd0;
+    end else begin
+      blank_start <= cmd_data[15:0];
+      blank_stop <= cmd_data[31:16];
+    end
+  end
+
+  always_ff @(posedge cal_lo_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cal_lo <= 32'd0;
+    end else if (state == CALIBRATE) begin
+      cal_lo <= cal_rdata[31:0];
+    end else begin
+      cal_lo <= cmd_data;
+    end
+  end
+
+  always_ff @(posedge cal_hi_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cal_hi <= 32'd0;
+    end else if (state == CALIBRATE) begin
+      cal_hi <= cal_rdata[63:32];
+    end else begin
+      cal_hi <= cmd_data;
     end
   end
 
@@ -173,15 +296,7 @@ module frd_regfile #(
       low_seen <= 1'b0;
       dropped <= 1'b0;
       br_ack <= 1'b0;
-      cmd_write <= 1'b0;
-      cmd_addr <= 8'd0;
-      cmd_data <= 32'd0;
       enable <= 1'b0;
-      ramp_period <= 16'hFFFF;
-      blank_start <= 16'd0;
-      blank_stop <= 16'd0;
-      cal_lo <= 32'd0;
-      cal_hi <= 32'd0;
       switch_req <= 1'b0;
       count_clear <= 1'b0;
       cal_req <= 1'b0;
@@ -200,10 +315,6 @@ module frd_regfile #(
           dropped <= 1'b0;
           if (trusted && req_seen) begin
             if (low_seen) begin
-              // the ring holds these while its request is high
-              cmd_write <= br_write;
-              cmd_addr <= br_addr;
-              cmd_data <= br_wdata;
               state <= EXECUTE;
             end else if (quiet) begin
               state <= ANSWER;
@@ -216,18 +327,8 @@ module frd_regfile #(
             switch_req <= do_switch;
             count_clear <= cmd_data[1];
           end
-          if (cmd_write && accept) begin
-            case (cmd_addr)
-              8'h01: enable <= cmd_data[0];
-              8'h04: ramp_period <= cmd_data[15:0];
-              8'h05: begin
-                blank_start <= cmd_data[15:0];
-                blank_stop <= cmd_data[31:16];
-              end
-              8'h11: cal_lo <= cmd_data;
-              8'h12: cal_hi <= cmd_data;
-              default: ;
-            endcase
+          if (cmd_write && accept && cmd_addr == 8'h01) begin
+            enable <= cmd_data[0];
           end
           if (do_cal) begin
             cal_req <= 1'b1;
@@ -243,10 +344,6 @@ module frd_regfile #(
         CALIBRATE: begin
           if (cal_done) begin
             cal_req <= 1'b0;
-            if (!cal_write) begin
-              cal_lo <= cal_rdata[31:0];
-              cal_hi <= cal_rdata[63:32];
-            end
             state <= ANSWER;
           end
         end
@@ -288,18 +385,28 @@ module frd_regfile #(
   // counters
   assign count_inc = {ramp_inc, collision_inc, early_inc, drop_inc, missing_inc, sat_inc};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < COUNTERS; i++) begin
-        count[i] <= 16'd0;
-      end
-    end else begin
-      for (int i = 0; i < COUNTERS; i++) begin
-        if (count_clear) begin
-          count[i] <= 16'd0;
-        end else if (count_inc[i] && count[i] != 16'hFFFF) begin
-          count[i] <= count[i] + 16'd1;
-        end
+  for (genvar i = 0; i < COUNTERS; i++) begin : gen_count
+    logic [15:0] value;
+    logic        count_load;
+    logic        count_clk;
+
+    assign count[i] = value;
+    assign count_load = !rst_n || count_clear || (count_inc[i] && value != 16'hFFFF);
+
+    frd_clock_gate u_count_gate (
+      .clk        (clk),
+      .enable     (count_load),
+      .test_enable(scan_en),
+      .gated_clk  (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= 16'd0;
+      end else if (count_clear) begin
+        value <= 16'd0;
+      end else begin
+        value <= value + 16'd1;
       end
     end
   end
