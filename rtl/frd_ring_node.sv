@@ -59,6 +59,11 @@ module frd_ring_node (
   logic [7:0]  send_byte;
   logic        forward_byte;
 
+  logic        command_load;
+  logic        response_load;
+  logic        command_clk;
+  logic        response_clk;
+
   // synchronizers
   frd_sync #(.WIDTH(1)) u_ack_sync (
     .clk  (clk),
@@ -139,13 +144,46 @@ module frd_ring_node (
 
   assign bridge_free = ack_low == 2'd3;
 
+  // clock gates
+  // the response gate opens in reset too, because a simulation that starts in reset sees no
+  // falling edge of rst_n, and the reset then acts only at a clock edge
+  assign command_load = state == RECEIVE && req_done;
+  assign response_load = !rst_n || command_load || (state == WAIT_ACK && core_up && ack_seen);
+
+  frd_clock_gate u_command_gate (
+    .clk        (clk),
+    .enable     (command_load),
+    .test_enable(scan_en),
+    .gated_clk  (command_clk)
+  );
+
+  frd_clock_gate u_response_gate (
+    .clk        (clk),
+    .enable     (response_load),
+    .test_enable(scan_en),
+    .gated_clk  (response_clk)
+  );
+
   // command fields, kept through a ring reset because the core may still be taking them
-  always_ff @(posedge clk) begin
-    if (state == RECEIVE && req_done) begin
-      // the last data byte is still in the input register
-      br_write <= req_cmd == WRITE_CMD;
-      br_addr <= req_addr;
-      br_wdata <= {req_upper, in_data};
+  always_ff @(posedge command_clk) begin
+    // the last data byte is still in the input register
+    br_write <= req_cmd == WRITE_CMD;
+    br_addr <= req_addr;
+    br_wdata <= {req_upper, in_data};
+  end
+
+  // a refused request reloads the not-accepted status that its last byte set, so that br_ok,
+  // which crosses from the core, stays out of the gate's enable
+  always_ff @(posedge response_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status <= 8'd0;
+      reply <= 32'd0;
+    end else if (state == WAIT_ACK && br_ok) begin
+      status <= req_cmd;
+      reply <= br_write ? 32'd0 : br_rdata;
+    end else begin
+      status <= req_cmd | 8'h80;
+      reply <= 32'd0;
     end
   end
 
@@ -154,16 +192,12 @@ module frd_ring_node (
     if (!rst_n) begin
       state <= RECEIVE;
       br_req <= 1'b0;
-      status <= 8'd0;
-      reply <= 32'd0;
       send_index <= 3'd0;
     end else begin
       case (state)
         RECEIVE: begin
           send_index <= 3'd0;
           if (req_done) begin
-            status <= req_cmd | 8'h80;
-            reply <= 32'd0;
             state <= (req_known && core_up) ? ISSUE : SEND;
           end
         end
@@ -183,10 +217,6 @@ module frd_ring_node (
             state <= SEND;
           end else if (ack_seen) begin
             br_req <= 1'b0;
-            if (br_ok) begin
-              status <= req_cmd;
-              reply <= br_write ? 32'd0 : br_rdata;
-            end
             state <= SEND;
           end
         end
