@@ -43,6 +43,14 @@ module frd_unwrap (
   logic [31:0]  frame_4;
   logic         store_4;
 
+  logic         din_load;
+  logic         stage1_clk;
+  logic         stage2_clk;
+  logic         stage3_clk;
+  logic         stage4_clk;
+  logic         frame_clk;
+  logic         din_clk;
+
   // result pipeline
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -58,29 +66,60 @@ module frd_unwrap (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (res_valid) begin
-      phase_1 <= res_phase;
-      meta_1 <= res_meta;
-    end
+  // clock gates
+  // a stage is read only while its valid is set, so each stage loads only behind a result
+  frd_clock_gate u_stage1_gate (
+    .clk        (clk),
+    .enable     (res_valid),
+    .test_enable(scan_en),
+    .gated_clk  (stage1_clk)
+  );
+
+  frd_clock_gate u_stage2_gate (
+    .clk        (clk),
+    .enable     (valid_1),
+    .test_enable(scan_en),
+    .gated_clk  (stage2_clk)
+  );
+
+  frd_clock_gate u_stage3_gate (
+    .clk        (clk),
+    .enable     (valid_2),
+    .test_enable(scan_en),
+    .gated_clk  (stage3_clk)
+  );
+
+  frd_clock_gate u_stage4_gate (
+    .clk        (clk),
+    .enable     (valid_3),
+    .test_enable(scan_en),
+    .gated_clk  (stage4_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
+    phase_1 <= res_phase;
+    meta_1 <= res_meta;
+  end
+
+  always_ff @(posedge stage2_clk) begin
     phase_2 <= phase_1;
     meta_2 <= meta_1;
     known_2 <= state_valid[meta_1[6:0]];
-    phase_3 <= phase_2;
-    meta_3 <= meta_2;
-    known_3 <= known_2;
-    phase_4 <= phase_3;
-    meta_4 <= meta_3;
-    known_4 <= known_3;
   end
 
   // read data straight into a register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage3_clk) begin
+    phase_3 <= phase_2;
+    meta_3 <= meta_2;
+    known_3 <= known_2;
     state_q <= us_dout;
   end
 
   // wrapped difference, then the new flux
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage4_clk) begin
+    phase_4 <= phase_3;
+    meta_4 <= meta_3;
+    known_4 <= known_3;
     delta_4 <= phase_3 - state_q[47:32];
     flux_4 <= state_q[31:0];
   end
@@ -110,13 +149,31 @@ module frd_unwrap (
   end
 
   // unwrap_state port
+  // the write data gate opens in reset too, because a simulation that starts in reset sees no
+  // falling edge of rst_n, and the reset then acts only at a clock edge
+  assign din_load = !rst_n || (!res_valid && valid_4 && store_4);
+
+  frd_clock_gate u_din_gate (
+    .clk        (clk),
+    .enable     (din_load),
+    .test_enable(scan_en),
+    .gated_clk  (din_clk)
+  );
+
+  always_ff @(posedge din_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      us_din <= 48'd0;
+    end else begin
+      us_din <= {phase_4, frame_4};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       us_men <= 1'b0;
       us_wen <= 1'b0;
       us_ren <= 1'b0;
       us_addr <= 8'd0;
-      us_din <= 48'd0;
     end else if (res_valid) begin
       us_men <= 1'b1;
       us_wen <= 1'b0;
@@ -127,7 +184,6 @@ module frd_unwrap (
       us_wen <= 1'b1;
       us_ren <= 1'b0;
       us_addr <= {1'b0, chan_4};
-      us_din <= {phase_4, frame_4};
     end else begin
       us_men <= 1'b0;
       us_wen <= 1'b0;
@@ -146,11 +202,16 @@ module frd_unwrap (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_4) begin
-      fw_addr <= {meta_4[8], chan_4};
-      fw_data <= frame_4;
-    end
+  frd_clock_gate u_frame_gate (
+    .clk        (clk),
+    .enable     (valid_4),
+    .test_enable(scan_en),
+    .gated_clk  (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    fw_addr <= {meta_4[8], chan_4};
+    fw_data <= frame_4;
   end
 
 endmodule
