@@ -1,7 +1,7 @@
 # libraries
 set design frdemod
 set site CoreSite
-set threads 8
+set threads 4
 set corners {slow fast}
 set lib_corner(slow) slow_1p08V_125C
 set lib_corner(fast) fast_1p32V_m40C
