@@ -11,10 +11,10 @@ export NETLIST SDC_FUNC
 
 LAYOUT_THREADS ?= 8
 LAYOUT_TARGETS := floorplan scan grid place-global spares stitch place cts route-global route final-db gds final \
-  timing picture check-floorplan check-floorplan-test check-supply-test check-constraints-test ci-flow
+  timing clock-tree clock-tree-test picture check-floorplan check-floorplan-test check-supply-test check-constraints-test ci-flow
 $(LAYOUT_TARGETS): THREADS = $(LAYOUT_THREADS)
 
-.PHONY: floorplan scan grid place-global spares stitch place cts route-global route final-db gds final timing picture check-floorplan check-floorplan-test check-supply-test check-constraints-test ci-flow
+.PHONY: floorplan scan grid place-global spares stitch place cts route-global route final-db gds final timing clock-tree clock-tree-test picture check-floorplan check-floorplan-test check-supply-test check-constraints-test ci-flow
 
 # settings sections that a stage reads, besides libraries and routing
 section = awk -v name='$(1)' '/^\# (libraries|floorplan|routing|power grid|scan|placement|spares|clock tree|global route|detailed route)$$/ { on = ($$0 == "\# " name) } on' flow/settings.tcl
@@ -98,6 +98,34 @@ timing: route
 	    $(call pnr,scripts/report_timing.tcl,$(FLOW)/reports/timing_$$mode.log) || exit 1; \
 	  echo "$$mode:"; sed -n '/^placed cells/,$$p' $(FLOW)/reports/timing_$$mode.log; \
 	done
+
+# clock arrival at every register and SRAM clock pin, and the figures of each tree, one corner a session
+CLOCK_TREE_DB ?= $(FLOW)/10_final.odb
+CLOCK_TREE_OUT ?= $(FLOW)/clock_tree
+CLOCK_TREE_CORNERS ?= slow typ fast
+CLOCK_SLEW_LIMIT ?= 0.7
+# usage: $(call clock_tree,corner,CLOCK_DB= or CLOCK_DEF= layout,slew limit,report)
+clock_tree = CLOCK_CORNER=$(1) $(2) CLOCK_SDC=$(SDC_FUNC) CLOCK_PARASITICS=extracted CLOCK_SLEW_LIMIT=$(3) \
+  CLOCK_REPORT=$(4) FLOW_RESULTS=$(CLOCK_TREE_OUT) $(call pnr,scripts/clock_tree.tcl,$(basename $(4)).log)
+
+clock-tree: $(if $(filter $(FLOW)/10_final.odb,$(CLOCK_TREE_DB)),final-db)
+	@mkdir -p $(CLOCK_TREE_OUT)
+	@for corner in $(CLOCK_TREE_CORNERS); do \
+	  $(call clock_tree,$$corner,CLOCK_DB=$(CLOCK_TREE_DB),$(CLOCK_SLEW_LIMIT),$(CLOCK_TREE_OUT)/clock_tree_$$corner.rpt) || exit 1; \
+	  cat $(CLOCK_TREE_OUT)/clock_tree_$$corner.rpt; \
+	done
+
+# a register taken off its leaf net, and a transition limit that no tree meets, must each fail
+clock-tree-test: final-db
+	@mkdir -p $(CLOCK_TREE_OUT)
+	sed -e '/^    - clknet_clk_core_1_1 /s/ ( [^ ]* CLK )//' $(FLOW)/final/$(DESIGN_TOP).def > $(CLOCK_TREE_OUT)/unclocked.def
+	@if $(call clock_tree,slow,CLOCK_DEF=$(CLOCK_TREE_OUT)/unclocked.def,$(CLOCK_SLEW_LIMIT),$(CLOCK_TREE_OUT)/unclocked.rpt) >/dev/null; then \
+	  echo "clock-tree-test: a register without a clock passed"; exit 1; fi
+	@grep -q '^error: .*/CLK is reached by no clock port' $(CLOCK_TREE_OUT)/unclocked.rpt
+	@if $(call clock_tree,slow,CLOCK_DB=$(FLOW)/10_final.odb,0.01,$(CLOCK_TREE_OUT)/slow_edges.rpt) >/dev/null; then \
+	  echo "clock-tree-test: a transition over the limit passed"; exit 1; fi
+	@grep -q '^error: clk_core: a transition of .* is over 0.010 ns' $(CLOCK_TREE_OUT)/slow_edges.rpt
+	@echo "clock-tree-test: both faulty inputs failed as they should"
 
 picture: place
 	PICTURE_DEF=$(FLOW)/placed.def PICTURE_PNG=$(FLOW)/placed.png PICTURE_WIDTH=800 \

@@ -6,32 +6,330 @@ set_dont_use $dont_use
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
 
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
-  -distance_between_buffers $cts_buffer_distance -max_skew $cts_max_skew -no_tree_balance
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
 
-# a clock with only a few registers can be left without a tree
-foreach clock_port {clk_core clk_ring} {
-  set net [[$block findBTerm $clock_port] getNet]
-  set buffered 0
+proc pin_capacitance {cell pin} {
+  return [get_property [lindex [get_lib_pins $cell/$pin] 0] capacitance]
+}
+
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# a node of the tree is {x y capacitance input_iterm}
+proc extent {nodes} {
+  set xs [lsort -real [lmap node $nodes {lindex $node 0}]]
+  set ys [lsort -real [lmap node $nodes {lindex $node 1}]]
+  return [list [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}]]
+}
+
+# groups of at most size nodes within span um (width plus height), cut across the longer side
+# into as many equal shares as the count needs
+proc clusters {nodes size span} {
+  set count [llength $nodes]
+  set parts [expr {($count + $size - 1) / $size}]
+  lassign [extent $nodes] width height
+  if {$parts <= 1 && $width + $height <= $span} {
+    return [list $nodes]
+  }
+  set parts [expr {max($parts, 2)}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -real -index $axis $nodes]
+  set cut [expr {round(double($count) * ($parts / 2) / $parts)}]
+  return [concat [clusters [lrange $sorted 0 $cut-1] $size $span] [clusters [lrange $sorted $cut end] $size $span]]
+}
+
+proc centre {nodes} {
+  set x 0.0
+  set y 0.0
+  foreach node $nodes {
+    set x [expr {$x + [lindex $node 0]}]
+    set y [expr {$y + [lindex $node 1]}]
+  }
+  return [list [expr {$x / [llength $nodes]}] [expr {$y / [llength $nodes]}]]
+}
+
+proc place_cell {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($x * $::dbu - [$master getWidth] / 2)}] \
+    [expr {round($y * $::dbu - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+}
+
+# a buffer at x y that drives the nodes on a net of its own; returns its input as a node
+proc add_buffer {clock level cell nodes x y} {
+  set index [incr ::tree_cells($clock)]
+  set inst [odb::dbInst_create $::block [$::db findMaster $cell] clkbuf_${clock}_${level}_$index]
+  set net [odb::dbNet_create $::block clknet_${clock}_${level}_$index]
+  $net setSigType CLOCK
+  place_cell $inst $x $y
+  [$inst findITerm X] connect $net
+  foreach node $nodes {
+    set iterm [lindex $node 3]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend ::tree_nets $net
+  if {$level ne "trunk"} {
+    dict lappend ::tree_levels $level $inst
+  }
+  set input [$inst findITerm A]
+  return [list $x $y [pin_capacitance $cell A] $input]
+}
+
+# one level of buffers over the nodes; leaves group the registers, upper levels the buffers
+proc add_level {clock level nodes} {
+  if {$level == 1} {
+    set groups [clusters $nodes $::cts_leaf_size $::cts_leaf_span]
+  } else {
+    set groups [clusters $nodes $::cts_fanout $::cts_branch_span]
+  }
+  set found {}
+  foreach group $groups {
+    lassign [centre $group] x y
+    lappend found [add_buffer $clock $level [lindex $::cts_buffers 0] $group $x $y]
+  }
+  return $found
+}
+
+# the tree of one net, levels counted from the registers; a clock gate drives a buffer beside it,
+# which drives its own subtree, and enters the tree above at the level after that buffer
+proc build_tree {clock net} {
+  set waiting {}
   foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]]} {
-      incr buffered
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [clock_output $inst]
+    if {$output eq "NULL"} {
+      lassign [pin_point $iterm] x y
+      set cell [[$inst getMaster] getName]
+      dict lappend waiting 0 [list $x $y [pin_capacitance $cell [[$iterm getMTerm] getName]] $iterm]
+      continue
+    }
+    lassign [build_tree $clock [$output getNet]] level top
+    lassign [centre $top] x y
+    set driver [add_buffer $clock [expr {$level + 1}] $::cts_gate_buffer $top $x $y]
+    place_cell $inst [expr {$x - [um [[$::db findMaster $::cts_gate_buffer] getWidth]]}] $y
+    [lindex $driver 3] connect [$output getNet]
+    lassign [pin_point $iterm] x y
+    dict lappend waiting [expr {$level + 2}] [list $x $y [pin_capacitance [[$inst getMaster] getName] CLK] $iterm]
+    incr ::tree_gates($clock)
+  }
+  set level 0
+  set nodes {}
+  while {1} {
+    if {[dict exists $waiting $level]} {
+      lappend nodes {*}[dict get $waiting $level]
+      dict unset waiting $level
+    }
+    if {[llength $nodes] <= $::cts_fanout && [dict size $waiting] == 0 && $level > 0} {
+      return [list $level $nodes]
+    }
+    incr level
+    if {[llength $nodes] > 0} {
+      set nodes [add_level $clock $level $nodes]
     }
   }
-  if {$buffered == 0} {
-    puts "$clock_port has no tree: one buffer inserted at its port"
-    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 \
-      -buffer_name ${clock_port}_root -net_name ${clock_port}_root
-  }
 }
+
+# the trunk from the pin to the root, in equal legs no longer than the spacing, with a buffer at the pin
+proc build_trunk {clock root} {
+  set port [$::block findBTerm $clock]
+  lassign [pin_point [lindex [$port getBPins] 0]] pin_x pin_y
+  set core [$::block getCoreArea]
+  set margin [um [[$::db findMaster $::cts_trunk_buffer] getWidth]]
+  set start_x [expr {min(max($pin_x, [um [$core xMin]] + $margin), [um [$core xMax]] - $margin)}]
+  set start_y [expr {min(max($pin_y, [um [$core yMin]] + $margin), [um [$core yMax]] - $margin)}]
+  lassign $root end_x end_y
+  set length [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
+  set legs [expr {max(1, int(ceil($length / $::cts_trunk_spacing)))}]
+  set node $root
+  for {set leg [expr {$legs - 1}]} {$leg >= 0} {incr leg -1} {
+    set along [expr {$length * $leg / $legs}]
+    set dx [expr {abs($end_x - $start_x)}]
+    if {$along <= $dx} {
+      set x [expr {$start_x + ($end_x > $start_x ? $along : -$along)}]
+      set y $start_y
+    } else {
+      set x $end_x
+      set y [expr {$start_y + ($end_y > $start_y ? $along - $dx : $dx - $along)}]
+    }
+    set node [add_buffer $clock trunk $::cts_trunk_buffer [list $node] $x $y]
+    lappend ::trunk_nets [[[[lindex $node 3] getInst] findITerm X] getNet]
+  }
+  [lindex $node 3] connect [$port getNet]
+}
+
+set tree_nets {}
+set tree_levels {}
+set trunk_nets {}
+foreach clock $cts_clocks {
+  set tree_cells($clock) 0
+  set tree_gates($clock) 0
+  lassign [build_tree $clock [[$block findBTerm $clock] getNet]] level top
+  lassign [centre $top] x y
+  if {[dict exists $cts_roots $clock]} {
+    lassign [dict get $cts_roots $clock] x y
+  }
+  set root [add_buffer $clock [expr {$level + 1}] $cts_trunk_buffer $top $x $y]
+  build_trunk $clock $root
+  puts [format "%s: %d levels below the root at %.0f %.0f, %d buffers, %d clock gates" $clock [expr {$level + 1}] \
+    $x $y $tree_cells($clock) $tree_gates($clock)]
+}
+global_connect
+detailed_placement
+check_placement -verbose
 
 # port budgets follow the tree
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 estimate_parasitics -placement
 
+# buffers sized from the registers up, each the smallest that keeps the transition at its loads
+# within the aim, on the wires of the placement
+proc output_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set pin [get_pins [clean_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+foreach level [lsort -integer [dict keys $tree_levels]] {
+  set aim [expr {$level == 1 ? $cts_leaf_slew_aim : $cts_branch_slew_aim}]
+  set open [dict get $tree_levels $level]
+  foreach cell $cts_buffers {
+    foreach inst $open {
+      $inst swapMaster [$db findMaster $cell]
+    }
+    set open [lmap inst $open {expr {[output_slew $inst] > $aim ? $inst : [continue]}}]
+  }
+  set sizes {}
+  foreach inst [dict get $tree_levels $level] {
+    dict incr sizes [[$inst getMaster] getName]
+  }
+  puts "level $level: $sizes, [llength $open] over [format %.3f $aim] ns"
+}
+
+# branches balanced from the root down: a branch whose latest register is early by a step against
+# the latest of its net, as it was before this level was balanced, gets a delay buffer at its input,
+# one a round, so that no branch is made later than the latest
+proc tree_children {net} {
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [clock_output [$iterm getInst]] ne "NULL"} {
+      lappend children $iterm
+    }
+  }
+  return $children
+}
+
+proc latest_below {net} {
+  if {[info exists ::latest([$net getName])]} {
+    return $::latest([$net getName])
+  }
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set output [clock_output [$iterm getInst]]
+    if {$output eq "NULL"} {
+      set pin [get_pins [clean_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin arrival_max_rise])}]
+    } else {
+      set worst [expr {max($worst, [latest_below [$output getNet]])}]
+    }
+  }
+  set ::latest([$net getName]) $worst
+  return $worst
+}
+
+# the delay buffer is sized from the weakest up until the branch is no later than the target;
+# one that makes it late even at its strongest is taken out again
+proc pad_branch {clock iterm target} {
+  set inst [$iterm getInst]
+  set pin [get_pins [clean_name [$inst getName]]/[[$iterm getMTerm] getName]]
+  set parent [$iterm getNet]
+  set below [[clock_output $inst] getNet]
+  lassign [$inst getLocation] x y
+  set name clkbuf_${clock}_pad_[incr ::pads]
+  set pad [insert_buffer -load_pins $pin -buffer_cell [lindex $::cts_pad_buffers 0] \
+    -location [list [um $x] [um $y]] -buffer_name $name -net_name clknet_${clock}_pad_$::pads]
+  set pad [$::block findInst [get_full_name $pad]]
+  foreach cell $::cts_pad_buffers {
+    $pad swapMaster [$::db findMaster $cell]
+    array unset ::latest
+    if {[latest_below $below] <= $target + $::cts_pad_tolerance} {
+      return 1
+    }
+  }
+  set net [$iterm getNet]
+  $iterm disconnect
+  [$pad findITerm A] disconnect
+  [$pad findITerm X] disconnect
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $net
+  $iterm connect $parent
+  array unset ::latest
+  return 0
+}
+
+set pads 0
+foreach clock $cts_clocks {
+  set nets [list [[$block findBTerm $clock] getNet]]
+  while {[llength $nets] > 0} {
+    array unset latest
+    set targets {}
+    foreach net $nets {
+      dict set targets [$net getName] [latest_below $net]
+    }
+    for {set round 0} {$round < $cts_pad_rounds} {incr round} {
+      array unset latest
+      set padded 0
+      foreach net $nets {
+        set children [tree_children $net]
+        set times [lmap iterm $children {latest_below [[clock_output [$iterm getInst]] getNet]}]
+        set target [dict get $targets [$net getName]]
+        foreach iterm $children time $times {
+          if {$target - $time >= $cts_pad_step} {
+            incr padded [pad_branch $clock $iterm $target]
+          }
+        }
+      }
+      if {$padded == 0} {
+        break
+      }
+    }
+    set next {}
+    foreach net $nets {
+      foreach iterm [tree_children $net] {
+        lappend next [[clock_output [$iterm getInst]] getNet]
+      }
+    }
+    set nets $next
+  }
+}
+set pad_count 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_*_pad_* [$inst getName]]} {
+    incr pad_count
+  }
+}
+puts "delay buffers between branches: $pad_count"
+detailed_placement
+estimate_parasitics -placement
 # latency of the rising clock edge at a pin, slow corner
 proc latency {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]

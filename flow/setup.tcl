@@ -237,6 +237,17 @@ proc clock_root {iterm} {
   return ""
 }
 
+# the output of a clock gate or clock buffer carries a clock; a register's output does not
+proc clock_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+        && [sta::is_clock [get_pins [clean_name [$inst getName]]/[[$iterm getMTerm] getName]]]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 proc sram_clock_pins {} {
   set pins {}
   foreach inst [sram_instances] {

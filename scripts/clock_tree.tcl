@@ -1,0 +1,223 @@
+source [file normalize [file join [file dirname [info script]] .. flow setup.tcl]]
+set report $::env(CLOCK_REPORT)
+file delete $report
+
+# one corner a session, as for the port clocks
+set corner $::env(CLOCK_CORNER)
+read_corner $corner
+if {[info exists ::env(CLOCK_DEF)]} {
+  read_def $::env(CLOCK_DEF)
+} else {
+  read_db $::env(CLOCK_DB)
+}
+set_layer_values
+set ::clock_tree_built 1
+read_constraints $::env(CLOCK_SDC)
+set parasitics $::env(CLOCK_PARASITICS)
+if {$parasitics eq "extracted"} {
+  extract_parasitics -ext_model_file $extraction_rules -for_timing
+} else {
+  estimate_parasitics -$parasitics
+}
+set slew_limit $::env(CLOCK_SLEW_LIMIT)
+
+set block [ord::get_db_block]
+set lines {}
+set errors {}
+
+proc error_line {message} {
+  puts "error: $message"
+  lappend ::errors $message
+}
+
+proc is_time {value} {
+  return [expr {[string is double -strict $value] && ![string match -nocase *inf* $value]}]
+}
+
+proc inputs_of {inst} {
+  set count 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc percentile {sorted share} {
+  set index [expr {min([llength $sorted] - 1, max(0, int(round($share * ([llength $sorted] - 1)))))}]
+  return [lindex $sorted $index]
+}
+
+# the tree of each clock, walked from its port: cells by kind and depth, nets by fan-out and wire
+set clocks [lmap clock [all_clocks] {get_name $clock}]
+foreach clock $clocks {
+  set port [$block findBTerm $clock]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    error_line "$clock has no port net"
+    continue
+  }
+  set buffers($clock) 0
+  set gates($clock) 0
+  set nets($clock) 0
+  set wire($clock) 0
+  set fanout($clock) 0
+  set unrouted($clock) 0
+  set depths($clock) {}
+  set net_slew($clock) 0.0
+  set net_slew_pin($clock) ""
+  set front [list [list [$port getNet] 0]]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach item $front {
+      lassign $item net depth
+      incr nets($clock)
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        incr loads
+        set inst [$iterm getInst]
+        set name [clean_name [$inst getName]]/[[$iterm getMTerm] getName]
+        set slew [get_property [get_pins $name] slew_max]
+        if {[is_time $slew] && $slew > $net_slew($clock)} {
+          set net_slew($clock) $slew
+          set net_slew_pin($clock) $name
+        }
+        set output [clock_output $inst]
+        if {$output eq "NULL"} {
+          dict incr depths($clock) $depth
+          set sink_clock($name) $clock
+          continue
+        }
+        if {[inputs_of $inst] == 1} {
+          incr buffers($clock)
+        } else {
+          incr gates($clock)
+        }
+        lappend next [list [$output getNet] [expr {$depth + 1}]]
+      }
+      set fanout($clock) [expr {max($fanout($clock), $loads)}]
+      set route [$net getWire]
+      if {$route eq "NULL"} {
+        incr unrouted($clock)
+      } else {
+        incr wire($clock) [$route getLength]
+      }
+    }
+    set front $next
+  }
+}
+
+# every register and SRAM clock pin must be reached from a clock port
+set expected [sram_clock_pins]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock] || [clock_output $inst] ne "NULL"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![$iterm isOutputSignal]} {
+      lappend expected [clean_name [$inst getName]]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+foreach name $expected {
+  if {![info exists sink_clock($name)]} {
+    error_line "$name is reached by no clock port"
+  }
+}
+
+# arrival of the rising edge, late and early, at every sink
+set dbu [$block getDbUnitsPerMicron]
+lappend lines "clock tree at the $corner corner, $parasitics parasitics, times in ns"
+foreach clock $clocks {
+  if {![info exists depths($clock)]} {
+    continue
+  }
+  set lates {}
+  set earlies {}
+  set pin_slew 0.0
+  foreach name [array names sink_clock] {
+    if {$sink_clock($name) ne $clock} {
+      continue
+    }
+    set pin [get_pins $name]
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![is_time $late] || ![is_time $early]} {
+      error_line "no clock arrival at $name"
+      continue
+    }
+    lappend lates $late
+    lappend earlies $early
+    set pin_slew [expr {max($pin_slew, [get_property $pin slew_max])}]
+  }
+  if {[llength $lates] == 0} {
+    error_line "$clock reaches no register"
+    continue
+  }
+  set lates [lsort -real $lates]
+  set earlies [lsort -real $earlies]
+  set low [lindex $lates 0]
+  set high [lindex $lates end]
+  lappend lines ""
+  lappend lines [format "%-34s %s" "clock" $clock]
+  lappend lines [format "%-34s %d" "register and SRAM clock pins" [llength $lates]]
+  lappend lines [format "%-34s %.3f" "late arrival, earliest" $low]
+  lappend lines [format "%-34s %.3f" "late arrival, 1st percentile" [percentile $lates 0.01]]
+  lappend lines [format "%-34s %.3f" "late arrival, median" [percentile $lates 0.5]]
+  lappend lines [format "%-34s %.3f" "late arrival, mean" [expr {[tcl::mathop::+ {*}$lates] / [llength $lates]}]]
+  lappend lines [format "%-34s %.3f" "late arrival, 99th percentile" [percentile $lates 0.99]]
+  lappend lines [format "%-34s %.3f" "late arrival, latest" $high]
+  lappend lines [format "%-34s %.3f" "skew, latest less earliest" [expr {$high - $low}]]
+  lappend lines [format "%-34s %.3f" "skew, 99th less 1st percentile" [expr {[percentile $lates 0.99] - [percentile $lates 0.01]}]]
+  lappend lines [format "%-34s %.3f" "early arrival, earliest" [lindex $earlies 0]]
+  lappend lines [format "%-34s %d" "buffers and inverters" $buffers($clock)]
+  lappend lines [format "%-34s %d" "clock gates" $gates($clock)]
+  lappend lines [format "%-34s %d" "nets" $nets($clock)]
+  lappend lines [format "%-34s %d" "largest fan-out" $fanout($clock)]
+  lappend lines [format "%-34s %s" "cells from port to sink" \
+    [join [lmap depth [lsort -integer [dict keys $depths($clock)]] {format "%d:%d" $depth [dict get $depths($clock) $depth]}]]]
+  if {$unrouted($clock) > 0} {
+    lappend lines [format "%-34s %d nets unrouted" "wire um" $unrouted($clock)]
+  } else {
+    lappend lines [format "%-34s %.0f" "wire um" [expr {$wire($clock) / double($dbu)}]]
+  }
+  lappend lines [format "%-34s %.3f at %s" "largest transition on the tree" $net_slew($clock) $net_slew_pin($clock)]
+  lappend lines [format "%-34s %.3f" "largest transition at a sink" $pin_slew]
+  if {$net_slew($clock) > $slew_limit} {
+    error_line [format "%s: a transition of %.3f ns at %s is over %.3f ns" $clock $net_slew($clock) \
+      $net_slew_pin($clock) $slew_limit]
+  }
+}
+
+# power under the default activity, by group
+report_power -corner $corner > $report.power
+set file [open $report.power]
+set power [read $file]
+close $file
+file delete $report.power
+lappend lines ""
+lappend lines "power at the $corner corner, default activity, W"
+foreach group {Sequential Combinational Clock Macro Total} {
+  if {![regexp -line "^$group\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)" $power -> internal switching leakage total]} {
+    error_line "no $group line in the power report"
+    continue
+  }
+  lappend lines [format "%-34s %.3e" $group $total]
+}
+
+set file [open $report w]
+puts $file [join $lines \n]
+foreach message $errors {
+  puts $file "error: $message"
+}
+close $file
+puts [join $lines \n]
+if {[llength $errors] > 0} {
+  puts "CLOCK TREE FAIL: [llength $errors] errors"
+  exit 1
+}
+puts "CLOCK TREE DONE"
