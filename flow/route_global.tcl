@@ -28,8 +28,11 @@ check_overflow
 # timing on the routes, with the same mode and margins as after the tree
 estimate_parasitics -global_routing
 write_figures route_global_unrepaired
-enter_repair_mode
 global_route -start_incremental
+
+# the tree's branches balanced again on the routes, which time its wires closer than the placement
+balance_clock_trees $cts_clocks route_pad
+enter_repair_mode
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -119,11 +119,13 @@ set cts_leaf_size 8
 set cts_leaf_span 200.0
 set cts_fanout 8
 set cts_branch_span 800.0
-set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_leaf_slew_aim 0.12
 set cts_branch_slew_aim 0.10
-set cts_pad_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set cts_pad_tolerance 0.02
+set cts_pad_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_pad_tolerance 0.01
+set cts_trim_step 0.03
+set cts_slew_limit 0.15
 set cts_pad_step 0.09
 set cts_pad_rounds 4
 set cts_gate_buffer sg13g2_buf_8

@@ -248,6 +248,146 @@ proc clock_output {inst} {
   return NULL
 }
 
+# branches balanced from the root down: a branch whose latest register is early by a step against
+# the latest of its net, as it was before this level was balanced, gets a delay buffer at its input,
+# one a round, so that no branch is made later than the latest
+proc tree_children {net} {
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [clock_output [$iterm getInst]] ne "NULL"} {
+      lappend children $iterm
+    }
+  }
+  return $children
+}
+
+proc latest_below {net} {
+  if {[info exists ::latest([$net getName])]} {
+    return $::latest([$net getName])
+  }
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set output [clock_output [$iterm getInst]]
+    if {$output eq "NULL"} {
+      set pin [get_pins [clean_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin arrival_max_rise])}]
+    } else {
+      set worst [expr {max($worst, [latest_below [$output getNet]])}]
+    }
+  }
+  set ::latest([$net getName]) $worst
+  return $worst
+}
+
+# the delay buffer is sized from the weakest up until the branch is no later than the target;
+# one that makes it late even at its strongest is taken out again
+proc pad_branch {name iterm target} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [$iterm getInst]
+  set pin [get_pins [clean_name [$inst getName]]/[[$iterm getMTerm] getName]]
+  set parent [$iterm getNet]
+  set below [[clock_output $inst] getNet]
+  lassign [$inst getLocation] x y
+  set pad [insert_buffer -load_pins $pin -buffer_cell [lindex $::cts_pad_buffers 0] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clkbuf_$name -net_name clknet_$name]
+  set pad [$block findInst [get_full_name $pad]]
+  foreach cell $::cts_pad_buffers {
+    $pad swapMaster [[ord::get_db] findMaster $cell]
+    array unset ::latest
+    if {[latest_below $below] <= $target + $::cts_pad_tolerance} {
+      return 1
+    }
+  }
+  set net [$iterm getNet]
+  $iterm disconnect
+  [$pad findITerm A] disconnect
+  [$pad findITerm X] disconnect
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $net
+  $iterm connect $parent
+  array unset ::latest
+  return 0
+}
+
+# a branch early by less than a delay buffer takes a weaker buffer at its head, while its
+# transition stays within the limit and the branch no later than the target
+proc trim_branch {iterm target} {
+  set inst [$iterm getInst]
+  set index [lsearch -exact $::cts_buffers [[$inst getMaster] getName]]
+  if {$index <= 0} {
+    return 0
+  }
+  set cell [[$inst getMaster] getName]
+  set output [clock_output $inst]
+  $inst swapMaster [[ord::get_db] findMaster [lindex $::cts_buffers $index-1]]
+  array unset ::latest
+  set slew 0.0
+  foreach load [[$output getNet] getITerms] {
+    if {![$load isOutputSignal]} {
+      set pin [get_pins [clean_name [[$load getInst] getName]]/[[$load getMTerm] getName]]
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+  }
+  if {$slew <= $::cts_slew_limit && [latest_below [$output getNet]] <= $target + $::cts_pad_tolerance} {
+    return 1
+  }
+  $inst swapMaster [[ord::get_db] findMaster $cell]
+  array unset ::latest
+  return 0
+}
+
+proc balance_clock_trees {clocks tag} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach clock $clocks {
+    set nets [list [[$block findBTerm $clock] getNet]]
+    while {[llength $nets] > 0} {
+      array unset ::latest
+      set targets {}
+      foreach net $nets {
+        dict set targets [$net getName] [latest_below $net]
+      }
+      for {set round 0} {$round < $::cts_pad_rounds} {incr round} {
+        array unset ::latest
+        set padded 0
+        foreach net $nets {
+          set children [tree_children $net]
+          set times [lmap iterm $children {latest_below [[clock_output [$iterm getInst]] getNet]}]
+          set target [dict get $targets [$net getName]]
+          foreach iterm $children time $times {
+            if {$target - $time >= $::cts_pad_step} {
+              incr padded [pad_branch ${clock}_${tag}_[incr count] $iterm $target]
+            } elseif {$target - $time >= $::cts_trim_step} {
+              incr padded [trim_branch $iterm $target]
+            }
+          }
+        }
+        if {$padded == 0} {
+          break
+        }
+      }
+      set next {}
+      foreach net $nets {
+        foreach iterm [tree_children $net] {
+          lappend next [[clock_output [$iterm getInst]] getNet]
+        }
+      }
+      set nets $next
+    }
+  }
+  set pads 0
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_*_${tag}_* [$inst getName]]} {
+      incr pads
+    }
+  }
+  puts "delay buffers between branches ($tag): $pads"
+}
+
 proc sram_clock_pins {} {
   set pins {}
   foreach inst [sram_instances] {
