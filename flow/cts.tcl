@@ -13,16 +13,12 @@ proc um {value} {
   return [expr {$value / double($::dbu)}]
 }
 
-proc pin_capacitance {cell pin} {
-  return [get_property [lindex [get_lib_pins $cell/$pin] 0] capacitance]
-}
-
 proc pin_point {iterm} {
   set box [$iterm getBBox]
   return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# a node of the tree is {x y capacitance input_iterm}
+# a node of the tree is {x y input_iterm}
 proc extent {nodes} {
   set xs [lsort -real [lmap node $nodes {lindex $node 0}]]
   set ys [lsort -real [lmap node $nodes {lindex $node 1}]]
@@ -71,16 +67,14 @@ proc add_buffer {clock level cell nodes x y} {
   place_cell $inst $x $y
   [$inst findITerm X] connect $net
   foreach node $nodes {
-    set iterm [lindex $node 3]
+    set iterm [lindex $node 2]
     $iterm disconnect
     $iterm connect $net
   }
-  lappend ::tree_nets $net
   if {$level ne "trunk"} {
     dict lappend ::tree_levels $level $inst
   }
-  set input [$inst findITerm A]
-  return [list $x $y [pin_capacitance $cell A] $input]
+  return [list $x $y [$inst findITerm A]]
 }
 
 # one level of buffers over the nodes; leaves group the registers, upper levels the buffers
@@ -109,18 +103,15 @@ proc build_tree {clock net} {
     set inst [$iterm getInst]
     set output [clock_output $inst]
     if {$output eq "NULL"} {
-      lassign [pin_point $iterm] x y
-      set cell [[$inst getMaster] getName]
-      dict lappend waiting 0 [list $x $y [pin_capacitance $cell [[$iterm getMTerm] getName]] $iterm]
+      dict lappend waiting 0 [list {*}[pin_point $iterm] $iterm]
       continue
     }
     lassign [build_tree $clock [$output getNet]] level top
     lassign [centre $top] x y
     set driver [add_buffer $clock [expr {$level + 1}] $::cts_gate_buffer $top $x $y]
     place_cell $inst [expr {$x - [um [[$::db findMaster $::cts_gate_buffer] getWidth]]}] $y
-    [lindex $driver 3] connect [$output getNet]
-    lassign [pin_point $iterm] x y
-    dict lappend waiting [expr {$level + 2}] [list $x $y [pin_capacitance [[$inst getMaster] getName] CLK] $iterm]
+    [lindex $driver 2] connect [$output getNet]
+    dict lappend waiting [expr {$level + 2}] [list {*}[pin_point $iterm] $iterm]
     incr ::tree_gates($clock)
   }
   set level 0
@@ -163,22 +154,16 @@ proc build_trunk {clock root} {
       set y [expr {$start_y + ($end_y > $start_y ? $along - $dx : $dx - $along)}]
     }
     set node [add_buffer $clock trunk $::cts_trunk_buffer [list $node] $x $y]
-    lappend ::trunk_nets [[[[lindex $node 3] getInst] findITerm X] getNet]
   }
-  [lindex $node 3] connect [$port getNet]
+  [lindex $node 2] connect [$port getNet]
 }
 
-set tree_nets {}
 set tree_levels {}
-set trunk_nets {}
 foreach clock $cts_clocks {
   set tree_cells($clock) 0
   set tree_gates($clock) 0
   lassign [build_tree $clock [[$block findBTerm $clock] getNet]] level top
   lassign [centre $top] x y
-  if {[dict exists $cts_roots $clock]} {
-    lassign [dict get $cts_roots $clock] x y
-  }
   set root [add_buffer $clock [expr {$level + 1}] $cts_trunk_buffer $top $x $y]
   build_trunk $clock $root
   puts [format "%s: %d levels below the root at %.0f %.0f, %d buffers, %d clock gates" $clock [expr {$level + 1}] \

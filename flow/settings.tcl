@@ -113,24 +113,32 @@ set gathered_clocks {clk_ring}
 set gather_distance 400.0
 
 # clock tree
+# trunk from each clock pin to its root
 set cts_clocks {clk_core clk_ring}
-set cts_roots {}
+set cts_trunk_buffer sg13g2_buf_16
+set cts_trunk_spacing 2000.0
+
+# levels of clusters below the root; a clock gate drives one buffer beside it
 set cts_leaf_size 8
 set cts_leaf_span 200.0
 set cts_fanout 8
 set cts_branch_span 800.0
+set cts_gate_buffer sg13g2_buf_8
+
+# buffer sizes, and transition aims at the slow corner on the placement's wires
 set cts_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_leaf_slew_aim 0.12
 set cts_branch_slew_aim 0.10
+
+# balance of the branches, after the tree and again at global route
+set cts_pad_step 0.09
 set cts_pad_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_pad_tolerance 0.01
+set cts_pad_rounds 4
 set cts_trim_step 0.03
 set cts_slew_limit 0.15
-set cts_pad_step 0.09
-set cts_pad_rounds 4
-set cts_gate_buffer sg13g2_buf_8
-set cts_trunk_buffer sg13g2_buf_16
-set cts_trunk_spacing 1500.0
+
+# repair after the tree
 set setup_margin 0.2
 set hold_margin 0.08
 set hold_uncertainty 0.04
