@@ -471,6 +471,108 @@ and TopMetal1 straps over the whole core, which are the block's supply pins. Top
 the top. The static drop is at most 3% on each of VDD and VSS, measured from the TopMetal1 pins
 with the workload's power, which is expected at 100 to 200 mW.
 
+Clock tree
+----------
+
+Each clock has a tree of its own, built by the layout's tree stage rather than by the router's
+tree builder. An ``sg13g2_buf_16`` stands at the clock pin and drives the trunk to the root of the
+tree. Below the root every register and SRAM clock pin lies the same number of cells down. The
+sinks are grouped into leaf clusters, each with a buffer at its centre, and these buffers are
+grouped again, level by level, up to the root, which stands at the centre of the top level. A group
+is found by cutting its set across the longer side into as many equal shares as the count needs,
+so that it holds at most 8 members. A leaf cluster spans at most 200 um and a group above it at
+most 800 um, counted as width plus height.
+
+``clk_core`` has 5,004 sinks and six levels below the root, which stands in the middle band at
+about (1,143, 555) um. Its trunk runs 1,128 um along Metal5 from the west pin, with 45 um of
+Metal4 at its ends. ``clk_ring`` is built the same way, with three levels below a root at about
+(1,567, 281) um, about 350 um from its south pin.
+
+A clock gate is a node of the tree. It drives one ``sg13g2_buf_8`` beside it, which drives the
+gate's own subtree, built in the same way from the gate's registers. The gate then enters the
+tree above it at the level after that buffer, so that its registers have as many cells above them
+as the others, and the gate stands at the centre of its subtree. Gates and sinks are found from the
+netlist: a cell on a clock net whose output carries a clock is a node, and every other load is a
+sink, so any number of gates, nested gates included, is handled alike.
+
+The buffers are sized from the registers up. Each is the smallest of ``sg13g2_buf_1`` to
+``sg13g2_buf_16`` that keeps the transition at its loads within 0.12 ns at a leaf cluster and
+0.10 ns above it, at the slow corner on the placement's wire estimate. The branches are then
+balanced from the root down. A branch whose latest sink comes 0.09 ns or more before the latest
+sink of its net gets a delay buffer (``sg13g2_buf_2`` to ``sg13g2_buf_8``) at its input, the
+weakest that does not make the branch later than that sink by more than 0.01 ns. A branch early
+by 0.03 to 0.09 ns takes the next weaker buffer at its head, if the transition stays within
+0.15 ns. The balance is made after the tree and again at global route. On one layout of this flow
+the global route's estimate put the sinks' arrival within 0.018 ns (standard deviation) of the
+extracted layout, and the placement's within 0.030 ns. An SRAM clock pin that comes early against the registers that capture its
+outputs is delayed by one buffer, as before.
+
+Derivation
+~~~~~~~~~~
+
+The B stepping freezes A's tree and limits every transition to 0.8 ns. Sign-off's extraction
+reads about 12% more wire capacitance than the flow's, so every clock net of A is built for at
+most 0.7 ns at the slow corner on the flow's extraction, which gives about 0.78 ns at sign-off.
+
+The trunk's spacing follows from its buffer and wire. At the slow corner the Liberty gives
+``sg13g2_buf_16`` an output transition of about 0.022 ns + 0.375 ns/pF x C and an input of 16 fF.
+The routed trunk of ``clk_core`` measures 536 ohm and 124 fF over 1,173 um on the flow's
+extraction, so Metal5 has r = 0.46 ohm/um and c = 0.106 fF/um. The transition at the end of a leg
+of length L, with the 20 to 80% thresholds of the library, is about
+
+    ``t(L) = 0.022 + 0.375 (c L + C_in) + ln 4 x r L (c L / 2 + C_in)``
+
+which reaches 0.7 ns at L = 3,800 um. The delay of a leg per unit length is least at about
+2,300 um, where the buffer's fixed delay of about 0.09 ns equals the delay that grows with the
+square of the length. The spacing is
+therefore 2,000 um, and the 1,173 um from the west pin to the root is one leg. The formula gives
+0.13 ns at the root's input, and the routed layout reads 0.10 ns. No wider or spaced rule is
+needed: the wire's resistance adds only 0.06 ns to that transition, and the trunk is the only net
+of that length.
+
+The leaf cluster holds at most 8 sinks because the library's fan-out limit is 8. Its span follows
+from the leaf buffer. ``sg13g2_buf_4`` gives 0.03 ns + 1.45 ns/pF x C at the slow corner, so the
+aim of 0.12 ns allows 62 fF, of which 8 clock pins take 22 fF. The 40 fF left are 320 um of wire
+at the 0.124 fF/um that the routed leaf nets read. The routed leaf nets within 200 um spans have
+99 um of wire on average and 230 um at most, so the leaf buffer is a ``sg13g2_buf_4`` in most
+clusters and a smaller one in small clusters. At the typical corner the largest leaf load of 54 fF gives that buffer 0.07 ns,
+against sign-off's limit of 150 ps at the register clock pins.
+
+Each level divides the count by up to 8. The gate of the lane's 632 registers has three levels of
+buffers below the buffer beside it (79, 10 and 2 buffers), so it stands at level five, and the
+root of ``clk_core`` at level six. A sink therefore lies seven cells below the pin, plus up to
+three delay buffers. At about 0.2 ns a cell at the slow corner this gives an insertion delay of
+about 1.5 ns.
+
+Figures
+~~~~~~~
+
+The figures are from ``make final`` and ``make clock-tree`` (slow corner, flow's extraction) on
+the routed A, against the same report on the routed A of release 1.1. Power is that of the clock
+group in the router's power report at the typical corner under its default activity, not the
+workload.
+
+====================================  ===========  =========
+``clk_core``                          release 1.1  this tree
+====================================  ===========  =========
+clock buffers, both clocks            1,292        848
+cells from the pin to a sink          27 to 33     7 to 10
+latest arrival, ns                    2.367        1.677
+spread of arrival, ns                 0.226        0.217
+spread, 1st to 99th percentile, ns    0.177        0.173
+wire of the tree, um                  117,811      122,862
+clock group power, mW                 12.7         11.5
+====================================  ===========  =========
+
+The port budgets count from the mean clock arrival at the registers once the tree is built. The
+port clock report (``scripts/port_clocks.tcl``, which leaves out the port driver) puts that
+reference at 2.07 ns after the ``clk_core`` pin at the slow corner on release 1.1's layout and at
+1.48 ns on this one, and at 0.90 and 0.66 ns at the fast corner. The top therefore sees each input
+and output budget of that clock about 0.6 ns (0.24 ns at the fast corner) nearer to the clock at
+the pin, while the budgets themselves are unchanged. The registers of the input ports spread over
+0.15 ns (0.11 before) and those of the frame outputs over 0.02 ns (0.03 before), well within
+sign-off's 0.5 ns about the mean. The reference of ``clk_ring`` moves from 0.41 to 0.55 ns.
+
 Spare cells
 -----------
 
