@@ -145,6 +145,16 @@ proc unconstrained_endpoints {} {
   return $found
 }
 
+# a report's errors, kept in ::errors and printed as they come
+proc error_line {message} {
+  puts "error: $message"
+  lappend ::errors $message
+}
+
+proc is_time {value} {
+  return [expr {[string is double -strict $value] && ![string match -nocase *inf* $value]}]
+}
+
 proc clean_name {name} {
   return [string map {\\ {}} $name]
 }

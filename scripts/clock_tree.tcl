@@ -25,15 +25,6 @@ set block [ord::get_db_block]
 set lines {}
 set errors {}
 
-proc error_line {message} {
-  puts "error: $message"
-  lappend ::errors $message
-}
-
-proc is_time {value} {
-  return [expr {[string is double -strict $value] && ![string match -nocase *inf* $value]}]
-}
-
 proc inputs_of {inst} {
   set count 0
   foreach mterm [[$inst getMaster] getMTerms] {

@@ -15,15 +15,6 @@ extract_parasitics -ext_model_file $extraction_rules -for_timing
 
 set errors {}
 
-proc error_line {message} {
-  puts "error: $message"
-  lappend ::errors $message
-}
-
-proc is_time {value} {
-  return [expr {[string is double -strict $value] && ![string match -nocase *inf* $value]}]
-}
-
 # edges of a clock pin that its register acts on
 proc active_edges {pin} {
   set found {}
