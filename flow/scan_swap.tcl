@@ -62,11 +62,27 @@ if {[llength $plain_left] > 0} {
   fail "[llength $plain_left] flops have no scan twin"
 }
 
-# clock gates take their test enable from scan_en too
+# clock gates take their test enable from scan_en too, through the buffers of synthesis
+proc buffered_source {net} {
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
 set loose_gates 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-    set net [[$inst findITerm SCE] getNet]
+    set net [buffered_source [[$inst findITerm SCE] getNet]]
     if {$net eq "NULL" || [$net getName] ne [$enable_net getName]} {
       puts "clock gate without scan_en: [clean_name [$inst getName]]"
       incr loose_gates
