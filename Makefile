@@ -38,7 +38,8 @@ endef
 $(NETLIST):
 	$(MAKE) synth
 
-floorplan: $(NETLIST)
+# synthesis is keyed on the content of the RTL, so a changed RTL is synthesized again before the floorplan
+floorplan: $(if $(filter $(SYNTH_NETLIST),$(NETLIST)),synth,$(NETLIST))
 	$(call stage,1_floorplan,$(NETLIST) flow/floorplan.tcl,floorplan,flow/floorplan.tcl)
 
 scan: floorplan
