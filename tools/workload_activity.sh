@@ -1,0 +1,44 @@
+#!/bin/sh
+# switching activity of the routed netlist over the bench's workload, for the power tool
+# usage: tools/workload_activity.sh NETLIST OUT samples|run
+set -u
+
+cd "$(dirname "$0")/.."
+netlist=${1:?usage: tools/workload_activity.sh NETLIST OUT samples|run}
+out=${2:?usage: tools/workload_activity.sh NETLIST OUT samples|run}
+window=${3:?usage: tools/workload_activity.sh NETLIST OUT samples|run}
+simulator=${SIM:-poppy sim}
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+fail() {
+    echo "WORKLOAD ACTIVITY FAIL: $1"
+    exit 1
+}
+
+[ -s "$netlist" ] || fail "no netlist $netlist"
+mkdir -p "$out"
+rm -f "$out/$window.vcd" "$out/${window}_accesses.txt" "$out/${window}_cycles.txt"
+start=$(date +%s)
+
+# registers and SRAM arrays start at zero, as in the shift activity, so that reads of unwritten words carry no X
+$simulator -nospecify --x-initial 0 --threads 4 "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
+    "$models"/RM_IHPSG13_2P_256x32_c2_bm_bist.v "$models"/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+    "$models"/RM_IHPSG13_1P_256x64_c2_bm_bist.v "$models"/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+    "$models"/RM_IHPSG13_1P_256x32_c2_bm_bist.v "$models"/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    "$netlist" tb/frdemod_tb.sv tests/power/power_window.sv --top frdemod_tb --top power_window --seed 1 \
+    +test=workload +period_ns=6.944 +activity="$out/$window.vcd" +window="$window" > "$out/$window.log" 2>&1
+status=$?
+grep -E "^activity:|^BENCH|^POWER WINDOW|^error" "$out/$window.log"
+[ $status -eq 0 ] || fail "the simulator ended with exit $status, see $out/$window.log"
+grep -q "POWER WINDOW FAIL" "$out/$window.log" && fail "the dump window was not set"
+case $window in
+    run) grep -q "^BENCH PASS" "$out/$window.log" || fail "the workload did not pass on the netlist" ;;
+    *) grep -q "^POWER WINDOW DONE" "$out/$window.log" || fail "the window did not close" ;;
+esac
+[ -s "$out/$window.vcd" ] || fail "no activity written"
+
+sed -n 's/^sram port frdemod_tb\.dut\.\(.*\)\.port_\([ab]\): \([0-9]*\) reads \([0-9]*\) writes \([0-9]*\) write-through in \([0-9]*\) cycles$/\1 \U\2\E \3 \4 \5 \6/p' \
+    "$out/$window.log" > "$out/${window}_accesses.txt"
+[ "$(wc -l < "$out/${window}_accesses.txt")" -eq 12 ] || fail "not 12 SRAM ports counted in $out/$window.log"
+echo "workload activity ($window): $(( $(date +%s) - start )) s, $(du -m "$out/$window.vcd" | cut -f1) MB"
