@@ -39,3 +39,64 @@ shift-power-test:
 	@grep '^SHIFT POWER FAIL' $(SHIFT_POWER)/shift_power_test.log
 	@grep -q '^SHIFT POWER FAIL: no pin took its activity' $(SHIFT_POWER)/shift_power_test.log
 	@echo "shift-power-test: the estimate without activity failed as it should"
+
+# power of stepping A over the workload, in the streaming window and over the whole run, by group and by unit
+WORKLOAD_POWER ?= build/workload_power
+WORKLOAD_NETLIST ?= $(FLOW)/final/$(DESIGN_TOP).v
+WORKLOAD_DB ?= $(FLOW)/10_final.odb
+WORKLOAD_SPEF ?= build/views/spef/$(DESIGN_TOP)_typ.spef
+WORKLOAD_SDC ?= $(SDC_FUNC)
+WORKLOAD_RUN ?= 25
+# sign-off's power by instance over the whole workload, beside which the whole run is reported
+WORKLOAD_SIGNOFF ?= build/signoff/$(DESIGN_TOP)/power/instances.tsv
+WORKLOAD_WINDOWS := samples run
+WORKLOAD_ACTIVITY = $(WORKLOAD_POWER)/activity
+
+# read, write and write-through energy in pJ of each macro port, typical Liberty
+WORKLOAD_ACCESS_PJ ?= RM_IHPSG13_2P_256x32_c2_bm_bist {26.0 33.4 37.7} RM_IHPSG13_1P_256x64_c2_bm_bist {49.6 63.4 72.6} \
+  RM_IHPSG13_1P_256x48_c2_bm_bist {37.8 48.4 55.1} RM_IHPSG13_1P_256x32_c2_bm_bist {26.0 33.4 37.7}
+
+workload_power_env = POWER_OUT=$(WORKLOAD_POWER)/$(1) POWER_RUN=$(WORKLOAD_RUN) POWER_WINDOW=$(1) \
+  POWER_LIBS="$(STDCELL_LIB_TYP) $(SRAM_LIB_TYP)" POWER_DB=$(WORKLOAD_DB) POWER_SPEF=$(WORKLOAD_SPEF) POWER_SDC=$(WORKLOAD_SDC) \
+  POWER_VCD=$(WORKLOAD_ACTIVITY)/$(1).vcd POWER_SCOPE=$(2) POWER_ACCESSES=$(WORKLOAD_ACTIVITY)/$(1)_accesses.txt \
+  POWER_ACCESS_PJ="$(WORKLOAD_ACCESS_PJ)" POWER_PERIOD=6.944
+
+.PHONY: workload-power workload-power-test FORCE
+
+FORCE:
+
+# each window's activity is simulated again only when the netlist or the bench differs from the last run's
+$(WORKLOAD_ACTIVITY)/%.key: $(WORKLOAD_NETLIST) tb/frdemod_tb.sv tests/power/power_window.sv tools/workload_activity.sh FORCE
+	@mkdir -p $(dir $@)
+	@key=$(call content_key,$(filter-out FORCE,$^)); \
+	if [ -s $(WORKLOAD_ACTIVITY)/$*.vcd ] && [ "$$(cat $@ 2>/dev/null)" = "$$key" ]; then \
+	  echo "workload activity ($*): netlist and bench unchanged, kept"; \
+	else \
+	  rm -f $@; SIM="$(SIM)" tools/workload_activity.sh $(WORKLOAD_NETLIST) $(WORKLOAD_ACTIVITY) $* || exit 1; \
+	  echo "$$key" > $@; \
+	fi
+
+workload-power: $(foreach window,$(WORKLOAD_WINDOWS),$(WORKLOAD_ACTIVITY)/$(window).key)
+	@for file in $(WORKLOAD_NETLIST) $(WORKLOAD_DB) $(WORKLOAD_SPEF) $(WORKLOAD_SDC); do \
+	  [ -s $$file ] || { echo "workload-power: no $$file"; exit 1; }; done
+	@for window in $(WORKLOAD_WINDOWS); do \
+	  start=$$(date +%s); \
+	  $(call workload_power_env,$$window,frdemod_tb/dut) $(call pnr,scripts/workload_power.tcl,$(WORKLOAD_POWER)/$$window.log) || exit 1; \
+	  grep -q '^WORKLOAD POWER DONE' $(WORKLOAD_POWER)/$$window.log || { tail -5 $(WORKLOAD_POWER)/$$window.log; exit 1; }; \
+	  echo "workload-power ($$window): $$(( $$(date +%s) - start )) s"; \
+	done
+	@python3 scripts/register_loads.py --vcd $(WORKLOAD_ACTIVITY)/samples.vcd --scope frdemod_tb.dut \
+	  --out $(WORKLOAD_POWER)/samples > $(WORKLOAD_POWER)/samples_loads.log || { tail -5 $(WORKLOAD_POWER)/samples_loads.log; exit 1; }
+	@python3 scripts/register_loads.py --report $(WORKLOAD_POWER) --windows $(WORKLOAD_WINDOWS) --run $(WORKLOAD_RUN) \
+	  $(if $(wildcard $(WORKLOAD_SIGNOFF)),--signoff $(WORKLOAD_SIGNOFF)) \
+	  | tee $(WORKLOAD_POWER)/report.txt
+
+# activity read at the testbench's level, where no pin of the design matches, must stop the estimate
+workload-power-test:
+	@[ -s $(WORKLOAD_ACTIVITY)/samples.vcd ] || { echo "workload-power-test: no activity, run make workload-power first"; exit 1; }
+	@if $(call workload_power_env,samples,frdemod_tb) POWER_OUT=$(WORKLOAD_POWER)/test \
+	  $(call pnr,scripts/workload_power.tcl,$(WORKLOAD_POWER)/test.log) >/dev/null; then \
+	  echo "workload-power-test: the estimate ran without activity"; exit 1; fi
+	@grep '^WORKLOAD POWER FAIL' $(WORKLOAD_POWER)/test.log
+	@grep -q '^WORKLOAD POWER FAIL: no pin took its activity' $(WORKLOAD_POWER)/test.log
+	@echo "workload-power-test: the estimate without activity failed as it should"
