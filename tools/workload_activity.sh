@@ -1,31 +1,31 @@
 #!/bin/sh
 # switching activity of the routed netlist over the bench's workload, for the power tool
-# usage: tools/workload_activity.sh NETLIST OUT samples|run
 set -u
 
 cd "$(dirname "$0")/.."
-netlist=${1:?usage: tools/workload_activity.sh NETLIST OUT samples|run}
-out=${2:?usage: tools/workload_activity.sh NETLIST OUT samples|run}
-window=${3:?usage: tools/workload_activity.sh NETLIST OUT samples|run}
-simulator=${SIM:-poppy sim}
-cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+usage="usage: tools/workload_activity.sh NETLIST OUT samples|run"
+netlist=${1:?$usage}
+out=${2:?$usage}
+window=${3:?$usage}
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 fail() {
-    echo "WORKLOAD ACTIVITY FAIL: $1"
-    exit 1
+    echo "WORKLOAD ACTIVITY FAIL: $1" && exit 1
 }
 
 [ -s "$netlist" ] || fail "no netlist $netlist"
 mkdir -p "$out"
-rm -f "$out/$window.vcd" "$out/${window}_accesses.txt" "$out/${window}_cycles.txt"
+rm -f "$out/$window.vcd" "$out/${window}_accesses.txt"
 start=$(date +%s)
 
+models=""
+for model in 2P_256x32_c2_bm_bist 2P_core_behavioral_bm_bist_ideal 1P_256x64_c2_bm_bist 1P_256x48_c2_bm_bist \
+        1P_256x32_c2_bm_bist 1P_core_behavioral_bm_bist; do
+    models="$models $kit/sg13g2_sram/verilog/RM_IHPSG13_$model.v"
+done
 # registers and SRAM arrays start at zero, as in the shift activity, so that reads of unwritten words carry no X
-$simulator -nospecify --x-initial 0 --threads 4 "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
-    "$models"/RM_IHPSG13_2P_256x32_c2_bm_bist.v "$models"/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-    "$models"/RM_IHPSG13_1P_256x64_c2_bm_bist.v "$models"/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
-    "$models"/RM_IHPSG13_1P_256x32_c2_bm_bist.v "$models"/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+${SIM:-poppy sim} -nospecify --x-initial 0 --threads 4 "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
+    "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" $models \
     "$netlist" tb/frdemod_tb.sv tests/power/power_window.sv --top frdemod_tb --top power_window --seed 1 \
     +test=workload +period_ns=6.944 +activity="$out/$window.vcd" +window="$window" > "$out/$window.log" 2>&1
 status=$?
