@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Register loads over a workload dump, and the unit tables of the workload power estimate.
-
-With --vcd, each register's output is followed through the dump of the flat netlist. A register
-loads at a clock_core edge when its output changes in that cycle, and a unit or group loads when
-any of its registers does. With --report, the loads and the power of each window are joined into
-the tables of the run record.
-"""
+"""Register loads over a workload dump, and the unit tables of the workload power estimate."""
 
 import argparse
 import csv
@@ -44,7 +38,7 @@ def read_registers(path):
 
 
 def read_dump(path, scope, wanted):
-    """Changes of the wanted nets by clk_core cycle: per net the count, per net the set of cycles."""
+    """Changes of the wanted nets: per net the count and the clk_core cycles in which it changed."""
     ids = {}
     vectors = {}
     clock_id = None
@@ -215,7 +209,7 @@ def report(arguments):
                      mw(row["combinational_w"]), mw(cells), mw(whole_cells)))
     rows.sort(key=lambda row: -float(row[9]))
     table(f"unit table, run {arguments.run}: loads and mW in the {main} window, last column the {whole} window",
-          ("unit", "flops", "gated", "% cycles", "% per flop", "registers", "gates", "tree fed", "logic",
+          ("unit", "flops", "gated", "% cycles", "% per flop", "registers", "clock cells", "tree fed", "logic",
            "cells", f"cells, {whole}"), rows)
 
     rows = []

@@ -3,71 +3,20 @@ proc fail {message} {
   exit 1
 }
 
-foreach name {SHIFT_OUT SHIFT_LIBS SHIFT_DB SHIFT_SPEF SHIFT_SDC SHIFT_VCD SHIFT_SCOPE SHIFT_ACCESSES SHIFT_TECH_LEF SHIFT_MACRO_MW SHIFT_RUN} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    fail "$name is not set"
-  }
-}
-foreach path [list {*}$::env(SHIFT_LIBS) $::env(SHIFT_DB) $::env(SHIFT_SPEF) $::env(SHIFT_SDC) $::env(SHIFT_VCD) \
-                $::env(SHIFT_ACCESSES) $::env(SHIFT_TECH_LEF)] {
-  if {![file readable $path]} {
-    fail "cannot read $path"
-  }
-}
+source [file join [file dirname [info script]] power_common.tcl]
+require_inputs {SHIFT_OUT SHIFT_LIBS SHIFT_DB SHIFT_SPEF SHIFT_SDC SHIFT_VCD SHIFT_SCOPE SHIFT_ACCESSES SHIFT_TECH_LEF SHIFT_MACRO_MW SHIFT_RUN} \
+  [list {*}$::env(SHIFT_LIBS) $::env(SHIFT_DB) $::env(SHIFT_SPEF) $::env(SHIFT_SDC) $::env(SHIFT_VCD) \
+     $::env(SHIFT_ACCESSES) $::env(SHIFT_TECH_LEF)]
 set out $::env(SHIFT_OUT)
 set run $::env(SHIFT_RUN)
 file mkdir $out
 
-proc captured {command} {
-  sta::redirect_string_begin
-  set status [catch {uplevel 1 $command} message]
-  set text [sta::redirect_string_end]
-  if {$status} {
-    fail "$command: $message"
-  }
-  return $text
-}
-
-# typical corner
-foreach lib $::env(SHIFT_LIBS) {
-  read_liberty $lib
-}
-read_db $::env(SHIFT_DB)
+# typical corner, shift constraints
+read_layout $::env(SHIFT_LIBS) $::env(SHIFT_DB) $::env(SHIFT_SDC) $::env(SHIFT_SPEF)
 set block [ord::get_db_block]
+read_activity $::env(SHIFT_VCD) $::env(SHIFT_SCOPE)
 
-# shift constraints on the routed clock tree
-set ::clock_tree_built 1
-read_sdc $::env(SHIFT_SDC)
-foreach clock [all_clocks] {
-  puts [format "clock %-9s %.1f ns" [get_name $clock] [get_property $clock period]]
-}
-read_spef $::env(SHIFT_SPEF)
-puts [string trim [captured report_parasitic_annotation]]
-
-# the dump holds the nets of the flat netlist, so each net's signal is given to its pins
-if {[catch {read_vcd -nets -scope $::env(SHIFT_SCOPE) $::env(SHIFT_VCD)} message]} {
-  fail "activity not read: $message"
-}
-set annotation [captured report_activity_annotation]
-puts [string trim $annotation]
-if {![regexp -line {^unannotated\s+(\d+)} $annotation -> unannotated]} {
-  fail "no count of unannotated pins in the activity report"
-}
-if {![regexp -line {^vcd\s+(\d+)} $annotation -> annotated] || $annotated == 0} {
-  fail "no pin took its activity from $::env(SHIFT_VCD) under scope $::env(SHIFT_SCOPE)"
-}
-if {$unannotated > 0} {
-  fail "$unannotated pins have no activity from the dump"
-}
-
-# power by group
-set report [captured {report_power -digits 6}]
-puts $report
-foreach group {Sequential Combinational Clock Macro Total} {
-  if {![regexp -line "^$group\\s+\\S+\\s+\\S+\\s+\\S+\\s+(\\S+)" $report -> watts($group)]} {
-    fail "no $group group in the power report"
-  }
-}
+array set watts [power_groups]
 
 # instances by group, in the power tool's order: macros, clock network, registers, the rest
 foreach group {macros clock_buffers clock_gates registers combinational hold_cells} {
@@ -84,31 +33,7 @@ foreach cell [all_registers -cells] {
   dict set registers [get_full_name $cell] 1
 }
 
-# the clock network runs from the clock ports through every cell up to the registers and macros
-set clock_cells [dict create]
-set nets {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend nets [[$block findBTerm [get_full_name $source]] getNet]
-  }
-}
-while {$nets ne ""} {
-  set nets [lassign $nets net]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set name [string map {\\ {}} [$inst getName]]
-    if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [dict exists $registers $name]
-        || [dict exists $clock_cells $name]} {
-      continue
-    }
-    dict set clock_cells $name 1
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend nets [$output getNet]
-      }
-    }
-  }
-}
+set clock_cells [clock_network $block $registers]
 
 set macro_names {}
 foreach cell [get_cells *] {
@@ -165,15 +90,7 @@ set access_rows {}
 set accesses 0
 foreach line $access_lines {
   lassign $line name port hits cycles
-  set duty {}
-  foreach enable {MEN REN WEN} {
-    set pin [get_pins -quiet $name/${port}_$enable]
-    if {$pin eq ""} {
-      fail "no pin $name/${port}_$enable"
-    }
-    lappend duty [lindex [get_property $pin activity] 1]
-  }
-  lassign $duty men ren wen
+  lassign [enable_duties $name $port] men ren wen
   set reckoned [expr {$men * (1.0 - (1.0 - $ren) * (1.0 - $wen))}]
   lappend access_rows [list $name $port $hits $cycles $reckoned]
   incr accesses $hits

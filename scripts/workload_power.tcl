@@ -3,61 +3,19 @@ proc fail {message} {
   exit 1
 }
 
-foreach name {POWER_OUT POWER_RUN POWER_WINDOW POWER_LIBS POWER_DB POWER_SPEF POWER_SDC POWER_VCD POWER_SCOPE
-              POWER_ACCESSES POWER_ACCESS_PJ POWER_PERIOD} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    fail "$name is not set"
-  }
-}
-foreach path [list {*}$::env(POWER_LIBS) $::env(POWER_DB) $::env(POWER_SPEF) $::env(POWER_SDC) $::env(POWER_VCD) \
-                $::env(POWER_ACCESSES)] {
-  if {![file readable $path]} {
-    fail "cannot read $path"
-  }
-}
+source [file join [file dirname [info script]] power_common.tcl]
+require_inputs {POWER_OUT POWER_RUN POWER_WINDOW POWER_LIBS POWER_DB POWER_SPEF POWER_SDC POWER_VCD POWER_SCOPE
+                POWER_ACCESSES POWER_ACCESS_PJ POWER_PERIOD} \
+  [list {*}$::env(POWER_LIBS) $::env(POWER_DB) $::env(POWER_SPEF) $::env(POWER_SDC) $::env(POWER_VCD) $::env(POWER_ACCESSES)]
 set out $::env(POWER_OUT)
 set run $::env(POWER_RUN)
 set window $::env(POWER_WINDOW)
 file mkdir $out
 
-proc captured {command} {
-  sta::redirect_string_begin
-  set status [catch {uplevel 1 $command} message]
-  set text [sta::redirect_string_end]
-  if {$status} {
-    fail "$command: $message"
-  }
-  return $text
-}
-
-# typical corner
-foreach lib $::env(POWER_LIBS) {
-  read_liberty $lib
-}
-read_db $::env(POWER_DB)
+# typical corner, functional constraints
+read_layout $::env(POWER_LIBS) $::env(POWER_DB) $::env(POWER_SDC) $::env(POWER_SPEF)
 set block [ord::get_db_block]
-
-# functional constraints on the routed clock tree
-set ::clock_tree_built 1
-read_sdc $::env(POWER_SDC)
-read_spef $::env(POWER_SPEF)
-puts [string trim [captured report_parasitic_annotation]]
-
-# the dump holds the nets of the flat netlist, so each net's signal is given to its pins
-if {[catch {read_vcd -nets -scope $::env(POWER_SCOPE) $::env(POWER_VCD)} message]} {
-  fail "activity not read: $message"
-}
-set annotation [captured report_activity_annotation]
-puts [string trim $annotation]
-if {![regexp -line {^unannotated\s+(\d+)} $annotation -> unannotated]} {
-  fail "no count of unannotated pins in the activity report"
-}
-if {![regexp -line {^vcd\s+(\d+)} $annotation -> annotated] || $annotated == 0} {
-  fail "no pin took its activity from $::env(POWER_VCD) under scope $::env(POWER_SCOPE)"
-}
-if {$unannotated > 0} {
-  fail "$unannotated pins have no activity from the dump"
-}
+read_activity $::env(POWER_VCD) $::env(POWER_SCOPE)
 
 # a dump window read with the wrong duration shows in the clock's own toggle rate
 set period $::env(POWER_PERIOD)
@@ -68,14 +26,7 @@ if {abs($toggles_per_cycle - 2.0) > 0.01} {
   fail "clk_core toggles [format %.4f $toggles_per_cycle] times a cycle of $period ns, not 2"
 }
 
-# power by group
-set report [captured {report_power -digits 6}]
-puts $report
-foreach group {Sequential Combinational Clock Macro Total} {
-  if {![regexp -line "^$group\\s+\\S+\\s+\\S+\\s+\\S+\\s+(\\S+)" $report -> watts($group)]} {
-    fail "no $group group in the power report"
-  }
-}
+array set watts [power_groups]
 
 set macros [dict create]
 foreach inst [$block getInsts] {
@@ -90,31 +41,7 @@ foreach cell [all_registers -cells] {
   }
 }
 
-# the clock network runs from the clock ports through every cell up to the registers and macros
-set clock_cells [dict create]
-set nets {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend nets [[$block findBTerm [get_full_name $source]] getNet]
-  }
-}
-while {$nets ne ""} {
-  set nets [lassign $nets net]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set name [string map {\\ {}} [$inst getName]]
-    if {![$iterm isInputSignal] || [dict exists $macros $name] || [dict exists $registers $name]
-        || [dict exists $clock_cells $name]} {
-      continue
-    }
-    dict set clock_cells $name 1
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend nets [$output getNet]
-      }
-    }
-  }
-}
+set clock_cells [clock_network $block $registers]
 
 # the unit of an instance is its name's first level; repair buffers take the unit of the cell that drives them
 proc name_unit {name} {
@@ -436,15 +363,7 @@ foreach line $access_lines {
     fail "no access energies for $master"
   }
   lassign [dict get $energies $master] read_pj write_pj through_pj
-  set duty {}
-  foreach enable {MEN REN WEN} {
-    set pin [get_pins -quiet $name/${port}_$enable]
-    if {$pin eq ""} {
-      fail "no pin $name/${port}_$enable"
-    }
-    lappend duty [lindex [get_property $pin activity] 1]
-  }
-  lassign $duty men ren wen
+  lassign [enable_duties $name $port] men ren wen
   set seconds [expr {$cycles * $period * 1e-9}]
   set joules [expr {1e-12 * ($reads * $read_pj + $writes * $write_pj + $both * $through_pj)}]
   if {![dict exists $counted_w $name]} {

@@ -76,9 +76,13 @@ module sram_port_access (input logic clock, input logic enable, input logic read
   always @(posedge clock)
     if (power_window.dumping) begin
       cycles++;
-      if (enable === 1'b1 && read === 1'b1 && write === 1'b1) both++;
-      else if (enable === 1'b1 && read === 1'b1) reads++;
-      else if (enable === 1'b1 && write === 1'b1) writes++;
+      if (enable === 1'b1)
+        case ({read, write})
+          2'b11: both++;
+          2'b10: reads++;
+          2'b01: writes++;
+          default: ;
+        endcase
     end
 
   final $display("sram port %m: %0d reads %0d writes %0d write-through in %0d cycles", reads, writes, both, cycles);
