@@ -81,15 +81,17 @@ workload-power: $(foreach window,$(WORKLOAD_WINDOWS),$(WORKLOAD_ACTIVITY)/$(wind
 	  [ -s $$file ] || { echo "workload-power: no $$file"; exit 1; }; done
 	@for window in $(WORKLOAD_WINDOWS); do \
 	  start=$$(date +%s); \
-	  $(call workload_power_env,$$window,frdemod_tb/dut) $(call pnr,scripts/workload_power.tcl,$(WORKLOAD_POWER)/$$window.log) || exit 1; \
+	  $(call workload_power_env,$${window},frdemod_tb/dut) $(call pnr,scripts/workload_power.tcl,$(WORKLOAD_POWER)/$$window.log) || exit 1; \
 	  grep -q '^WORKLOAD POWER DONE' $(WORKLOAD_POWER)/$$window.log || { tail -5 $(WORKLOAD_POWER)/$$window.log; exit 1; }; \
 	  echo "workload-power ($$window): $$(( $$(date +%s) - start )) s"; \
 	done
 	@python3 scripts/register_loads.py --vcd $(WORKLOAD_ACTIVITY)/samples.vcd --scope frdemod_tb.dut \
 	  --out $(WORKLOAD_POWER)/samples > $(WORKLOAD_POWER)/samples_loads.log || { tail -5 $(WORKLOAD_POWER)/samples_loads.log; exit 1; }
 	@python3 scripts/register_loads.py --report $(WORKLOAD_POWER) --windows $(WORKLOAD_WINDOWS) --run $(WORKLOAD_RUN) \
-	  $(if $(wildcard $(WORKLOAD_SIGNOFF)),--signoff $(WORKLOAD_SIGNOFF)) \
-	  | tee $(WORKLOAD_POWER)/report.txt
+	  $(if $(wildcard $(WORKLOAD_SIGNOFF)),--signoff $(WORKLOAD_SIGNOFF)) > $(WORKLOAD_POWER)/report.txt \
+	  || { tail -5 $(WORKLOAD_POWER)/report.txt; exit 1; }
+	@cat $(WORKLOAD_POWER)/report.txt
+	@[ -s $(WORKLOAD_SIGNOFF) ] || echo "workload-power: no $(WORKLOAD_SIGNOFF), so the whole run is not set beside sign-off's"
 
 # activity read at the testbench's level, where no pin of the design matches, must stop the estimate
 workload-power-test:

@@ -237,9 +237,10 @@ def compare(arguments, whole):
         if name not in theirs:
             missing += 1
             continue
+        signoff_w = theirs.pop(name)
         for key, sums in ((row["unit"], by_unit), (row["group"], by_group)):
             sums[key][0] += float(row["power_w"])
-            sums[key][1] += theirs.pop(name)
+            sums[key][1] += signoff_w
     left = sum(theirs.values())
     rows = [(key, f"{1e3 * values[0]:.3f}", f"{1e3 * values[1]:.3f}", f"{1e3 * (values[0] - values[1]):+.3f}")
             for key, values in sorted(by_group.items(), key=lambda item: -item[1][1])]
