@@ -34,4 +34,5 @@ run   commit                    stage reached          WNS      TNS       hold  
 22    9ae1cc5 (B, shift)        shift power estimate   -        -         -       -         -      675,761  ``15_shift_power.rst``
 23    f4a94e6 (release 1.1)     release run, PASS      +0.643   0         +0.032  0         0      675,761  ``16_release_1_1.rst``
 24    9ae1cc5 (B of run 21)     DRC, extra rules, 0    -        -         -       -         -      675,761  ``08_extra_rules.rst``
+25    f4a94e6 (A of run 23)     power, sample window   -        -         -       -         -      675,726  ``17_power_before.rst``
 ====  ========================  =====================  =======  ========  ======  ========  =====  =======  ==========================
