@@ -121,7 +121,6 @@ spares                  65     0      0.0       0.00         0.19       0.00    
 ``u_ring``              158    0      0.4       0.01         0.07       0.00         0.06      0.00   0.07
 ``u_rst_core``          2      0      0.0       0.00         0.01       0.00         0.00      0.00   0.01
 ``u_rst_ring``          2      0      0.0       0.00         0.00       0.00         0.00      0.00   0.00
-======================  =====  =====  ========  ===========  =========  ===========  ========  =====  =====
 total                   5,154  1,568                         21.96      12.71                  9.35   44.02
 ======================  =====  =====  ========  ===========  =========  ===========  ========  =====  =====
 
