@@ -92,8 +92,16 @@ proc add_level {clock level nodes} {
   return $found
 }
 
-# the tree of one net, levels counted from the registers; a clock gate drives a buffer beside it,
-# which drives its own subtree, and enters the tree above at the level after that buffer
+# load on a clock gate that drives its leaf buffers itself, in fF, with the wire taken as
+# the width plus height of the group
+proc gate_load {top x y} {
+  lassign [extent [concat $top [list [list $x $y]]]] width height
+  return [expr {[llength $top] * $::cts_leaf_input + ($width + $height) * $::cts_wire_cap}]
+}
+
+# the tree of one net, levels counted from the registers; a clock gate that can drive its leaf
+# buffers stands in the place of a level buffer, and any other drives a buffer beside it, which
+# drives its own subtree, and enters the tree above at the level after that buffer
 proc build_tree {clock net} {
   set waiting {}
   foreach iterm [$net getITerms] {
@@ -108,11 +116,20 @@ proc build_tree {clock net} {
     }
     lassign [build_tree $clock [$output getNet]] level top
     lassign [centre $top] x y
+    incr ::tree_gates($clock)
+    if {$level == 1 && [gate_load $top $x $y] <= $::cts_gate_load} {
+      place_cell $inst $x $y
+      foreach node $top {
+        [lindex $node 2] connect [$output getNet]
+      }
+      dict lappend waiting [expr {$level + 1}] [list {*}[pin_point $iterm] $iterm]
+      incr ::tree_gate_nodes($clock)
+      continue
+    }
     set driver [add_buffer $clock [expr {$level + 1}] $::cts_gate_buffer $top $x $y]
     place_cell $inst [expr {$x - [um [[$::db findMaster $::cts_gate_buffer] getWidth]]}] $y
     [lindex $driver 2] connect [$output getNet]
     dict lappend waiting [expr {$level + 2}] [list {*}[pin_point $iterm] $iterm]
-    incr ::tree_gates($clock)
   }
   set level 0
   set nodes {}
@@ -162,12 +179,13 @@ set tree_levels {}
 foreach clock $cts_clocks {
   set tree_cells($clock) 0
   set tree_gates($clock) 0
+  set tree_gate_nodes($clock) 0
   lassign [build_tree $clock [[$block findBTerm $clock] getNet]] level top
   lassign [centre $top] x y
   set root [add_buffer $clock [expr {$level + 1}] $cts_trunk_buffer $top $x $y]
   build_trunk $clock $root
-  puts [format "%s: %d levels below the root at %.0f %.0f, %d buffers, %d clock gates" $clock [expr {$level + 1}] \
-    $x $y $tree_cells($clock) $tree_gates($clock)]
+  puts [format "%s: %d levels below the root at %.0f %.0f, %d buffers, %d clock gates, %d of them level nodes" \
+    $clock [expr {$level + 1}] $x $y $tree_cells($clock) $tree_gates($clock) $tree_gate_nodes($clock)]
 }
 global_connect
 detailed_placement

@@ -118,11 +118,17 @@ set cts_clocks {clk_core clk_ring}
 set cts_trunk_buffer sg13g2_buf_16
 set cts_trunk_spacing 2000.0
 
-# levels of clusters below the root; a clock gate drives one buffer beside it
+# levels of clusters below the root
 set cts_leaf_size 8
 set cts_leaf_span 200.0
 set cts_fanout 8
 set cts_branch_span 800.0
+
+# a clock gate drives its leaf buffers itself only where their load, estimated in fF from the
+# leaf input and the span, keeps its transition within the branch aim
+set cts_gate_load 12.0
+set cts_leaf_input 3.5
+set cts_wire_cap 0.124
 set cts_gate_buffer sg13g2_buf_8
 
 # buffer sizes, and transition aims at the slow corner on the placement's wires
