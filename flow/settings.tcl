@@ -120,7 +120,7 @@ set cts_trunk_spacing 2000.0
 
 # levels of clusters below the root
 set cts_leaf_size 8
-set cts_leaf_span 200.0
+set cts_leaf_span 280.0
 set cts_fanout 8
 set cts_branch_span 800.0
 
