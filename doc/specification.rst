@@ -493,15 +493,16 @@ is found by cutting its set across the longer side into as many equal shares as 
 so that it holds at most 8 members. A leaf cluster spans at most 200 um and a group above it at
 most 800 um, counted as width plus height.
 
-``clk_core`` has 5,004 sinks and six levels below the root, which stands in the middle band at
-about (1,143, 555) um. Its trunk runs 1,128 um along Metal5 from the west pin, with 45 um of
-Metal4 at its ends. ``clk_ring`` is built the same way, with three levels below a root at about
+``clk_core`` has 5,007 sinks and six levels below the root, which stands in the middle band at
+about (1,073, 570) um. Its trunk runs along Metal5 from the west pin as one leg. ``clk_ring`` is built the same way, with three levels below a root at about
 (1,567, 281) um, about 350 um from its south pin.
 
-A clock gate is a node of the tree. It drives one ``sg13g2_buf_8`` beside it, which drives the
-gate's own subtree, built in the same way from the gate's registers. The gate then enters the
-tree above it at the level after that buffer, so that its registers have as many cells above them
-as the others, and the gate stands at the centre of its subtree. Gates and sinks are found from the
+A clock gate is a node of the tree, and its own subtree is built in the same way from the gate's
+registers. Where that subtree has a single level and its leaf buffers with their wire load the
+gate with at most 12 fF, the gate drives them itself and takes the place of a level buffer. Any
+other gate drives one ``sg13g2_buf_8`` beside it, which drives the subtree, and enters the tree
+above at the level after that buffer. Either way its registers have as many cells above them as
+the others, and the gate stands at the centre of its subtree. Gates and sinks are found from the
 netlist: a cell on a clock net whose output carries a clock is a node, and every other load is a
 sink, so any number of gates, nested gates included, is handled alike.
 
@@ -543,9 +544,17 @@ of that length.
 The leaf cluster holds at most 8 sinks because the library's fan-out limit is 8. Its span follows
 from the leaf buffer. ``sg13g2_buf_4`` gives 0.03 ns + 1.45 ns/pF x C at the slow corner, so the
 aim of 0.12 ns allows 62 fF, of which 8 clock pins take 22 fF. The 40 fF left are 320 um of wire
-at the 0.124 fF/um that the routed leaf nets read. The routed leaf nets within 200 um spans have
-99 um of wire on average and 230 um at most, so the leaf buffer is a ``sg13g2_buf_4`` in most
-clusters and a smaller one in small clusters. At the typical corner the largest leaf load of 54 fF gives that buffer 0.07 ns,
+at the 0.124 fF/um that the routed leaf nets read. The routed leaf nets within 200 um spans had
+at most 1.15 um of wire per um of span, so a span of 280 um keeps the longest leaf net within
+those 320 um and the leaf buffer a ``sg13g2_buf_4`` or smaller. A wider span would need
+``sg13g2_buf_8`` leaves, whose delay differs more from the others.
+
+The clock gate ``sg13g2_slgcp_1`` drives like ``sg13g2_buf_1``. At the slow corner its output
+reaches the branch aim of 0.10 ns at about 12.7 fF, so it drives its leaf buffers only where
+their load, counted as 3.5 fF a leaf buffer and 0.124 fF/um over the width plus height of the
+group, is at most 12 fF. That fits two leaf buffers within about 40 um. A gate that drives five
+leaf buffers over 200 um carries about 55 fF, which gives a transition near 0.35 ns and makes its
+registers about 0.2 ns later than those below a level buffer at the same depth. At the typical corner the largest leaf load of 54 fF gives that buffer 0.07 ns,
 against sign-off's limit of 150 ps at the register clock pins.
 
 Each level divides the count by up to 8. The gate of the lane's 632 registers has three levels of
@@ -573,6 +582,31 @@ spread, 1st to 99th percentile, ns    0.177        0.173
 wire of the tree, um                  117,811      122,862
 clock group power, mW                 12.7         11.5
 ====================================  ===========  =========
+
+With the 75 clock gates of this release the same reports read as follows. The first column is the
+tree with a ``sg13g2_buf_8`` beside every gate and leaf spans of 200 um, the second the tree
+described above. Power was not measured on either.
+
+====================================  ===============  =========
+``clk_core``                          buffer per gate  this tree
+====================================  ===============  =========
+clock buffers, both clocks            1,004            965
+leaf buffers                          764              711
+level buffers                         105              95
+buffers beside a gate                 73               72
+delay buffers, tree and global route  30 and 3         39 and 16
+SRAM clock delay buffers              0                3
+cells from the pin to a sink          8 to 11          7 to 10
+latest arrival, ns                    1.654            1.677
+spread of arrival, ns                 0.221            0.309
+spread, 1st to 99th percentile, ns    0.151            0.219
+wire of the tree, um                  157,160          157,612
+====================================  ===============  =========
+
+The wider leaf span saves 53 leaf buffers and 10 level buffers but makes the leaf delays differ
+more. The balance, which aligns the latest register of each branch, then adds 22 delay buffers,
+three SRAM clock pins take a delay buffer, and the spread of arrival grows. The earliest registers (1.37 ns) lie under the gate of
+``u_sched.gen_sums[0]``, whose leaves mix ``sg13g2_buf_1`` and ``sg13g2_buf_4``.
 
 The port budgets count from the mean clock arrival at the registers once the tree is built. The
 port clock report (``scripts/port_clocks.tcl``, which leaves out the port driver) puts that
