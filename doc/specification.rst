@@ -324,8 +324,35 @@ response of the request finished before the reset or the not-accepted answer giv
 command fields only while its request is low, and the core writes the response fields only while
 its acknowledge is low.
 
-Clock gates (``sg13g2_slgcp_1``, test enable on ``scan_en``) gate each accumulate slice and each
-lane. Every flip-flop is a scan flip-flop. Scan has eight ``clk_core`` chains and one
+Clock gates (``sg13g2_slgcp_1`` behind ``frd_clock_gate``, test enable on ``scan_en``) stand in
+front of every group of at least 16 registers that loads in only part of the streaming cycles. A
+gate replaces its registers' load enable, so no hold multiplexer stays behind it. Registers that
+have a reset keep it, and it acts while the gate is closed. In the register file, the ring node
+and the unwrap the gates in front of registers with a reset also open while their domain is in
+reset, because a simulator that starts with the reset already low sees no falling edge and would
+otherwise apply the reset only at a clock edge. The counts below are those of the netlist synthesized from the RTL of release 1.2.
+
+==========================  =====  ===========  ====================================================
+unit                        gates  flip-flops   enables
+==========================  =====  ===========  ====================================================
+accumulate slices (4)           4          936  a request or a lane read, until the pipeline drains
+lane                           15          658  the lane's cycle, step by step of the refinement
+frame output                   28          935  each read-ahead entry's write, the port's load, the
+                                                write queue, the read data
+lane scheduler                  5          409  the hand-off of sums and calibration words to the
+                                                lane, the ring's calibration writes and reads
+register file                  15          330  the ring's writes of each register, each counter's
+                                                increment, the bridge's command and response
+unwrap                          6          287  each stage of the result pipeline
+ring node                       2           81  the command fields and the response
+total                          75        3,636  of 5,091 registers
+==========================  =====  ===========  ====================================================
+
+The seen bits, the unwrap's state-valid bits and the ring node's request bytes stay ungated,
+because each bit or byte has a load condition of its own. The reference generator, the input and
+the scheduler's carrier data load in nearly every streaming cycle.
+
+Every flip-flop is a scan flip-flop. Scan has eight ``clk_core`` chains and one
 ``clk_ring`` chain, stitched by location after the first global placement, and no chain ends on a
 synchronizer's first stage.
 

@@ -125,8 +125,8 @@ set cts_fanout 8
 set cts_branch_span 800.0
 
 # a clock gate drives its leaf buffers itself only where their load, estimated in fF from the
-# leaf input and the span, keeps its transition within the branch aim
-set cts_gate_load 12.0
+# leaf input and the span, keeps its transition near 0.2 ns, so that it needs no buffer of its own
+set cts_gate_load 30.0
 set cts_leaf_input 3.5
 set cts_wire_cap 0.124
 set cts_gate_buffer sg13g2_buf_8
@@ -136,8 +136,9 @@ set cts_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_
 set cts_leaf_slew_aim 0.12
 set cts_branch_slew_aim 0.10
 
-# balance of the branches, after the tree and again at global route
-set cts_pad_step 0.09
+# balance of the branches, after the tree and again at global route; a branch up to 0.15 ns
+# early takes no delay buffer, which saves about 25 of them for 0.05 ns more spread of arrival
+set cts_pad_step 0.15
 set cts_pad_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_pad_tolerance 0.01
 set cts_pad_rounds 4
