@@ -7,6 +7,9 @@ import sys
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate)\w*$")
 INVERTER = re.compile(r"sg13g2_inv_\w+$")
+CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\w+$")
+RESET_FLOP = re.compile(r"sg13g2_s?dfrbpq?_\w+$")
+TIE = re.compile(r"sg13g2_tie(hi|lo)$")
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO"}
 
 NAME = r"(?:\\\S+ |[A-Za-z_][\w$]*(?:\[\d+\])?|\d+'b[01])"
@@ -49,6 +52,57 @@ class Netlist:
     def input_of(self, name, pin):
         return self.resolve(self.pins[name].get(pin, "unconnected"))
 
+    def trace(self, net):
+        """the port or cell that drives a net through buffers and inverters, and the polarity"""
+        inverted = False
+        for _ in range(256):
+            net = self.resolve(net)
+            if net not in self.driver:
+                return net, None, inverted
+            name, pin = self.driver[net]
+            cell = self.cells[name]
+            if BUFFER.match(cell) or INVERTER.match(cell):
+                inverted ^= bool(INVERTER.match(cell))
+                net = self.input_of(name, "A")
+            else:
+                return net, name, inverted
+        return net, None, inverted
+
+    def gates(self):
+        return sorted(name for name, cell in self.cells.items() if CLOCK_GATE.match(cell))
+
+    def gates_above(self, name):
+        """clock gates between a register's clock pin and the clock port, nearest first"""
+        found = []
+        net = self.input_of(name, "CLK")
+        while True:
+            net, source, _ = self.trace(net)
+            if source is None or not CLOCK_GATE.match(self.cells[source]) or source in found:
+                return found
+            found.append(source)
+            net = self.input_of(source, "CLK")
+
+    def gated_resets(self):
+        """registers behind a clock gate whose reset pin is driven, by gate"""
+        found = {}
+        for name, cell in self.cells.items():
+            if not RESET_FLOP.match(cell) or "RESET_B" not in self.pins[name]:
+                continue
+            above = self.gates_above(name)
+            net, source, _ = self.trace(self.pins[name]["RESET_B"])
+            if above and not (net.startswith("1'b") or source and TIE.match(self.cells[source])):
+                found.setdefault(above[0], []).append(name)
+        return found
+
+    def test_enable_problem(self, gate):
+        if "SCE" not in self.pins[gate]:
+            return f"gate {gate}: no test enable pin"
+        net, source, inverted = self.trace(self.pins[gate]["SCE"])
+        if source is not None or net != "scan_en" or inverted:
+            origin = f"{self.cells[source]} {source}" if source else net
+            return f"gate {gate}: test enable {'inverted ' if inverted else ''}from {origin}, not scan_en"
+        return None
+
     def chain(self, index):
         """flops from scan_out back to scan_in, the polarity, and a problem if the walk broke off"""
         net = self.resolve(f"scan_out[{index}]")
@@ -87,10 +141,33 @@ def check(netlist, chains, plusargs):
     problems += [f"scan flop on no chain: {name}" for name in sorted(scan_flops - set(owner))]
     print(f"scan flops: {len(scan_flops)}, on chains: {len(owner)}")
 
+    # flops behind clock gates, by chain and by gate
+    gates = netlist.gates()
+    behind = [0] * chains
+    gated = [{} for _ in range(chains)]
+    for name, index in owner.items():
+        above = netlist.gates_above(name)
+        behind[index] += bool(above)
+        for gate in above:
+            gated[index][gate] = gated[index].get(gate, 0) + 1
+    for index in range(chains):
+        listing = ", ".join(f"{gate} {count}" for gate, count in sorted(gated[index].items()))
+        print(f"chain {index}: {behind[index]} of {lengths[index][0]} flops behind clock gates"
+              f"{': ' + listing if listing else ''}")
+    for gate in gates:
+        through = [index for index in range(chains) if gate in gated[index]]
+        problem = netlist.test_enable_problem(gate)
+        if problem:
+            problems.append(problem)
+        print(f"gate {gate}: {'test enable cut' if problem else 'test enable scan_en'}, "
+              f"{sum(gated[index][gate] for index in through)} scan flops on chains {' '.join(map(str, through)) or 'none'}")
+    print(f"clock gates: {len(gates)}, scan flops behind them: {sum(behind)}")
+
     if plusargs:
         with open(plusargs, "w") as file:
             for index, (length, inverted) in enumerate(lengths):
-                file.write(f"+length{index}={length} +invert{index}={int(inverted)}\n")
+                file.write(f"+length{index}={length} +invert{index}={int(inverted)} +gated{index}={behind[index]}\n")
+            file.write(f"+gates={len(gates)}\n")
     for problem in problems[:20]:
         print(problem)
     if problems or not scan_flops:
@@ -114,13 +191,107 @@ def rewire(netlist, index, output):
     print(f"chain {index}: {skipped} bypassed, {later} now shifts from {clean(bypass)}")
 
 
+def tie(netlist, pins, output, value="1'b0"):
+    """a copy with the given pins of the given instances tied to a constant"""
+    text, last, pieces = netlist.text, 0, []
+    for name in sorted(pins, key=lambda name: netlist.span[name][0]):
+        start, end = netlist.span[name]
+        block = text[start:end]
+        for pin in pins[name]:
+            block, count = re.subn(r"\." + pin + r"\(\s*" + NAME + r"?\s*\)", f".{pin}({value})", block)
+            if count != 1:
+                sys.exit(f"no {pin} pin on {name}")
+        pieces += [text[last:start], block]
+        last = end
+    with open(output, "w") as file:
+        file.write("".join(pieces) + text[last:])
+
+
+def hold_enables(netlist, chains, cut, output):
+    """every clock gate's GATE tied low, and with cut the SCE of the first gate that clocks scan flops too"""
+    gates = netlist.gates()
+    if not gates:
+        sys.exit("no clock gate in the netlist")
+    pins = {gate: ["GATE"] for gate in gates}
+    if cut:
+        through = {}
+        for index in range(chains):
+            for name in netlist.chain(index)[0]:
+                for gate in netlist.gates_above(name):
+                    through.setdefault(gate, set()).add(index)
+        if not through:
+            sys.exit("no clock gate clocks a scan flop")
+        gate = min(through)
+        pins[gate].append("SCE")
+        print(f"gate {gate}: test enable tied low, chains {' '.join(map(str, sorted(through[gate])))}")
+    tie(netlist, pins, output)
+    print(f"clock gates: {len(gates)} with GATE tied low in {output}")
+
+
+def write_reset_bench(found, path):
+    """the reset bench's view of these registers: each must see its reset and then hold zero"""
+    registers = [(gate, name) for gate in sorted(found) for name in sorted(found[gate])]
+    lines = [f"// written by scripts/scan_chains.py --gated-resets: {len(registers)} registers with a reset behind clock gates",
+             "module gated_registers;", "",
+             f"  bit held [{len(registers)}];", f"  bit seen [{len(registers)}];", "",
+             f"  initial frdemod_reset_tb.gated_resets = {len(registers)};", "",
+             "  always @(frdemod_reset_tb.window_open) held = '{default: 1'b0};", "",
+             "  always @(frdemod_reset_tb.window_hold) begin"]
+    lines += [f"    if (frdemod_reset_tb.dut.\\{name} .RESET_B === 1'b0) held[{index}] = 1'b1;"
+              for index, (_, name) in enumerate(registers)]
+    lines += ["  end", "", "  always @(frdemod_reset_tb.window_check) begin"]
+    for index, (gate, name) in enumerate(registers):
+        lines += [f"    if (held[{index}]) begin",
+                  f"      seen[{index}] = 1'b1;",
+                  f"      if (frdemod_reset_tb.dut.\\{name} .Q !== 1'b0)",
+                  f"        frdemod_reset_tb.wrong_register(\"{name}\", \"{gate}\", frdemod_reset_tb.dut.\\{name} .Q);",
+                  "    end"]
+    lines += ["    frdemod_reset_tb.registers_reset = 0;",
+              "    foreach (seen[index]) frdemod_reset_tb.registers_reset += seen[index];",
+              "  end", "", "  always @(frdemod_reset_tb.windows_closed) begin"]
+    for index, (gate, name) in enumerate(registers):
+        lines += [f"    if (!seen[{index}]) frdemod_reset_tb.unreset_register(\"{name}\", \"{gate}\");"]
+    lines += ["  end", "", "endmodule", "", "bind frdemod_reset_tb gated_registers gated_registers ();"]
+    with open(path, "w") as file:
+        file.write("\n".join(lines) + "\n")
+
+
+def report_resets(netlist, cut, stuck_open, output, bench=None):
+    """registers with a reset behind each gate, and a copy where one has lost its reset or one gate is open"""
+    found = netlist.gated_resets()
+    for gate in netlist.gates():
+        print(f"gate {gate}: {len(found.get(gate, []))} registers with a reset")
+    total = sum(map(len, found.values()))
+    print(f"gated registers with a reset: {total}")
+    if bench:
+        write_reset_bench(found, bench)
+    if cut:
+        if not total:
+            sys.exit("no gated register with a reset")
+        register = sorted(found[min(found)])[0]
+        tie(netlist, {register: ["RESET_B"]}, output, "1'b1")
+        print(f"register {register} behind {min(found)}: reset tied off in {output}")
+    if stuck_open:
+        if not netlist.gates():
+            sys.exit("no clock gate in the netlist")
+        gate = netlist.gates()[0]
+        tie(netlist, {gate: ["GATE"]}, output, "1'b1")
+        print(f"gate {gate}: enable tied high in {output}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--chains", type=int, default=9)
     parser.add_argument("--plusargs", help="file for the bench's +lengthN and +invertN")
     parser.add_argument("--rewire", type=int, metavar="CHAIN")
-    parser.add_argument("-o", "--output", help="bad copy written by --rewire")
+    parser.add_argument("--hold-enables", action="store_true", help="tie every clock gate's GATE low")
+    parser.add_argument("--cut-test-enable", action="store_true", help="with --hold-enables, tie one gate's SCE low")
+    parser.add_argument("--gated-resets", action="store_true", help="count the registers with a reset behind gates")
+    parser.add_argument("--cut-reset", action="store_true", help="with --gated-resets, tie one of them out of reset")
+    parser.add_argument("--open-gate", action="store_true", help="with --gated-resets, tie one gate's GATE high")
+    parser.add_argument("--bench", help="with --gated-resets, the reset bench's checks of those registers")
+    parser.add_argument("-o", "--output", help="copy written by --rewire, --hold-enables or --cut-reset")
     args = parser.parse_args()
 
     with open(args.netlist) as file:
@@ -129,6 +300,10 @@ def main():
         sys.exit(f"SCAN CHAINS FAIL: no instances read from {args.netlist}")
     if args.rewire is not None:
         rewire(netlist, args.rewire, args.output)
+    elif args.gated_resets:
+        report_resets(netlist, args.cut_reset, args.open_gate, args.output, args.bench)
+    elif args.hold_enables:
+        hold_enables(netlist, args.chains, args.cut_test_enable, args.output)
     else:
         check(netlist, args.chains, args.plusargs)
 

@@ -29,6 +29,7 @@ module scan_shift_tb;
   logic [8:0] scan_out;
 
   int length [chains];
+  int gated [chains];
   bit invert [chains];
   int arrival [chains];
   int mismatches [chains];
@@ -41,6 +42,10 @@ module scan_shift_tb;
   int margin = 100;
   string activity;
   bit dumping = 1'b0;
+  bit enables_low = 1'b0;
+  int gates = -1;
+  int gates_seen = 0;
+  int enabled_edges = 0;
 
   always #(period / 2) clk_core = ~clk_core;
   always #(period / 2) clk_ring = ~clk_ring;
@@ -64,6 +69,8 @@ module scan_shift_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("margin=%d", margin));
     void'($value$plusargs("activity=%s", activity));
+    enables_low = $test$plusargs("enables_low");
+    void'($value$plusargs("gates=%d", gates));
     void'($urandom(seed));
 
     for (int chain = 0; chain < chains; chain++) begin
@@ -74,6 +81,7 @@ module scan_shift_tb;
         $finish;
       end
       invert[chain] = value != 0;
+      if (!$value$plusargs($sformatf("gated%0d=%%d", chain), gated[chain])) gated[chain] = 0;
       arrival[chain] = -1;
       longest = length[chain] > longest ? length[chain] : longest;
     end
@@ -86,6 +94,15 @@ module scan_shift_tb;
     repeat (3) @(negedge clk_core);
     rst_core_n = 1'b1;
     rst_ring_n = 1'b1;
+
+    // the netlist ties every clock gate's functional enable low, so only scan_en can open them
+    if (enables_low) begin
+      $display("clock gates: %0d in the netlist, %0d expected", gates_seen, gates);
+      if (gates_seen != gates) begin
+        $error("SCAN FAIL %0d clock gates, %0d expected", gates_seen, gates);
+        $finish;
+      end
+    end
 
     // after edge cycle, the last flop of a chain holds the bit pushed length - 1 edges earlier
     for (int cycle = 0; cycle < longest + pattern.size(); cycle++) begin
@@ -110,12 +127,17 @@ module scan_shift_tb;
 
     for (int chain = 0; chain < chains; chain++) begin
       if (unknowns[chain] == 0 && mismatches[chain] == 0) begin
-        $display("chain %0d: %0d flops, flushed %0d bits", chain, length[chain], pattern.size());
+        $display("chain %0d: %0d flops, %0d behind clock gates, flushed %0d bits",
+                 chain, length[chain], gated[chain], pattern.size());
       end else begin
         failed++;
-        $display("chain %0d: %0d flops expected, head seen after %0d, %0d unknown, %0d wrong of %0d bits",
-                 chain, length[chain], arrival[chain], unknowns[chain], mismatches[chain], pattern.size());
+        $display("chain %0d: %0d flops expected, %0d behind clock gates, head seen after %0d, %0d unknown, %0d wrong of %0d bits",
+                 chain, length[chain], gated[chain], arrival[chain], unknowns[chain], mismatches[chain], pattern.size());
       end
+    end
+    if (enables_low && enabled_edges > 0) begin
+      failed++;
+      $display("clock gates: GATE not low at %0d clock edges", enabled_edges);
     end
     if (failed == 0) $display("SCAN PASS %0d chains, longest %0d flops", chains, longest);
     else $error("SCAN FAIL %0d of %0d chains", failed, chains);
@@ -123,6 +145,18 @@ module scan_shift_tb;
   end
 
 endmodule
+
+// every clock gate, with the edges at which its functional enable was not low
+module gate_watch (input logic enable, input logic clock);
+
+  initial scan_shift_tb.gates_seen++;
+
+  always @(posedge clock)
+    if (scan_shift_tb.enables_low && enable !== 1'b0) scan_shift_tb.enabled_edges++;
+
+endmodule
+
+bind sg13g2_slgcp_1 gate_watch gate_watch (.enable(GATE), .clock(CLK));
 
 // accesses of one SRAM port while the activity is dumped
 module sram_port_count (input logic clock, input logic enable, input logic read, input logic write);
