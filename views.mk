@@ -183,6 +183,42 @@ check-standalone-test: $(STANDALONE_TEST_SDC) $(STANDALONE_TEST_REFERENCE)
 	@grep -q '^FAIL  func slow   hold from rst_core_n  *committed none  standalone ' $(STANDALONE_TEST_DIR)/exception.log
 	@echo "check-standalone-test: both bad files failed as they should"
 
+# clock-gating checks of every gate on the routed DEF and sign-off's parasitics, one session a mode and
+# corner, the three corners of a mode side by side; the test session adds faults to the slow func run
+GATING_OUT ?= build/checks/gating
+GATING_DEF ?= $(FINAL_DEF)
+GATING_SDC_FUNC ?= $(VIEW_SDC_FUNC)
+GATING_SDC_SHIFT ?= $(VIEW_SDC_SHIFT)
+GATING_SPEF_DIR ?= build/signoff/$(DESIGN_TOP)/parasitics
+gating_lib_slow := slow_1p08V_125C
+gating_lib_typ := typ_1p20V_25C
+gating_lib_fast := fast_1p32V_m40C
+
+# usage: $(call gating_session,out,def,mode,corner,constraints,spef folder,log,more environment)
+gating_session = mkdir -p $(1)/work/$(3)_$(4) $(1)/logs && FLOW_RESULTS=$(1)/work/$(3)_$(4) VIEW_THREADS=$(THREADS) \
+  GATING_DEF=$(2) GATING_MODE=$(3) GATING_CORNER=$(4) GATING_SDC=$(5) GATING_SPEF=$(6)/$(gating_lib_$(4)).spef \
+  GATING_REPORT=$(1)/$(3)_$(4).rpt $(8) $(call view,scripts/report_gating.tcl,$(1)/logs/$(7).log)
+
+# usage: $(call gating_report,out,def,func constraints,shift constraints,spef folder)
+gating_report = status=0; for mode in func shift; do pids=; \
+  [ $$mode = func ] && sdc=$(3) || sdc=$(4); \
+  $(foreach corner,$(VIEW_CORNERS),( $(call gating_session,$(1),$(2),$${mode},$(corner),$$sdc,$(5),$${mode}_$(corner)) ) & pids="$$pids $$!";) \
+  for pid in $$pids; do wait $$pid || status=1; done; done; \
+  cat $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(1)/$(mode)_$(corner).rpt)) || status=1; \
+  [ $$status -eq 0 ] && echo "GATING PASS: every gate checked in both modes at every corner" || echo "GATING FAIL"; exit $$status
+
+# usage: $(call gating_test,out,def,func constraints,spef folder)
+gating_test = $(call gating_session,$(1)/test,$(2),func,slow,$(3),$(4),test,GATING_TEST=1) && \
+  grep -E '^(TEST FAIL|GATING TEST)' $(1)/test/logs/test.log
+
+.PHONY: check-gating check-gating-test
+
+check-gating: $(GATING_DEF) $(GATING_SDC_FUNC) $(GATING_SDC_SHIFT) scripts/report_gating.tcl
+	@$(call gating_report,$(GATING_OUT),$(GATING_DEF),$(GATING_SDC_FUNC),$(GATING_SDC_SHIFT),$(GATING_SPEF_DIR))
+
+check-gating-test: $(GATING_DEF) $(GATING_SDC_FUNC) scripts/report_gating.tcl
+	@$(call gating_test,$(GATING_OUT),$(GATING_DEF),$(GATING_SDC_FUNC),$(GATING_SPEF_DIR))
+
 # sign-off
 SIGNOFF_LOGS ?= build/checks/signoff
 # --record renews runs/signoff.csv, --release applies the release bars
@@ -217,7 +253,11 @@ $(call signoff_check,$(1)-scan-shift-test,SCAN_OUT=build/checks/scan_$(1) tools/
 $(call signoff_check,$(1)-hold-share,python3 scripts/hold_share.py $(3)/final/$(DESIGN_TOP).def --lef $(STDCELL_LEF))
 $(call signoff_check,$(1)-hold-share-test,python3 scripts/hold_share.py --self-test $(3)/final/$(DESIGN_TOP).def --lef $(STDCELL_LEF))
 $(call signoff_check,$(1)-reset-xcheck,XCHECK_OUT=build/checks/xcheck_$(1) tools/reset_xcheck.sh $(3)/final/$(DESIGN_TOP).v)
-$(call signoff_check,$(1)-reset-xcheck-test,XCHECK_OUT=build/checks/xcheck_$(1) tools/reset_xcheck.sh --self-test)
+$(call signoff_check,$(1)-reset-xcheck-test,XCHECK_OUT=build/checks/xcheck_$(1) tools/reset_xcheck.sh --self-test $(3)/final/$(DESIGN_TOP).v)
+$(call signoff_check,$(1)-gating,$(call gating_report,build/checks/gating_$(1),$(3)/final/$(DESIGN_TOP).def,\
+  constraints/$(2)_func.sdc,constraints/$(2)_shift.sdc,build/signoff/$(2)/parasitics))
+$(call signoff_check,$(1)-gating-test,$(call gating_test,build/checks/gating_$(1),$(3)/final/$(DESIGN_TOP).def,\
+  constraints/$(2)_func.sdc,build/signoff/$(2)/parasitics))
 $(call signoff_check,$(1)-floorplan,$(call signoff_floorplan,$(3),$(4)))
 $(call signoff_check,$(1)-spares,$(call spare_check,$(3),$(5)))
 $(call signoff_check,$(1)-spares-test,$(call spare_check,$(3),$(5) --self-test --out build/checks/spares_$(1)))
