@@ -4,9 +4,9 @@ CI_OUT ?= build/ci
 CI_NETLIST ?= $(FLOW)/frdemod_stitched.v
 CI_DEF ?= $(FLOW)/5_stitch.def
 
-.PHONY: ci ci-function ci-bench-sim ci-spares ci-equiv ci-early ci-xcheck
+.PHONY: ci ci-function ci-bench-sim ci-spares ci-equiv ci-early ci-scan ci-xcheck
 
-ci: ci-function ci-bench-sim ci-flow ci-spares ci-equiv ci-early ci-xcheck
+ci: ci-function ci-bench-sim ci-flow ci-spares ci-equiv ci-early ci-scan ci-xcheck
 	@echo "ci: every step passed"
 
 # lock, design rules, bench, coverage and mutants on the RTL
@@ -30,7 +30,15 @@ ci-equiv: ci-flow stitch
 ci-early: ci-flow stitch
 	signoff run signoff/frdemod.toml --early $(CI_DEF) --out $(CI_OUT)/early
 
-# no control output unknown after reset, and the check itself fails on a faulty top
+# the chains of the stitched netlist flush through every clock gate, and the check fails on a bypassed flop
+# and on a gate without its test enable
+ci-scan: ci-flow stitch
+	SCAN_OUT=$(CI_OUT)/scan tools/scan_shift.sh $(CI_NETLIST)
+	SCAN_OUT=$(CI_OUT)/scan tools/scan_shift.sh --self-test $(CI_NETLIST)
+
+# no control output unknown after reset and through a reset with every gate closed, and the check itself
+# fails on a faulty top; the gated registers are checked on the final netlists by make signoff, because
+# the stitched netlist took 9 minutes a run in the simulator against 4 s for a final one
 ci-xcheck:
 	tools/reset_xcheck.sh --self-test
 	tools/reset_xcheck.sh
