@@ -86,6 +86,26 @@ dict for {key ports} $port_groups {
   }
 }
 
+# clock-gating checks, the Liberty setup and hold of every gate's enable against its clock
+set gate_enables {}
+foreach cell [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *] {
+  lappend gate_enables {*}[get_pins -of_objects $cell -filter "name == GATE"]
+}
+if {[llength $gate_enables] == 0} {
+  fail "no sg13g2_slgcp_1 enable pin in $::env(VIEW_NETLIST)"
+}
+foreach {check side} {setup max hold min} {
+  dict set figures "$check clock gating" [worst_end -path_delay $side -to $gate_enables]
+}
+# a standalone file carries the worst clock-gating slack of the session that wrote it, which must agree
+if {$::env(VIEW_SDC_KIND) ne "committed"} {
+  if {![regexp -line {^# clock-gating checks .*: worst setup (\S+) ns, worst hold (\S+) ns$} $text -> setup hold]} {
+    fail "$sdc carries no clock-gating slack"
+  }
+  dict set figures "setup clock gating carried" $setup
+  dict set figures "hold clock gating carried" $hold
+}
+
 dict set figures "transition slack" [sta::max_slew_check_slack]
 dict set figures "transition limit" [sta::max_slew_check_limit]
 
@@ -113,7 +133,8 @@ set lines {}
 set failures 0
 set largest 0.0
 foreach name [lsort -unique [concat [dict keys $reference] [dict keys $figures]]] {
-  set old [expr {[dict exists $reference $name] ? [dict get $reference $name] : "missing"}]
+  set base [regsub { carried$} $name {}]
+  set old [expr {[dict exists $reference $base] ? [dict get $reference $base] : "missing"}]
   set new [expr {[dict exists $figures $name] ? [dict get $figures $name] : "missing"}]
   if {[string is double -strict $old] && [string is double -strict $new]} {
     set difference [expr {abs($new - $old)}]
@@ -131,7 +152,7 @@ foreach name [lsort -unique [concat [dict keys $reference] [dict keys $figures]]
   lappend lines $line
 }
 lappend lines [format "%s: %d figures, %d apart by more than 1 ps, largest difference %.4f ns" \
-  $label [dict size $reference] $failures $largest]
+  $label [llength $lines] $failures $largest]
 puts [join $lines \n]
 if {$failures > 0} {
   fail "$failures figures of [file tail $sdc] differ from the committed constraints at $label"
