@@ -161,7 +161,8 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call stan
 check-standalone: $(VIEW_STANDALONE_CHECKS)
 	@cat $^
 
-# a standalone file with the frm_ready budget 10 ps later, and one without the hold cut from the resets, must fail
+# a standalone file with the frm_ready budget 10 ps later, one without the hold cut from the resets, and one
+# that carries a clock-gating setup slack 10 ps above its own must fail
 STANDALONE_TEST_SDC := $(call standalone_sdc,func,slow)
 STANDALONE_TEST_REFERENCE := $(call standalone_figures,func,slow,committed)
 STANDALONE_TEST_DIR := $(VIEWS)/check_sdc/test
@@ -172,7 +173,9 @@ check-standalone-test: $(STANDALONE_TEST_SDC) $(STANDALONE_TEST_REFERENCE)
 	  $(STANDALONE_TEST_SDC) > $(STANDALONE_TEST_DIR)/budget.sdc
 	awk '{ block = block $$0 "\n" } /\\$$/ { next } !(block ~ /^set_false_path -hold/ && block ~ /rst_core_n/) { printf "%s", block } { block = "" }' \
 	  $(STANDALONE_TEST_SDC) > $(STANDALONE_TEST_DIR)/exception.sdc
-	@for case in budget exception; do \
+	awk '/^# clock-gating checks / { $$13 = sprintf("%.6f", $$13 + 0.010) } { print }' \
+	  $(STANDALONE_TEST_SDC) > $(STANDALONE_TEST_DIR)/gating.sdc
+	@for case in budget exception gating; do \
 	  ! cmp -s $(STANDALONE_TEST_SDC) $(STANDALONE_TEST_DIR)/$$case.sdc || { echo "check-standalone-test: the $$case case changed nothing"; exit 1; }; \
 	  if $(call sdc_check,func,slow,$(STANDALONE_TEST_DIR)/$$case.sdc,standalone,$(STANDALONE_TEST_DIR)/$$case.txt,\
 	    $(STANDALONE_TEST_DIR)/$$case.log,VIEW_REFERENCE=$(STANDALONE_TEST_REFERENCE)) >/dev/null; then \
@@ -181,7 +184,8 @@ check-standalone-test: $(STANDALONE_TEST_SDC) $(STANDALONE_TEST_REFERENCE)
 	done
 	@grep -q '^FAIL  func slow   setup from frm_ready .* difference 0.0100 ns' $(STANDALONE_TEST_DIR)/budget.log
 	@grep -q '^FAIL  func slow   hold from rst_core_n  *committed none  standalone ' $(STANDALONE_TEST_DIR)/exception.log
-	@echo "check-standalone-test: both bad files failed as they should"
+	@grep -q '^FAIL  func slow   setup clock gating carried .* difference 0.0100 ns' $(STANDALONE_TEST_DIR)/gating.log
+	@echo "check-standalone-test: the three bad files failed as they should"
 
 # clock-gating checks of every gate on the routed DEF and sign-off's parasitics, one session a mode and
 # corner, the three corners of a mode side by side; the test session adds faults to the slow func run
