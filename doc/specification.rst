@@ -526,7 +526,7 @@ about (1,073, 570) um. Its trunk runs along Metal5 from the west pin as one leg.
 
 A clock gate is a node of the tree, and its own subtree is built in the same way from the gate's
 registers. Where that subtree has a single level and its leaf buffers with their wire load the
-gate with at most 12 fF, the gate drives them itself and takes the place of a level buffer. Any
+gate with at most 30 fF, the gate drives them itself and takes the place of a level buffer. Any
 other gate drives one ``sg13g2_buf_8`` beside it, which drives the subtree, and enters the tree
 above at the level after that buffer. Either way its registers have as many cells above them as
 the others, and the gate stands at the centre of its subtree. Gates and sinks are found from the
@@ -536,10 +536,10 @@ sink, so any number of gates, nested gates included, is handled alike.
 The buffers are sized from the registers up. Each is the smallest of ``sg13g2_buf_1`` to
 ``sg13g2_buf_16`` that keeps the transition at its loads within 0.12 ns at a leaf cluster and
 0.10 ns above it, at the slow corner on the placement's wire estimate. The branches are then
-balanced from the root down. A branch whose latest sink comes 0.09 ns or more before the latest
+balanced from the root down. A branch whose latest sink comes 0.15 ns or more before the latest
 sink of its net gets a delay buffer (``sg13g2_buf_2`` to ``sg13g2_buf_8``) at its input, the
 weakest that does not make the branch later than that sink by more than 0.01 ns. A branch early
-by 0.03 to 0.09 ns takes the next weaker buffer at its head, if the transition stays within
+by 0.03 to 0.15 ns takes the next weaker buffer at its head, if the transition stays within
 0.15 ns. The balance is made after the tree and again at global route. On one layout of this flow
 the global route's estimate put the sinks' arrival within 0.018 ns (standard deviation) of the
 extracted layout, and the placement's within 0.030 ns. An SRAM clock pin that comes early against the registers that capture its
@@ -576,12 +576,15 @@ at most 1.15 um of wire per um of span, so a span of 280 um keeps the longest le
 those 320 um and the leaf buffer a ``sg13g2_buf_4`` or smaller. A wider span would need
 ``sg13g2_buf_8`` leaves, whose delay differs more from the others.
 
-The clock gate ``sg13g2_slgcp_1`` drives like ``sg13g2_buf_1``. At the slow corner its output
-reaches the branch aim of 0.10 ns at about 12.7 fF, so it drives its leaf buffers only where
-their load, counted as 3.5 fF a leaf buffer and 0.124 fF/um over the width plus height of the
-group, is at most 12 fF. That fits two leaf buffers within about 40 um. A gate that drives five
-leaf buffers over 200 um carries about 55 fF, which gives a transition near 0.35 ns and makes its
-registers about 0.2 ns later than those below a level buffer at the same depth. At the typical corner the largest leaf load of 54 fF gives that buffer 0.07 ns,
+The clock gate ``sg13g2_slgcp_1`` drives like ``sg13g2_buf_1``, and it is the kit's only
+integrated clock gate with a test enable. At the slow corner its output reaches 0.10 ns at about
+12.7 fF and about 0.2 ns at 30 fF, far inside the 0.7 ns that a clock net may take. It therefore
+drives its leaf buffers itself where their load, counted as 3.5 fF a leaf buffer and 0.124 fF/um
+over the width plus height of the group, is at most 30 fF, which fits up to about five compact
+leaf buffers. Its registers then come a little later than those below a level buffer at the same
+depth, so more branches come out early. The balance therefore pads a branch only where it is at
+least 0.15 ns early and leaves smaller differences to the hold repair. On the gated RTL a step
+of 0.09 ns took 40 more delay buffers for 0.006 ns less spread of arrival. At the typical corner the largest leaf load of 54 fF gives that buffer 0.07 ns,
 against sign-off's limit of 150 ps at the register clock pins.
 
 Each level divides the count by up to 8. The gate of the lane's 632 registers has three levels of
@@ -599,7 +602,7 @@ group in the router's power report at the typical corner under its default activ
 workload.
 
 ====================================  ===========  =========
-``clk_core``                          release 1.1  this tree
+``clk_core``                          release 1.1  1.1 RTL
 ====================================  ===========  =========
 clock buffers, both clocks            1,292        848
 cells from the pin to a sink          27 to 33     7 to 10
@@ -611,38 +614,42 @@ clock group power, mW                 12.7         11.5
 ====================================  ===========  =========
 
 With the 75 clock gates of this release the same reports read as follows. The first column is the
-tree with a ``sg13g2_buf_8`` beside every gate and leaf spans of 200 um, the second the tree
-described above. Power was not measured on either.
+tree with a ``sg13g2_buf_8`` beside every gate, leaf spans of 200 um and a balance step of
+0.09 ns, the second the same with spans of 280 um and gates that drive up to 12 fF, and the
+third the tree described above (release 1.2). Power was not measured on the first two.
 
-====================================  ===============  =========
-``clk_core``                          buffer per gate  this tree
-====================================  ===============  =========
-clock buffers, both clocks            1,004            965
-leaf buffers                          764              711
-level buffers                         105              95
-buffers beside a gate                 73               72
-delay buffers, tree and global route  30 and 3         39 and 16
-SRAM clock delay buffers              0                3
-cells from the pin to a sink          8 to 11          7 to 10
-latest arrival, ns                    1.654            1.677
-spread of arrival, ns                 0.221            0.309
-spread, 1st to 99th percentile, ns    0.151            0.219
-wire of the tree, um                  157,160          157,612
-====================================  ===============  =========
+====================================  ===============  ===============  ===========
+``clk_core``                          buffer per gate  gates to 12 fF   release 1.2
+====================================  ===============  ===============  ===========
+clock buffers, both clocks            1,004            965              940
+leaf buffers                          764              711              709
+level buffers                         105              95               93
+buffers beside a gate                 73               72               54
+delay buffers, tree and global route  30 and 3         39 and 16        45 and 7
+SRAM clock delay buffers              0                3                3
+cells from the pin to a sink          8 to 11          7 to 10          7 to 9
+latest arrival, ns                    1.654            1.677            1.615
+spread of arrival, ns                 0.221            0.309            0.272
+spread, 1st to 99th percentile, ns    0.151            0.219            0.222
+wire of the tree, um                  157,160          157,612          157,056
+largest transition on the tree, ns    0.154            0.167            0.202
+====================================  ===============  ===============  ===========
 
-The wider leaf span saves 53 leaf buffers and 10 level buffers but makes the leaf delays differ
-more. The balance, which aligns the latest register of each branch, then adds 22 delay buffers,
-three SRAM clock pins take a delay buffer, and the spread of arrival grows. The earliest registers (1.37 ns) lie under the gate of
-``u_sched.gen_sums[0]``, whose leaves mix ``sg13g2_buf_1`` and ``sg13g2_buf_4``.
+The wider leaf span saves leaf and level buffers but makes the leaf delays differ more, and the
+spread of arrival grows. In release 1.2, 19 of the 73 gates of ``clk_core`` drive their leaf
+buffers themselves. ``clk_ring`` has 28 buffers and 2 gates, with 0.048 ns of spread.
 
 The port budgets count from the mean clock arrival at the registers once the tree is built. The
-port clock report (``scripts/port_clocks.tcl``, which leaves out the port driver) puts that
-reference at 2.07 ns after the ``clk_core`` pin at the slow corner on release 1.1's layout and at
-1.48 ns on this one, and at 0.90 and 0.66 ns at the fast corner. The top therefore sees each input
-and output budget of that clock about 0.6 ns (0.24 ns at the fast corner) nearer to the clock at
-the pin, while the budgets themselves are unchanged. The registers of the input ports spread over
-0.15 ns (0.11 before) and those of the frame outputs over 0.02 ns (0.03 before), well within
-sign-off's 0.5 ns about the mean. The reference of ``clk_ring`` moves from 0.41 to 0.55 ns.
+port clock report (``make port-clocks``, ``scripts/port_clocks.tcl``, which leaves out the port
+driver) puts the mean arrival at the registers of the ``clk_core`` input ports at 2.056 ns after
+the pin at the slow corner on release 1.1's layout and at 1.403 ns on release 1.2's, and at the
+frame outputs' registers at 2.043 and 1.338 ns. The top therefore sees each input and output
+budget of that clock about 0.65 ns nearer to the clock at the pin, while the budgets themselves
+are unchanged. ``frm_ready`` also reaches the enable of the frame port's clock gate
+(``u_frame.u_port_gate``), whose clock pin is at 0.81 ns, so the input registers and that gate
+spread over 0.67 ns. Sign-off's clocks check, which takes the registers alone, puts them within
+0.068 ns of their mean, and the gate's enable check is timed like any other path. The reference
+of ``clk_ring``, whose tree is now built like that of ``clk_core``, moves from 0.41 to 0.82 ns.
 
 Spare cells
 -----------

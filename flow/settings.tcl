@@ -136,8 +136,8 @@ set cts_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_
 set cts_leaf_slew_aim 0.12
 set cts_branch_slew_aim 0.10
 
-# balance of the branches, after the tree and again at global route; a branch up to 0.15 ns
-# early takes no delay buffer, which saves about 25 of them for 0.05 ns more spread of arrival
+# balance of the branches, after the tree and again at global route; a branch less than 0.15 ns
+# early takes no delay buffer, which the gates that drive their own leaves would otherwise need
 set cts_pad_step 0.15
 set cts_pad_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_pad_tolerance 0.01

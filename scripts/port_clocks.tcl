@@ -73,8 +73,24 @@ foreach clock [all_clocks] {
   foreach pin [all_registers -fall_clock $clock -clock_pins] {
     error_line "[get_full_name $pin] acts on the falling edge of $name"
   }
-  foreach pin [all_registers -rise_clock $clock -clock_pins] {
+  # a clock gate's enable check counts like a register, since a port may reach its enable
+  set gate_pins {}
+  foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+    set pin [get_pins [get_full_name $gate]/CLK]
+    if {[lsearch -exact [lmap clocked [get_property $pin clocks] {get_name $clocked}] $name] >= 0} {
+      lappend gate_pins $pin
+    }
+  }
+  foreach pin [concat [all_registers -rise_clock $clock -clock_pins] $gate_pins] {
     set label [get_full_name $pin]
+    if {$pin in $gate_pins} {
+      set times [rise_arrival $pin]
+      if {$times ne ""} {
+        lassign $times early late
+        dict set arrivals $label [list $name [expr {$early - [lindex $origin 0]}] [expr {$late - [lindex $origin 1]}]]
+      }
+      continue
+    }
     if {[active_edges $pin] ne "rise"} {
       error_line "$label acts on a falling pin edge"
       continue
