@@ -424,15 +424,17 @@ register ring, test        south    ``clk_ring``, ``rst_ring_n``, ``ring_*``,
 Size by unit
 ~~~~~~~~~~~~
 
-The plan allowed about 31,000 placed cells, and the routed A of release 1.1 (run 21) has 43,031,
-of which 1,105 are spare cells and their ties. The table below gives the cells and standard-cell
-area of each unit in the netlist synthesized from the RTL of release 1.1 (one lane, RTL unchanged
-since commit 6afbe32). The placed columns count the same instances in the routed netlist that the
-layout flow built from that netlist, which has 43,031 cells and 675,726 um2. A unit's placed
-figure holds the instances that the layout keeps, as scan flip-flops or resized cells, and the
-cells that only the layout adds have rows of their own. Areas are LEF sizes, as in the layout's
-figures. The synthesis report takes the Liberty areas and gives 525,949 um2, because
-``sg13g2_a22oi_1`` is 0.038 um2 larger in the LEF.
+The plan allowed about 31,000 placed cells, and the routed A of release 1.2 has 38,783, of which
+1,105 are spare cells and their ties. The table below gives the cells and standard-cell area of
+each unit in the netlist synthesized from the RTL of release 1.2 (one lane, frozen at commit
+168e2bf). The placed columns count the same instances in the routed netlist that the layout flow
+built from that netlist, which has 38,783 cells and 641,142 um2. A unit's placed figure holds the
+instances that the layout keeps, as scan flip-flops or resized cells, and the cells that only the
+layout adds have rows of their own. Areas are LEF sizes, as in the layout's figures. The
+synthesis report takes the Liberty areas and gives 491,867 um2 of standard cells, because
+``sg13g2_a22oi_1`` is 0.038 um2 larger in the LEF. The clock gates replace the hold multiplexers
+of their registers, which is most of the 4,126 cells by which the synthesized netlist is smaller
+than release 1.1's.
 
 The read-ahead queue is not a module, so its row is found from the netlist's connections. It holds
 the queue registers (24 entries of 33 bits), the read multiplexer up to the head entry, and every
@@ -444,44 +446,44 @@ fanned out the two synthesized ties.
 .. size table begin
 .. written by scripts/size_by_unit.py, do not edit by hand
 
-=================================  ==========================  ======  =======  ============  ==========
-unit                               instance                    cells   um2      placed cells  placed um2
-=================================  ==========================  ======  =======  ============  ==========
-accumulate slices (4)              ``u_accum_*``                6,852  106,614         6,539     119,268
-sample-seen bits                   ``u_seen``                     918   18,024           834      20,996
-input and ramp timer               ``u_input``                    227    6,349           222       7,855
-reference generator                ``u_refgen``                 2,013   29,615         1,955      33,126
-its sine tables (2)                ``u_refgen.u_sincos_*``      3,905   43,420         3,809      45,630
-lane scheduler                     ``u_sched``                  1,797   37,890         1,677      44,943
-lane, Newton datapath and control  ``gen_lane[0].u_lane``       7,201   88,136         6,703      91,116
-lane, CORDIC                       ``u_lane.u_cordic``            941   11,200           877      11,518
-lane, sine table                   ``u_lane.u_sincos``          1,989   22,128         1,934      23,068
-unwrap                             ``u_unwrap``                 1,352   29,887         1,282      35,502
-frame output                       ``u_frame``                  1,189   21,317         1,135      24,805
-read-ahead queue                   in ``u_frame``               3,596   63,147         3,054      70,049
-register file                      ``u_regs``                   1,857   31,237         1,737      35,265
-ring node                          ``u_ring``                     578   11,195           537      13,046
-SRAM wrappers (8)                  around ``u_macro``             260    1,887             0           0
-clock gates (5)                    ``u_cg``, ``u_clock_gate``       5      154             5         154
-synchronizers (5)                  ``u_rst_*``, ``u_*_sync``       10      490            10         637
-top level                          ``frdemod``                    376    3,442           315       2,968
-hold repair at SRAM inputs                                                               901      13,862
-hold repair elsewhere                                                                     47         631
-clock tree buffers                                                                     1,292      18,184
-port buffers                                                                              88         675
-repair buffers                                                                         4,950      34,829
-setup repair, remapped gates                                                             326       3,021
-tie cells                                                                              1,696      12,309
-antenna diodes                                                                             1           5
-spare cells with their ties                                                            1,105      12,265
----------------------------------  --------------------------  ------  -------  ------------  ----------
-standard cells                                                 35,066  526,132        43,031     675,726
-SRAM macros (LEF size)             ``u_macro``                      8  691,766             8     691,766
-=================================  ==========================  ======  =======  ============  ==========
+=================================  =========================  ======  =======  ============  ==========
+unit                               instance                   cells   um2      placed cells  placed um2
+=================================  =========================  ======  =======  ============  ==========
+accumulate slices (4)              ``u_accum_*``               6,825  106,447         6,537     119,308
+sample-seen bits                   ``u_seen``                    914   17,904           828      20,906
+input and ramp timer               ``u_input``                   230    6,358           226       7,878
+reference generator                ``u_refgen``                2,037   29,870         1,984      33,298
+its sine tables (2)                ``u_refgen.u_sincos_*``     3,917   43,832         3,810      45,759
+lane scheduler                     ``u_sched``                 1,009   31,277           985      39,180
+lane, Newton datapath and control  ``gen_lane[0].u_lane``      6,712   83,112         6,313      87,022
+lane, CORDIC                       ``u_lane.u_cordic``           955   11,365           896      11,663
+lane, sine table                   ``u_lane.u_sincos``         2,042   22,560         1,987      23,462
+unwrap                             ``u_unwrap``                1,153   27,942         1,119      33,922
+frame output                       ``u_frame``                   962   19,470           936      23,201
+read-ahead queue                   in ``u_frame``              1,531   46,256         1,408      56,812
+register file                      ``u_regs``                  1,413   26,701         1,334      31,146
+ring node                          ``u_ring``                    418    9,878           400      11,941
+SRAM wrappers (8)                  around ``u_macro``            260    1,887             0           0
+clock gates (75)                   ``u_cg``, ``u_*gate``         173    3,188           173       3,222
+synchronizers (5)                  ``u_rst_*``, ``u_*_sync``      10      490            10         637
+top level                          ``frdemod``                   379    3,453           321       3,006
+hold repair at SRAM inputs                                                            1,196      16,683
+hold repair elsewhere                                                                    63         827
+clock tree buffers                                                                      940      14,600
+port buffers                                                                             89         668
+repair buffers                                                                        4,193      29,274
+setup repair, remapped gates                                                            234       2,152
+tie cells                                                                             1,696      12,309
+antenna diodes                                                                            0           0
+spare cells with their ties                                                           1,105      12,265
+---------------------------------  -------------------------  ------  -------  ------------  ----------
+standard cells                                                30,940  491,991        38,783     641,142
+SRAM macros (LEF size)             ``u_macro``                     8  691,766             8     691,766
+=================================  =========================  ======  =======  ============  ==========
 
-The queue row holds 792 registers, 529 cells of the read multiplexer and 2,275 cells whose outputs
-go only into these. Scan flip-flops replace every register in place, which adds 74,205 um2 to the
-placed area of the units and no cell. The layout removes 2,441 synthesized cells (20,445 um2), 2,131
+The queue row holds 792 registers, 528 cells of the read multiplexer and 211 cells whose outputs go
+only into these. Scan flip-flops replace every register in place, which adds 74,129 um2 to the
+placed area of the units and no cell. The layout removes 1,673 synthesized cells (13,677 um2), 1,426
 of them buffers and inverters, and places its own repair buffers.
 
 .. size table end

@@ -32,7 +32,8 @@ UNITS = [
     ("register file", "``u_regs``", ["u_regs"]),
     ("ring node", "``u_ring``", ["u_ring"]),
     ("SRAM wrappers (8)", "around ``u_macro``", ["sums_*", "cal_*", "unwrap_state", "frame_buffer"]),
-    ("clock gates (5)", "``u_cg``, ``u_clock_gate``", ["u_accum_*.u_cg", "gen_lane[*].u_lane.u_clock_gate"]),
+    # the enable logic that synthesis places inside a gate's wrapper counts with the gate
+    ("clock gates (75)", "``u_cg``, ``u_*gate``", ["*.u_cg", "*.*_gate", "*.*.*_gate", "*.*.*.*_gate"]),
     ("synchronizers (5)", "``u_rst_*``, ``u_*_sync``", ["u_rst_core", "u_rst_ring", "u_regs.u_req_sync",
                                                          "u_ring.u_ack_sync", "u_ring.u_core_sync"]),
     ("top level", "``frdemod``", [""]),
