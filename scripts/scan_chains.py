@@ -228,7 +228,7 @@ def hold_enables(netlist, chains, cut, output):
     print(f"clock gates: {len(gates)} with GATE tied low in {output}")
 
 
-def write_reset_bench(found, gates, path):
+def write_reset_bench(found, path):
     """the reset bench's view of these registers: each must see its reset and then hold zero"""
     registers = [(gate, name) for gate in sorted(found) for name in sorted(found[gate])]
     lines = [f"// written by scripts/scan_chains.py --gated-resets: {len(registers)} registers with a reset behind clock gates",
@@ -251,12 +251,6 @@ def write_reset_bench(found, gates, path):
               "  end", "", "  always @(frdemod_reset_tb.windows_closed) begin"]
     for index, (gate, name) in enumerate(registers):
         lines += [f"    if (!seen[{index}]) frdemod_reset_tb.unreset_register(\"{name}\", \"{gate}\");"]
-    # the gates whose enable the reset itself raises are held closed too, by the latch input of the
-    # kit's cell model, so that every gated register is seen to take its reset with its clock stopped
-    lines += ["  end", "", "  always @(frdemod_reset_tb.window_open) begin"]
-    lines += [f"    force frdemod_reset_tb.dut.\\{gate} .int_fwire_test = 1'b0;" for gate in sorted(gates)]
-    lines += ["  end", "", "  always @(frdemod_reset_tb.window_check) begin"]
-    lines += [f"    release frdemod_reset_tb.dut.\\{gate} .int_fwire_test;" for gate in sorted(gates)]
     lines += ["  end", "", "endmodule", "", "bind frdemod_reset_tb gated_registers gated_registers ();"]
     with open(path, "w") as file:
         file.write("\n".join(lines) + "\n")
@@ -270,7 +264,7 @@ def report_resets(netlist, cut, stuck_open, output, bench=None):
     total = sum(map(len, found.values()))
     print(f"gated registers with a reset: {total}")
     if bench:
-        write_reset_bench(found, netlist.gates(), bench)
+        write_reset_bench(found, bench)
     if cut:
         if not total:
             sys.exit("no gated register with a reset")
