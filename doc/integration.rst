@@ -185,22 +185,29 @@ Clocks at the port registers
 
 The clock reaches the registers of each port group after the insertion delay below, measured
 from the clock pin by ``make port-clocks`` (A) and ``make port-clocks-b`` (B) on the routed
-database of run 23, one corner a session, without the port driver that the constraints assume.
-Each register's arrival is the midpoint of its early and late arrival, and skew is the spread over
-the group. B's figures equal A's. The groups of all registers include the spare flip-flops.
+database of release 1.2, one corner a session, without the port driver that the constraints
+assume. Each register's arrival is the midpoint of its early and late arrival, and skew is the
+spread over the group. B's figures equal A's. The groups of all registers include the spare
+flip-flops. The input group also holds the clock pin of the frame port's clock gate
+(``u_frame.u_port_gate``), whose enable ``frm_ready`` reaches, and that pin sets the group's
+minimum and most of its skew.
 
 ==========  =====================================  ========  ==============  ==============  ==============
 clock       registers                              count     slow, mean      typical, mean   fast, mean
                                                              (skew)          (skew)          (skew)
 ==========  =====================================  ========  ==============  ==============  ==============
-clk_core    capturing ``smp_*``, ``ramp_strobe``,  106       2.056 (0.111)   1.308 (0.059)   0.892 (0.027)
+clk_core    capturing ``smp_*``, ``ramp_strobe``,  68        1.403 (0.673)   0.913 (0.424)   0.633 (0.277)
             ``frm_ready``
-clk_core    launching ``frm_*``                    40        2.043 (0.030)   1.302 (0.017)   0.890 (0.008)
-clk_core    all                                    5,004     2.066 (0.216)   1.315 (0.132)   0.897 (0.089)
-clk_ring    capturing ``ring_in_*``                10        0.405 (0.003)   0.257 (0.001)   0.175 (0.001)
-clk_ring    launching ``ring_out_*``               10        0.405 (0.003)   0.257 (0.001)   0.175 (0.001)
-clk_ring    all                                    162       0.406 (0.005)   0.257 (0.004)   0.176 (0.003)
+clk_core    launching ``frm_*``                    40        1.338 (0.107)   0.875 (0.067)   0.609 (0.045)
+clk_core    all                                    5,007     1.406 (0.259)   0.912 (0.157)   0.628 (0.098)
+clk_ring    capturing ``ring_in_*``                10        0.823 (0.004)   0.518 (0.002)   0.348 (0.002)
+clk_ring    launching ``ring_out_*``               10        0.823 (0.003)   0.518 (0.002)   0.348 (0.001)
+clk_ring    all                                    161       0.822 (0.046)   0.518 (0.027)   0.348 (0.017)
 ==========  =====================================  ========  ==============  ==============  ==============
+
+In release 1.1 the same means were 2.056, 2.043 and 2.066 ns for ``clk_core`` and 0.405 ns for
+``clk_ring`` at the slow corner. The planned tree brings the ``clk_core`` registers about
+0.65 ns nearer to the clock pin, and ``clk_ring``, now built in the same way, 0.42 ns later.
 
 Times are in ns. The port budgets of the specification's Timing section count from the mean
 arrival and are met with these delays.
