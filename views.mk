@@ -258,10 +258,10 @@ $(call signoff_check,$(1)-hold-share,python3 scripts/hold_share.py $(3)/final/$(
 $(call signoff_check,$(1)-hold-share-test,python3 scripts/hold_share.py --self-test $(3)/final/$(DESIGN_TOP).def --lef $(STDCELL_LEF))
 $(call signoff_check,$(1)-reset-xcheck,XCHECK_OUT=build/checks/xcheck_$(1) tools/reset_xcheck.sh $(3)/final/$(DESIGN_TOP).v)
 $(call signoff_check,$(1)-reset-xcheck-test,XCHECK_OUT=build/checks/xcheck_$(1) tools/reset_xcheck.sh --self-test $(3)/final/$(DESIGN_TOP).v)
-$(call signoff_check,$(1)-gating,$(call gating_report,build/checks/gating_$(1),$(3)/final/$(DESIGN_TOP).def,\
-  constraints/$(2)_func.sdc,constraints/$(2)_shift.sdc,build/signoff/$(2)/parasitics))
-$(call signoff_check,$(1)-gating-test,$(call gating_test,build/checks/gating_$(1),$(3)/final/$(DESIGN_TOP).def,\
-  constraints/$(2)_func.sdc,build/signoff/$(2)/parasitics))
+$(call signoff_check,$(1)-gating,$(call gating_report,build/checks/gating_$(1),$(3)/final/$(DESIGN_TOP).def,$(strip \
+  constraints/$(2)_func.sdc),constraints/$(2)_shift.sdc,build/signoff/$(2)/parasitics))
+$(call signoff_check,$(1)-gating-test,$(call gating_test,build/checks/gating_$(1),$(3)/final/$(DESIGN_TOP).def,$(strip \
+  constraints/$(2)_func.sdc),build/signoff/$(2)/parasitics))
 $(call signoff_check,$(1)-floorplan,$(call signoff_floorplan,$(3),$(4)))
 $(call signoff_check,$(1)-spares,$(call spare_check,$(3),$(5)))
 $(call signoff_check,$(1)-spares-test,$(call spare_check,$(3),$(5) --self-test --out build/checks/spares_$(1)))
