@@ -12,11 +12,11 @@ Steppings
 
 Two steppings share the RTL, the outline, the pins and the clock tree. A is the layout that the
 flow builds from the RTL. B is a timing ECO on A's routed database for a hold uncertainty of 60 ps
-and a maximum transition of 0.8 ns. In release 1.1 it resizes three cells, adds four and moves
-three, and keeps every spare cell where A put it. Release 1.1 delivers both, and B is the
-stepping for tape-out. The figures below come from run 21, a ``make signoff`` of both steppings
-from a clean checkout, which run 23 repeated on the release commit, and the run records in
-``runs/`` name every other source.
+and a maximum transition of 0.8 ns. In release 1.2 it resizes four cells, adds one and moves
+two, and keeps every spare cell where A put it. Release 1.2 delivers both, and B is the stepping
+for tape-out. The figures below come from run 32, a ``make signoff`` of both steppings from a
+clean checkout, which run 36 repeated on the release commit, and the run records in ``runs/``
+name every other source.
 
 Views
 -----
@@ -51,8 +51,8 @@ count from the mean clock arrival, so the top reads the standalone files below i
 
 The timing models come from the ``func`` constraints without their ``set_driving_cell`` lines,
 so each arc starts at the pin and the top applies its own drivers. The models carry the block's
-clock insertion delay in their arcs. In run 23 the sessions that write them read a hold miss at
-the input ports of up to 0.089 ns (A) and 0.107 ns (B), at the fast corner, with an ideal edge
+clock insertion delay in their arcs. In run 32 the sessions that write them read a hold miss at
+the input ports of up to 0.000 ns (A) and 0.020 ns (B), at the fast corner, with an ideal edge
 and no input delay, so the top must drive the inputs through a cell like ``sg13g2_buf_4``, as the
 specification's budgets assume, or give them that much minimum input delay.
 
@@ -97,11 +97,11 @@ The abstract blocks Metal1 to TopMetal1 over the whole block, so the top routes 
 TopMetal2. The supply pins are the block's TopMetal1 straps, 4 um wide and 100 um apart for each
 net, running north to south (``VDD`` from x = 22.44 um, ``VSS`` from x = 33.08 um). The top joins
 them with TopMetal2 straps and vias. The block's own static drop, measured from these straps with
-the workload's power, is 0.062% of the supply in both steppings, so nearly all of the 3% budget
-is left to the top, whose drop adds to it.
+the workload's power, is 0.086% of the supply in both steppings (run 32), so nearly all of the
+3% budget is left to the top, whose drop adds to it.
 
 The abstract carries antenna data for every signal pin. The kit's main DRC rules, LVS and the
-antenna check are clean on both steppings, and so are the kit's extra rules (runs 11 and 18). The
+antenna check are clean on both steppings (run 32), and the kit's extra rules on B (run 33). The
 SRAMs are black boxes to the block's DRC and LVS.
 
 Spare cells
@@ -132,53 +132,57 @@ The block's extracted parasitics and views hold no fill, and the sign-off comman
 ignores fill even where the DEF has it, so the top must extract the block with its fill. On
 release 1.0's A the trial fills cost 12 to 31 ps of setup and 6 to 12 ps of hold, because the
 clock to the input registers slows more than the mean arrival that the input budgets count from.
-Release 1.1's setup slack of +0.643 ns covers the first, and its hold slack of +0.050 ns (A) and
-+0.032 ns (B) covers the second with about 20 ps to spare for B. Neither release 1.1 stepping
+Release 1.2's setup slack of +0.655 ns covers the first, and its hold slack of +0.062 ns (A) and
++0.042 ns (B) covers the second with about 30 ps to spare for B. Neither release 1.2 stepping
 was measured with fill.
 
 Power
 -----
 
-In ``func`` the sign-off workload draws 41.1 mW (est.) at the typical corner, 34.3 mA (est.)
-from the 1.2 V supply (run 21, both steppings). The workload streams samples in only 30% of its
-cycles and spends the rest on reset and the register setup, so this is an average and not the
-streaming power. Figures marked (est.) rest on the kit's SRAM Liberty or its datasheets. The
-power tool counts a macro's accesses only in part, because it treats the macro's enables as
-independent signals. For the supply, a pessimistic figure adds to each macro the largest access
-energy that the kit states for it (the write-through at the fast corner) on every port in every
-cycle at 144 MHz, plus 25% (run 12, on release 1.0's layout, and not taken again).
+In ``func`` the sign-off workload draws 24.2 mW (est.) at the typical corner, 20.2 mA (est.)
+from the 1.2 V supply (run 32, both steppings). The workload streams samples in only 30% of its
+cycles and spends the rest on reset and the register setup, in which the clock gates keep most
+registers still, so this is an average and not the streaming power. While samples stream, the
+project's own estimate gives 31.2 mW in the standard cells of either stepping and 64.5 mW (est.)
+with the macros (run 34, ``runs/19_release_1_2.rst``). Figures marked (est.) rest on the kit's
+SRAM Liberty or its datasheets. The power tool counts a macro's accesses only in part, because it
+treats the macro's enables as independent signals. For the supply, a pessimistic figure adds to
+each macro the largest access energy that the kit states for it (the write-through at the fast
+corner) on every port in every cycle at 144 MHz, plus 25% (run 12, on release 1.0's layout, and
+not taken again).
 
-========================  ====================  =====================
-part                      workload, run 21      pessimistic, run 12
-========================  ====================  =====================
-registers                 24.4 mW               23.9 mW
-clock network             10.5 mW               10.2 mW
-combinational logic       2.9 mW                2.9 mW
-SRAM macros               3.3 mW (est.)         125.3 mW (est.)
-total                     41.1 mW (est.)        162.3 mW (est.)
-supply current            34.3 mA (est.)        135.3 mA (est.)
-========================  ====================  =====================
+========================  ====================  ====================  =====================
+part                      workload, run 32      sample window, run    pessimistic, run 12
+                                                34 (own estimate)     (release 1.0)
+========================  ====================  ====================  =====================
+registers                 12.4 mW               14.7 mW               23.9 mW
+clock network             5.5 mW                7.1 mW                10.2 mW
+combinational logic       3.0 mW                9.4 mW                2.9 mW
+SRAM macros               3.3 mW (est.)         33.3 mW (est.)        125.3 mW (est.)
+total                     24.2 mW (est.)        64.5 mW (est.)        162.3 mW (est.)
+supply current            20.2 mA (est.)        53.8 mA (est.)        135.3 mA (est.)
+========================  ====================  ====================  =====================
 
 The pessimistic figure gives each of the four sum SRAMs 17 mW (est.), ``cal_carrier`` and
 ``cal_curve`` 16.5 mW (est.) each, ``unwrap_state`` 12.5 mW (est.) and ``frame_buffer``
 8.5 mW (est.), on top of their share in the workload. Leakage is 0.01 mW.
 
-The static drop from the block's TopMetal1 straps is 0.80 mV on ``VDD`` and 0.58 mV on ``VSS``
-with the workload (run 21), 0.067% of the supply or about a fortieth of the 3% budget. Under the
-pessimistic figure it was 0.74 mV on release 1.0's layout, the same as with that layout's
-workload. The worst points lie in the cell rows, and the macros' supply pins saw at most 0.50 mV
-(est.) under the pessimistic figure. The drop inside the macros is not modeled, and the top's own
-drop adds to the block's.
+The static drop from the block's TopMetal1 straps is 1.03 mV on ``VDD`` and 0.59 mV on ``VSS``
+with the workload (run 32), 0.086% of the supply or about a thirtieth of the 3% budget. The worst
+point on ``VDD`` is at the root of the ``clk_core`` tree. Under the pessimistic figure the drop
+was 0.74 mV on release 1.0's layout, the same as with that layout's workload, and the macros'
+supply pins saw at most 0.50 mV (est.). The drop inside the macros is not modeled, and the top's
+own drop adds to the block's.
 
-In ``shift`` both clocks run at 25 MHz, every flip-flop shifts, and every SRAM enable comes from
-a scan flip-flop, so the SRAMs are read and written as the chains shift. With random scan data
-on every chain, B draws 17.9 mW (est.), 14.9 mA (est.): registers 7.7 mW, clock network 2.4 mW,
-combinational logic 3.9 mW and SRAM macros 4.0 mW (est.), with 3.5 port accesses a cycle over
-the twelve ports (run 22, ``make shift-power``). The pessimistic macro figure at 25 MHz adds
-22.0 mW (est.), for 39.9 mW (est.). The router's solver gives 0.28 mV on ``VDD`` for this current,
-about 0.16 mV (0.013%) in sign-off's terms, under a third of the ``func`` drop
-(``runs/15_shift_power.rst``). This is the project's own estimate, because the sign-off power
-check runs bench workloads only.
+In ``shift`` both clocks run at 25 MHz, every flip-flop shifts, every clock gate is open, and
+every SRAM enable comes from a scan flip-flop, so the SRAMs are read and written as the chains
+shift. With random scan data on every chain, B draws 17.5 mW (est.), 14.6 mA (est.): registers
+7.6 mW, clock network 2.4 mW, combinational logic 3.6 mW and SRAM macros 4.0 mW (est.), with 3.5
+port accesses a cycle over the twelve ports (run 35, ``make shift-power``). The pessimistic
+macro figure at 25 MHz adds 22.0 mW (est.), for 39.5 mW (est.). The router's solver gives
+0.35 mV on ``VDD`` for this current, about 0.20 mV (0.017%) in sign-off's terms, under a quarter
+of the ``func`` drop (``runs/19_release_1_2.rst``). This is the project's own estimate, because
+the sign-off power check runs bench workloads only.
 
 Clocks at the port registers
 ----------------------------
@@ -216,18 +220,20 @@ Timing margins
 --------------
 
 Both steppings are timed in both modes at the slow, typical and fast corners, on parasitics that
-the sign-off command extracts from the routed layout (run 21). A is held to a hold uncertainty of
+the sign-off command extracts from the routed layout (run 32). A is held to a hold uncertainty of
 40 ps and a transition limit of 1.2 ns, B to 60 ps and 0.8 ns. Slack and the worst transition
-are in ns.
+are in ns. The enables of the 75 clock gates are timed like any other path, and the project's
+clock-gating report gives their worst setup slack at +1.193 ns (slow) and hold slack at
++0.325 ns (A) and +0.305 ns (B) at the fast corner.
 
 ========  =====  =======  =======  =======  ======  ======  ======  ==========
 stepping  mode   setup    setup    setup    hold    hold    hold    transition
                  slow     typ      fast     slow    typ     fast    slow
 ========  =====  =======  =======  =======  ======  ======  ======  ==========
-A         func   +0.643   +1.815   +2.317   +0.214  +0.113  +0.050  0.829
-A         shift  +20.732  +23.467  +25.031  +0.214  +0.113  +0.050  -
-B         func   +0.643   +1.815   +2.317   +0.194  +0.093  +0.032  0.758
-B         shift  +20.710  +23.454  +25.024  +0.194  +0.093  +0.032  -
+A         func   +0.655   +1.858   +2.359   +0.240  +0.127  +0.062  0.928
+A         shift  +22.449  +24.498  +25.674  +0.240  +0.127  +0.062  -
+B         func   +0.655   +1.858   +2.359   +0.220  +0.107  +0.042  0.762
+B         shift  +22.448  +24.498  +25.674  +0.220  +0.107  +0.042  -
 ========  =====  =======  =======  =======  ======  ======  ======  ==========
 
 Clocks, modes and resets
