@@ -387,7 +387,7 @@ Floorplan
 The die is a rectangle of about 2:1, long axis west to east. The core is sized at RTL freeze for
 52% utilization of standard cells and macros. The frozen netlist holds 525,667 um2 of standard
 cells and 691,766 um2 of macros, which gives a core of 2,163.84 x 1,081.08 um and a die of
-2,184.00 x 1,103.76 um. Scan flops, the clock trees and repair fill the core to about 58%.
+2,184.00 x 1,103.76 um. Scan flops, the clock trees and repair fill the core to about 57%.
 
 ::
 
@@ -707,7 +707,7 @@ and prints the spares by kind, the farthest distance from a logic cell to the ne
 each kind, and any spare that is loaded or connected against the rules above. On B it also
 requires every spare to keep A's master, place and orientation.
 
-The routed A of release 1.1 (run 21) holds 65 clusters: 8 at the SRAM pin edges, 4 beside the
+The routed A of release 1.2 (run 32) holds 65 clusters: 8 at the SRAM pin edges, 4 beside the
 port groups, 1 in the lane and 52 on the grid. B keeps every spare in A's place. The check on A
 gave:
 
@@ -715,22 +715,22 @@ gave:
 kind           cells   um2       farthest logic cell from the
                                  nearest spare (median), um
 =============  ======  ========  ==============================
-inverter       130     943.5     242.5 (86.8)
-buffer         130     1,179.4   237.0 (86.4)
-NAND2          130     943.5     232.0 (86.5)
-NOR2           130     943.5     226.9 (86.5)
-AND2           65      589.7     224.2 (88.2)
-OR2            65      589.7     221.3 (87.9)
-and-or-invert  65      589.7     218.5 (87.9)
-multiplexer    65      1,179.4   235.1 (88.3)
-flip-flop      65      3,420.1   238.4 (88.2)
-spares         845     10,378.4  1.54% of the standard-cell area
-tie cells      260     1,887.0   0.28%
+inverter       130     943.5     238.0 (85.3)
+buffer         130     1,179.4   232.4 (84.7)
+NAND2          130     943.5     227.4 (84.8)
+NOR2           130     943.5     222.3 (85.0)
+AND2           65      589.7     220.0 (86.8)
+OR2            65      589.7     224.4 (86.7)
+and-or-invert  65      589.7     223.4 (87.1)
+multiplexer    65      1,179.4   233.2 (87.1)
+flip-flop      65      3,420.1   223.4 (86.6)
+spares         845     10,378.4  1.62% of the standard-cell area
+tie cells      260     1,887.0   0.29%
 =============  ======  ========  ==============================
 
-Distances are Manhattan, between cell centres, over the 41,925 logic cells. The farthest cells
+Distances are Manhattan, between cell centres, over the 37,678 logic cells. The farthest cells
 lie at the east edge, below ``unwrap_state`` beside the frame pins. For each kind, half of the
-logic cells lie within 89 um of one.
+logic cells lie within 88 um of one.
 
 Targets
 -------
@@ -761,8 +761,8 @@ Timing
 At the slow corner a register-to-register path has about (6.944 - 0.2) / 1.05 = 6.42 ns of
 delay before clock-path derates. Products are registered before and after each multiplier, the
 sum loop is the three-stage loop above, and the sample, the references and the SRAM addresses fan
-out through registered copies for each slice. Clock-gate enables come from registers next to the
-gates. Scan enable has its own buffer tree. SRAM clock pins are balanced with the registers that
+out through registered copies for each slice. Clock-gate enables come from registers or shallow
+logic, and the frame port's gate takes ``frm_ready`` within its input budget. Scan enable has its own buffer tree. SRAM clock pins are balanced with the registers that
 capture their outputs.
 
 ==============================  ============  ============
