@@ -114,33 +114,37 @@ The review also recomputed, and found to close, the macro area and utilization, 
 72), the SRAM read path and the static drop on the Metal1 rails.
 
 The plan of release 1.2, which recovers clock power by clock gates in the RTL and a planned clock
-tree, had the same review. It found five faults, each fixed in that plan.
+tree, had the same review. It found five faults, each fixed in that plan. Their states rest on
+run 32, ``make signoff`` of release 1.2 from a clean checkout, in which the locked bench passed
+on the gated RTL, the netlists passed the bench from random starts, 29 of 30 and 19 of 20
+mutants were caught and both steppings passed the electrical and clock checks, and on the
+power estimates of runs 25 and 34.
 
 ======  ========  =====================================  ==========================================  ========================================  ================
 id      severity  failing case                           fix                                         covered by                                state
 ======  ========  =====================================  ==========================================  ========================================  ================
-PR1     serious   the read-ahead queue cut to 16         the queue keeps 24 entries, the live        bench runs ``backpressure`` and           @PR1@
+PR1     serious   the read-ahead queue cut to 16         the queue keeps 24 entries, the live        bench runs ``backpressure`` and           passes, bench
                   entries: ``frm_ready`` low across a    ramp's 16 and up to 8 of the next ramp's    ``switch_edge`` (``frm_ready`` low
                   switch holds the live ramp's 16, the   (specification, Frame output)               across ``B' + D``, frame 0 of the new
                   next ramp's read never starts and                                                  ramp presented at ``B' + D``)
                   nothing is loaded at ``B' + D``
-PR2     moderate  power judged over the whole           the target is set on the stimulus phase     run record of the measurement before the  @PR2@
-                  workload: 114,011 of its 163,923       alone (49,912 cycles, a sample in 8 of 9),  change and of release 1.2, from the same
-                  cycles carry no sample, so gating      from the same activity, by unit and group   activity (``make window-power``)
-                  idle registers in reset, setup and
-                  tail shows savings that a streaming
-                  chip never sees
-PR3     serious   leaf clusters above 8 sinks or long   leaves of at most 8 sinks, trunk spacing    sign-off checks ``electrical`` (fan-out   @PR3@
+PR2     moderate  power judged over the whole workload:  the target is set on the stimulus phase     run record of the measurement before the  done, runs 25
+                  114,211 of its 163,923 cycles carry    alone (49,712 cycles, a sample in 8 of 9),  change and of release 1.2, from the same  and 34
+                  no sample, so gating idle registers    from the same activity, by unit and group   activity (``make workload-power``)
+                  in reset, setup and tail shows
+                  savings that a streaming chip never
+                  sees
+PR3     serious   leaf clusters above 8 sinks or long    leaves of at most 8 sinks, trunk spacing    sign-off checks ``electrical`` (fan-out   passes, run 32
                   clock wires: the kit's fan-out limit   derived for 0.7 ns at the flow's            8 on clocks) and ``clocks`` (clock-pin
                   of 8 holds on clock nets, clock-pin    extraction, since B freezes A's tree and    slew at typical at most 150 ps) on both
                   slew at typical is held to 150 ps,     sign-off reads about 12% more wire          steppings
                   and B's 0.8 ns transition limit        capacitance
                   applies to A's frozen tree
-PR4     serious   a gate in front of registers that     a gate replaces its registers' load         the locked bench on the gated RTL and on  @PR4@
+PR4     serious   a gate in front of registers that      a gate replaces its registers' load         the locked bench on the gated RTL and on  passes, run 32
                   keep their hold multiplexer: a gate    enable, so no hold multiplexer stays        both netlists; mutants on the gated RTL
                   that opens wrongly changes nothing,    behind it
                   so no test sees a wrong enable
-PR5     moderate  the new layout left unchecked by the  run once on release 1.2's B, the stepping   the extra rules on B's GDS of release     @PR5@
+PR5     moderate  the new layout left unchecked by the   run once on release 1.2's B, the stepping   the extra rules on B's GDS of release     clean, run 33
                   kit's extra DRC rules, which the       for tape-out, and A marked not run          1.2
                   sign-off run leaves out above 10,000
                   cells

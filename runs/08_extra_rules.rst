@@ -52,3 +52,12 @@ run 21, which is byte for byte the DEF of run 23, the release run. The check pas
 marker of any rule (``PASS drc 3 of 3 items passed, 9480 s``), in 158 minutes, most of them in
 the latch-up part. A's layout of release 1.1 was not run with the extra rules. The copy of the
 configuration is not part of the repository.
+
+Release 1.2
+-----------
+
+The extra rules ran once on B's GDS of run 32, from a local copy of B's configuration with
+``extra_rules = true`` and ``--only drc`` (run 33). That GDS was streamed from the ECO's DEF of a
+build of commit 077c6d5, which is byte for byte the DEF of run 32. The check passed with no marker of any rule (``PASS drc 3 of 3 items passed, 9833 s``), in 164 minutes, most of them in the latch-up part (LU.c and LU.c1, 158 minutes). A's layout of release
+1.2 was not run with the extra rules. The copy of the configuration is not part of the
+repository.

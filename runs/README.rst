@@ -35,4 +35,15 @@ run   commit                    stage reached          WNS      TNS       hold  
 23    f4a94e6 (release 1.1)     release run, PASS      +0.643   0         +0.032  0         0      675,761  ``16_release_1_1.rst``
 24    9ae1cc5 (B of run 21)     DRC, extra rules, 0    -        -         -       -         -      675,761  ``08_extra_rules.rst``
 25    f4a94e6 (A of run 23)     power, sample window   -        -         -       -         -      675,726  ``17_power_before.rst``
+26    uncommitted (gated RTL)   route, timing, A       +0.678   0         +0.064  0         0      -        ``18_clock_tree.rst``
+27    b1f5383 (gated RTL)       route, timing, A       +0.587   0         +0.063  0         0      -        ``18_clock_tree.rst``
+28    uncommitted (tree rules)  tree, stopped          -        -         -       -         -      -        ``18_clock_tree.rst``
+29    uncommitted (tree rules)  route, tree figures    -        -         -       -         -      -        ``18_clock_tree.rst``
+30    uncommitted (tree rules)  route, tree figures    -        -         -       -         -      -        ``18_clock_tree.rst``
+31    555c2d5 (tree rules)      route, timing, A       +0.655   0         +0.062  0         0      641,142  ``18_clock_tree.rst``
+32    077c6d5 (A and B)         make signoff, PASS     +0.655   0         +0.042  0         0      641,156  ``19_release_1_2.rst``
+33    077c6d5 (B of run 32)     DRC, extra rules, 0    -        -         -       -         -      641,156  ``08_extra_rules.rst``
+34    077c6d5 (1.1 B, 1.2 A B)  power, sample window   -        -         -       -         -      641,142  ``19_release_1_2.rst``
+35    077c6d5 (B, shift)        shift power estimate   -        -         -       -         -      641,156  ``19_release_1_2.rst``
+36    1c74f64 (release 1.2)     release run, PASS      +0.655   0         +0.042  0         0      641,156  ``19_release_1_2.rst``
 ====  ========================  =====================  =======  ========  ======  ========  =====  =======  ==========================
