@@ -190,4 +190,5 @@ ci-flow: place-global check-floorplan-test check-supply-test check-constraints-t
 include ci.mk
 include views.mk
 include eco/eco.mk
+include eco/b1.mk
 include power.mk
