@@ -30,6 +30,7 @@ SRAM_LEF := $(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).l
 
 # design
 DESIGN_TOP := frdemod
+RTL_DIR ?= rtl
 RTL_FILES := rtl/frd_pkg.sv $(filter-out rtl/frd_pkg.sv,$(patsubst $(PROJECT_DIR)/%,%,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))))
 RTL_PARAMETERS ?=
 FUNC_SDC := constraints/frdemod_func.sdc
@@ -89,7 +90,7 @@ content_key = $$(cat $(1) | sha256sum | cut -c1-32)
 # the RTL is copied first, so that files edited during a run cannot mix into it
 synth:
 	@cd $(PROJECT_DIR) && mkdir -p $(SYNTH_DIR) && rm -rf $(SYNTH_DIR)/next && mkdir -p $(SYNTH_DIR)/next/rtl && \
-	cp $(RTL_FILES) $(SYNTH_DIR)/next/rtl/ && \
+	cp $(patsubst rtl/%,$(RTL_DIR)/%,$(RTL_FILES)) $(SYNTH_DIR)/next/rtl/ && \
 	key=$(call content_key,$(addprefix $(SYNTH_DIR)/next/,$(RTL_FILES)) $(SYNTH_SETTINGS))-$$($(GATESYN) --version | sha256sum | cut -c1-8); \
 	if [ -f $(SYNTH_NETLIST) ] && [ "$$(cat $(SYNTH_DIR)/inputs.key 2>/dev/null)" = "$$key" ]; then \
 		rm -rf $(SYNTH_DIR)/next; \
