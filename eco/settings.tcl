@@ -14,3 +14,13 @@ set eco_hold_cells {
   sg13g2_buf_1          0.04 0.20
   sg13g2_dlygate4sd1_1  0.12 0.45
 }
+
+# b1
+# a cluster's first inverter takes scan_en from the nearest tree net that still has a load free
+# under the library's fan-out of 8, within reach on Metal2 or Metal3 (a new Via3 would change a
+# frozen mask), and whose transition leaves room for the added wire under the aim of the B ECO
+set b1_tap_fanout 8
+set b1_tap_reach 80.0
+set b1_tap_layers {Metal2 Metal3}
+set b1_tap_slew 0.60
+set b1_route_layers Metal2-Metal3
