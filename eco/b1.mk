@@ -77,3 +77,15 @@ b1-picture: b1-gds
 	PICTURE_DEF=$(B1)/final/$(DESIGN_TOP).def PICTURE_PNG=$(B1)/final/$(DESIGN_TOP).png PICTURE_WIDTH=800 \
 	  $(call view,scripts/picture.tcl,$(B1)/final/picture.log)
 	magick $(B1)/final/$(DESIGN_TOP).png -colors 64 PNG8:$(B1)/final/$(DESIGN_TOP).png
+
+# B1's views and clock arrivals, from its database and constraints, which source those of B and A
+B1_VIEWS = VIEWS=build/views_b1 VIEW_FLOW=$(B1) VIEW_STAGE=12_b1 VIEW_TARGET=b1-gds \
+  VIEW_SDC_FUNC=constraints/frdemod_b1_func.sdc VIEW_SDC_SHIFT=constraints/frdemod_b1_shift.sdc \
+  VIEW_SDC_SOURCED="$(SDC_FUNC) $(ECO_SDC_FUNC) $(SDC_SHIFT) $(ECO_SDC_SHIFT)"
+.PHONY: views-b1 port-clocks-b1
+
+views-b1: b1-gds
+	$(MAKE) views $(B1_VIEWS)
+
+port-clocks-b1: b1-gds
+	$(MAKE) port-clocks $(B1_VIEWS)

@@ -232,6 +232,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   lappend changed [$inverse getName] new
   lappend changed [$tap getName] tap
   lappend plan [list tap [$tap getName] [$inverter getName] A {*}$point]
+  lappend plan [list use [$inverter getName]]
 
   # each enable cut at its pin and gated
   dict for {pin gate} $gates {
@@ -264,6 +265,10 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     }
     $men connect $gated
     lappend plan [list gate [$enable getName] [$first getName] A]
+    lappend plan [list use [$first getName]]
+    if {$kind eq "nand2"} {
+      lappend plan [list use [$second getName]]
+    }
   }
   foreach net [lsort -unique $tie_nets] {
     lappend changed $net tie

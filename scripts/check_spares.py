@@ -313,6 +313,27 @@ def scan_nets_of(layout):
                    for instance, pin in connections)}
 
 
+def judge_used(layout, lef, spares, ties, used, report):
+    """Spares that a metal change put to work drive a load from inputs off the spare ties."""
+    tie_nets = {layout.pins.get(name, {}).get(TIES[side][1]) for name, (_, side) in ties.items()}
+    for name in sorted(used):
+        if name not in spares:
+            report.fail("used", f"{name} is listed as used but is no spare of the layout")
+            continue
+        master = lef.get(layout.components[name].master)
+        connected = layout.pins.get(name, {})
+        for pin, direction in sorted(master.pins.items()):
+            net = connected.get(pin)
+            if net is None:
+                report.fail("used", f"{name} {pin} is on no net")
+            elif direction == "OUTPUT" and len(layout.nets.get(net, [])) < 2:
+                report.fail("used", f"{name} {pin} drives nothing")
+            elif direction == "INPUT" and net in tie_nets:
+                report.fail("used", f"{name} {pin} is still on the spare tie net {net}")
+    if not report.failed["used"]:
+        report.passed("used", f"{len(used)} spares in use, each driving a load from live inputs")
+
+
 def judge_connections(layout, lef, spares, ties, report):
     tie_outputs = {(name, TIES[side][1]) for name, (_, side) in ties.items()}
     scan_nets = scan_nets_of(layout)
@@ -429,7 +450,7 @@ def read(def_path, netlist_path):
     return layout, netlist
 
 
-def judge(def_path, netlist_path, lef, reference, echo=True, design=None):
+def judge(def_path, netlist_path, lef, reference, echo=True, design=None, used=()):
     report = Report(echo)
     try:
         layout, netlist = design or read(def_path, netlist_path)
@@ -448,7 +469,10 @@ def judge(def_path, netlist_path, lef, reference, echo=True, design=None):
     judge_cells(layout, lef, spares, ties, report)
     by_kind = figures(layout, lef, spares, ties, report)
     spread(layout, lef, spares, ties, by_kind, report)
-    judge_connections(layout, lef, spares, ties, report)
+    if used:
+        judge_used(layout, lef, spares, ties, used, report)
+    judge_connections(layout, lef, {name: value for name, value in spares.items() if name not in used},
+                      ties, report)
     judge_netlist(layout, netlist, spares, ties, report)
     if reference:
         judge_reference(layout, reference, report)
@@ -500,13 +524,14 @@ def remove_kind(layout, netlist, names):
 def self_test(args, lef, reference):
     print(f"good input: {args.def_file}")
     layout, netlist = read(args.def_file, args.netlist)
-    good = judge(args.def_file, args.netlist, lef, reference, design=(layout, netlist))
+    good = judge(args.def_file, args.netlist, lef, reference, design=(layout, netlist), used=args.used)
     if good.failed:
         return ["the good input failed"]
     spares, ties = classify(layout, Report(False))
     by_kind = collections.defaultdict(list)
     for name, (_, kind, _) in sorted(spares.items()):
-        by_kind[kind].append(name)
+        if name not in args.used:
+            by_kind[kind].append(name)
 
     def output_of(name):
         return next(pin for pin, direction in lef[layout.components[name].master].pins.items() if direction == "OUTPUT")
@@ -553,6 +578,16 @@ def self_test(args, lef, reference):
         if count != 1:
             return [f"{moved} not found to move"]
         cases.append(("moved", f"{moved} moved 10 um to the right", {"reference"}, text, None))
+    if args.used:
+        idle = sorted(args.used)[0]
+        pin = input_of(idle)
+        tie = next(name for name, (cluster, side) in ties.items()
+                   if side == "lo" and cluster == spares[idle][0])
+        tie_net = layout.pins[tie][TIES["lo"][1]]
+        cases.append(("used", f"{idle} {pin} put back on {tie_net}", {"used", "tie nets"},
+                      rewire_def(layout.text, layout.nets_start, layout.components[idle].raw, pin,
+                                 layout.net_raw[layout.pins[idle][pin]], layout.net_raw[tie_net]),
+                      rewire_netlist(netlist, idle, pin, tie_net)))
 
     problems = []
     for case, change, expected, text, verilog in cases:
@@ -565,7 +600,7 @@ def self_test(args, lef, reference):
             netlist_path = os.path.join(args.out, f"spares_{case}.v")
             with open(netlist_path, "w") as file:
                 file.write(verilog)
-        report = judge(def_path, netlist_path, lef, reference, echo=False)
+        report = judge(def_path, netlist_path, lef, reference, echo=False, used=args.used)
         failed = set(report.failed)
         verdict = "failed as expected" if failed == expected else "not as expected"
         print(f"self-test {case}: {change}: {verdict}, failed {' '.join(sorted(failed)) or 'nothing'}")
@@ -586,7 +621,9 @@ def main():
     parser.add_argument("--reference", help="the routed DEF whose spare placement must stand")
     parser.add_argument("--out", default="build/checks/spares", help="folder for the self-test's bad copies")
     parser.add_argument("--self-test", action="store_true")
+    parser.add_argument("--used", dest="used_plan", help="a change's plan, whose 'use NAME' lines name the spares it put to work")
     args = parser.parse_args()
+    args.used = set()
 
     start = time.time()
     try:
@@ -594,6 +631,11 @@ def main():
         for path in args.lef:
             lef.update(read_lef(path))
         reference = Layout(args.reference, with_nets=False) if args.reference else None
+        if args.used_plan:
+            with open(args.used_plan) as file:
+                args.used = {line.split()[1] for line in file if line.startswith("use ")}
+            if not args.used:
+                raise Broken("the plan names no spare in use")
     except (Broken, OSError) as error:
         print(f"FAIL  {'read':<12} {error}")
         print("SPARES SELF-TEST FAIL" if args.self_test else "SPARES FAIL")
@@ -616,7 +658,7 @@ def main():
 
     # a crash must still end in the verdict line the sign-off summary reads
     try:
-        report = judge(args.def_file, args.netlist, lef, reference)
+        report = judge(args.def_file, args.netlist, lef, reference, used=args.used)
     except Exception as error:
         print(f"FAIL  {'crash':<12} {error!r}")
         print("SPARES FAIL")
