@@ -1,5 +1,5 @@
-# B1 reports: the SRAM enables with the spares and scan_en nets near them
-B1_REPORT_TARGETS := enable-pins enable-pins-test
+# B1 reports: the SRAM enables with the spares and scan_en nets near them, and the digests of B
+B1_REPORT_TARGETS := enable-pins enable-pins-test b1-base-digest b1-base-check b1-base-check-test b1-masks
 $(B1_REPORT_TARGETS): THREADS = 4
 
 .PHONY: $(B1_REPORT_TARGETS)
@@ -41,3 +41,54 @@ enable-pins-test: $(ENABLE_PINS_DEF) $(ENABLE_PINS_SDC_FUNC) $(ENABLE_PINS_SDC_S
 	@grep '^error: ' $(ENABLE_PINS_OUT)/test/loose_enable.rpt
 	@grep -q '^error: sums_q1.u_macro/A_MEN is on no net$$' $(ENABLE_PINS_OUT)/test/loose_enable.rpt
 	@echo "enable-pins-test: the loose enable failed as it should"
+
+# digests of release 1.2's B: the DEF byte for byte, the GDS layer by layer
+DIGEST = $(or $(PYTHON_EXE),python3) scripts/layout_digest.py
+B_RELEASE_DIGEST := eco/b_release_1_2.digest
+B1_BASE_DEF ?= $(ECO)/final/$(DESIGN_TOP).def
+B1_BASE_GDS ?= $(ECO)/final/$(DESIGN_TOP).gds
+B1_BASE_OUT ?= build/checks/b1_base
+B1_MASKS_BEFORE ?= $(B1_BASE_GDS)
+B1_MASKS_AFTER ?= $(B1)/final/$(DESIGN_TOP).gds
+B1_MASKS_MAY_DIFFER ?= Metal1 Via1 Metal2 Via2 Metal3
+
+# written once from the build of a clean clone of release 1.2, such as make b1-base-digest B1_RELEASE_BUILD=CLONE/build
+b1-base-digest:
+	@test -n "$(B1_RELEASE_BUILD)" || { echo "b1-base-digest: set B1_RELEASE_BUILD to the build folder of release 1.2"; exit 1; }
+	$(DIGEST) write --def $(B1_RELEASE_BUILD)/eco/final/$(DESIGN_TOP).def --gds $(B1_RELEASE_BUILD)/eco/final/$(DESIGN_TOP).gds \
+	  --out $(B_RELEASE_DIGEST) \
+	  --how "through make b1-base-digest from build/eco/final of a clean clone of release 1.2 (commit 1c74f64)"
+
+# the rebuilt B against the release, before B1 is built on it
+b1-base-check: $(if $(filter $(ECO)/final/$(DESIGN_TOP).def,$(B1_BASE_DEF)),eco-gds) $(B_RELEASE_DIGEST)
+	@$(DIGEST) check $(B_RELEASE_DIGEST) --def $(B1_BASE_DEF) --gds $(B1_BASE_GDS) \
+	  || { echo "b1-base-check: FAIL, $(B1_BASE_DEF) and $(B1_BASE_GDS) are not release 1.2's B"; exit 1; }
+	@echo "b1-base-check: the DEF and every GDS layer equal release 1.2's B"
+
+# a DEF with one coordinate changed and a GDS with a square added on Metal4 must fail the check, and the
+# second also the mask comparison; a GDS with its shapes in reverse order must pass
+b1-base-check-test: $(if $(filter $(ECO)/final/$(DESIGN_TOP).def,$(B1_BASE_DEF)),eco-gds) $(B_RELEASE_DIGEST)
+	@mkdir -p $(B1_BASE_OUT)
+	sed -e '/^    - spare_sums_i1_and2_0 /s/PLACED ( \([0-9]*\)0 /PLACED ( \11 /' $(B1_BASE_DEF) > $(B1_BASE_OUT)/moved.def
+	@! cmp -s $(B1_BASE_DEF) $(B1_BASE_OUT)/moved.def || { echo "b1-base-check-test: the coordinate was not changed"; exit 1; }
+	@if $(DIGEST) check $(B_RELEASE_DIGEST) --def $(B1_BASE_OUT)/moved.def --gds $(B1_BASE_GDS) > $(B1_BASE_OUT)/moved.log; then \
+	  echo "b1-base-check-test: a changed DEF passed"; exit 1; fi
+	@grep '^FAIL' $(B1_BASE_OUT)/moved.log
+	@grep -q '^FAIL  def ' $(B1_BASE_OUT)/moved.log
+	$(DIGEST) mutate $(B1_BASE_GDS) $(B1_BASE_OUT)/reversed.gds --reverse
+	@$(DIGEST) check $(B_RELEASE_DIGEST) --def $(B1_BASE_DEF) --gds $(B1_BASE_OUT)/reversed.gds > $(B1_BASE_OUT)/reversed.log \
+	  || { cat $(B1_BASE_OUT)/reversed.log; echo "b1-base-check-test: a GDS in another order failed"; exit 1; }
+	$(DIGEST) mutate $(B1_BASE_GDS) $(B1_BASE_OUT)/metal4.gds --layer 50/0
+	@if $(DIGEST) check $(B_RELEASE_DIGEST) --def $(B1_BASE_DEF) --gds $(B1_BASE_OUT)/metal4.gds > $(B1_BASE_OUT)/metal4.log; then \
+	  echo "b1-base-check-test: a changed GDS passed"; exit 1; fi
+	@grep '^FAIL' $(B1_BASE_OUT)/metal4.log
+	@grep -q '^FAIL  layer 50/0 Metal4.drawing differs$$' $(B1_BASE_OUT)/metal4.log
+	@test $$(grep -c '^FAIL' $(B1_BASE_OUT)/metal4.log) -eq 1
+	@if $(DIGEST) compare $(B1_BASE_GDS) $(B1_BASE_OUT)/metal4.gds --may-differ $(B1_MASKS_MAY_DIFFER) > $(B1_BASE_OUT)/masks.log; then \
+	  echo "b1-base-check-test: a change on Metal4 passed the mask comparison"; exit 1; fi
+	@grep -q '^FAIL  layer 50/0 Metal4.drawing differs, and only ' $(B1_BASE_OUT)/masks.log
+	@echo "b1-base-check-test: the changed DEF and GDS failed and the reordered GDS passed, as they should"
+
+# the layers in which B1 differs from B, of which only the metal-only layers may
+b1-masks: $(B1_MASKS_BEFORE) $(B1_MASKS_AFTER)
+	@$(DIGEST) compare $(B1_MASKS_BEFORE) $(B1_MASKS_AFTER) --may-differ $(B1_MASKS_MAY_DIFFER)
