@@ -91,9 +91,10 @@ proc route_layers {shapes} {
 }
 
 # worst slack of the mode's checks at a pin, from the timer's endpoint report
-proc pin_slack {pin mode delay} {
-  with_output_to_variable text [list report_checks -to [get_pins $pin] -path_delay $delay -scenes $::scene($mode) \
-    -format end -digits 4 -no_line_splits]
+proc pin_slack {pin mode delay {from {}}} {
+  set start [expr {$from eq "" ? {} : [list -from [get_ports $from]]}]
+  with_output_to_variable text [list report_checks {*}$start -to [get_pins $pin] -path_delay $delay \
+    -scenes $::scene($mode) -format end -digits 4 -no_line_splits]
   set worst ""
   foreach {line slack} [regexp -all -inline -line {^\S+ \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+) \((?:MET|VIOLATED)\)$} $text] {
     if {$worst eq "" || $slack < $worst} {
@@ -101,7 +102,6 @@ proc pin_slack {pin mode delay} {
     }
   }
   if {$worst eq ""} {
-    error_line "$pin has no [dict get {max setup min hold} $delay] check in $mode"
     return "-"
   }
   return [format %.3f $worst]
@@ -163,8 +163,14 @@ foreach pin $enable_pins {
   if {[llength $layers] == 0} {
     error_line "[$net getName] at $pin has no route"
   }
+  set slacks [list [pin_slack $pin func max] [pin_slack $pin func min] [pin_slack $pin shift max] [pin_slack $pin shift min]]
+  foreach slack [lrange $slacks 0 1] delay {setup hold} {
+    if {$slack eq "-"} {
+      error_line "$pin has no $delay check in func"
+    }
+  }
   lappend pin_rows [list $pin [clean_name [$net getName]] [llength [$net getITerms]] $driven $master [join $layers] \
-    [pin_slack $pin func max] [pin_slack $pin func min] [pin_slack $pin shift max] [pin_slack $pin shift min]]
+    {*}$slacks]
 }
 
 # the spare cluster at each macro's pin edge
@@ -270,6 +276,24 @@ dict for {name item} $tree {
 # transitions with scan_en free in shift, because its constant stops the timer's slews at the first buffer
 set_mode shift
 unset_case_analysis [get_ports $::scan_enable]
+
+# an enable that scan_en holds low in shift has no check there with the constant, so the path from
+# scan_en is timed with it free, on the tester's budget of the other core inputs; every pin needs
+# one or the other
+set_input_delay {*}$::core -max $::tester_delay [get_ports $::scan_enable]
+set_input_delay {*}$::core -min 0.0 [get_ports $::scan_enable]
+set rows {}
+foreach row $pin_rows {
+  set pin [lindex $row 0]
+  set from_scan [list [pin_slack $pin shift max $::scan_enable] [pin_slack $pin shift min $::scan_enable]]
+  foreach slack [lrange $row 8 9] scan_slack $from_scan delay {setup hold} {
+    if {$slack eq "-" && $scan_slack eq "-"} {
+      error_line "$pin has no $delay check in shift, from its enable or from $::scan_enable"
+    }
+  }
+  lappend rows [concat $row $from_scan]
+}
+set pin_rows $rows
 set near_rows {}
 foreach macro $macros {
   set key [macro_key $macro]
@@ -292,10 +316,12 @@ foreach macro $macros {
 set lines {}
 lappend lines "enable pins of $::env(ENABLE_DEF)"
 lappend lines "corner $corner, [expr {$parasitics eq "extracted" ? "extracted parasitics" : "parasitics of $parasitics"}],\
-  slacks and transitions in ns, distances in um"
+  slacks and transitions in ns, distances in um; the scan columns time the path from $::scan_enable in shift\
+  with it free, and a dash is a check that the mode has not"
 lappend lines ""
-set format "%-26s %-12s %4s  %-18s %-22s %-44s %11s %11s %11s %11s"
-lappend lines [format $format pin net pins driver master layers "setup func" "hold func" "setup shift" "hold shift"]
+set format "%-26s %-12s %4s  %-18s %-22s %-44s %11s %11s %11s %11s %11s %11s"
+lappend lines [format $format pin net pins driver master layers "setup func" "hold func" "setup shift" "hold shift" \
+  "setup scan" "hold scan"]
 foreach row $pin_rows {
   lappend lines [format $format {*}$row]
 }
