@@ -10,6 +10,9 @@ INVERTER = re.compile(r"sg13g2_inv_\w+$")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\w+$")
 RESET_FLOP = re.compile(r"sg13g2_s?dfrbpq?_\w+$")
 TIE = re.compile(r"sg13g2_tie(hi|lo)$")
+SRAM = re.compile(r"RM_IHPSG13_\w+$")
+AND = re.compile(r"sg13g2_and2_\w+$")
+NAND = re.compile(r"sg13g2_nand2_\w+$")
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO"}
 
 NAME = r"(?:\\\S+ |[A-Za-z_][\w$]*(?:\[\d+\])?|\d+'b[01])"
@@ -102,6 +105,32 @@ class Netlist:
             origin = f"{self.cells[source]} {source}" if source else net
             return f"gate {gate}: test enable {'inverted ' if inverted else ''}from {origin}, not scan_en"
         return None
+
+    def scan_off(self, name, pin):
+        """whether a pin is driven by scan_en inverted"""
+        net, source, inverted = self.trace(self.pins[name].get(pin, "unconnected"))
+        return source is None and net == "scan_en" and inverted
+
+    def sram_enables(self):
+        """every SRAM enable pin with its clock pin, the enable in front of it and the gate that holds it low in shift"""
+        found = []
+        for name in sorted(name for name, cell in self.cells.items() if SRAM.match(cell)):
+            for pin in sorted(pin for pin in self.pins[name] if pin in ("A_MEN", "B_MEN")):
+                net = self.input_of(name, pin)
+                enable, gate = net, None
+                driver = self.driver.get(net)
+                # an AND2, or a NAND2 followed by an inverter
+                if driver and INVERTER.match(self.cells[driver[0]]):
+                    driver = self.driver.get(self.input_of(driver[0], "A"))
+                    driver = driver if driver and NAND.match(self.cells[driver[0]]) else None
+                elif driver and not AND.match(self.cells[driver[0]]):
+                    driver = None
+                for enable_pin, off_pin in (("A", "B"), ("B", "A")) if driver else ():
+                    if self.scan_off(driver[0], off_pin) and not self.scan_off(driver[0], enable_pin):
+                        enable, gate = self.input_of(driver[0], enable_pin), driver[0]
+                        break
+                found.append((name, pin, pin[0] + "_CLK", enable, gate))
+        return found
 
     def chain(self, index):
         """flops from scan_out back to scan_in, the polarity, and a problem if the walk broke off"""
@@ -256,6 +285,52 @@ def write_reset_bench(found, path):
         file.write("\n".join(lines) + "\n")
 
 
+def reference(name):
+    """a net of the flat netlist as the bench names it"""
+    return name if re.fullmatch(r"[A-Za-z_]\w*(\[\d+\])?", name) else f"\\{name} "
+
+
+def write_sram_bench(found, path):
+    """the shift bench's watcher of each SRAM enable pin, with the enable that the pin must follow at a capture"""
+    gated = sum(gate is not None for *_, gate in found)
+    lines = [f"// written by scripts/scan_chains.py --sram-enables: {len(found)} SRAM enable pins, {gated} held by scan_en",
+             "module sram_enables;", "",
+             f"  initial scan_shift_tb.sram_pins_listed = {len(found)};", ""]
+    for index, (name, pin, clock, enable, _) in enumerate(found):
+        lines += [f"  sram_enable_watch #(\"{name} {pin}\") watch_{index} (",
+                  f"    .clock(scan_shift_tb.dut.\\{name} .{clock}),",
+                  f"    .pin(scan_shift_tb.dut.\\{name} .{pin}),",
+                  f"    .enable(scan_shift_tb.dut.{reference(enable)}));", ""]
+    lines += ["endmodule", "", "bind scan_shift_tb sram_enables sram_enables ();"]
+    with open(path, "w") as file:
+        file.write("\n".join(lines) + "\n")
+
+
+def report_sram_enables(netlist, bench, tie_low, ungate, output):
+    """SRAM enable pins and their gates, the bench's watchers, and copies with one pin tied low or ungated"""
+    found = netlist.sram_enables()
+    if not found:
+        sys.exit("SRAM ENABLES FAIL: no SRAM enable pin in the netlist")
+    for name, pin, _, enable, gate in found:
+        _, source, _ = netlist.trace(enable)
+        print(f"sram enable {name} {pin}: enable {enable} from {source or 'no cell'}, "
+              f"{'held low in shift by ' + gate if gate else 'not gated by scan_en'}")
+    gated = [item for item in found if item[4]]
+    print(f"sram enable pins: {len(found)}, held by scan_en: {len(gated)}")
+    if bench:
+        write_sram_bench(found, bench)
+    if tie_low:
+        name, pin = found[0][:2]
+        tie(netlist, {name: [pin]}, output)
+        print(f"sram enable {name} {pin}: tied low in {output}")
+    if ungate:
+        if not gated:
+            sys.exit("SRAM ENABLES FAIL: no pin is held by scan_en, so none can be ungated")
+        name, pin, _, enable, gate = gated[-1]
+        tie(netlist, {name: [pin]}, output, reference(enable))
+        print(f"sram enable {name} {pin}: taken from {enable} before {gate} in {output}")
+
+
 def report_resets(netlist, cut, stuck_open, output, bench=None):
     """registers with a reset behind each gate, and a copy where one has lost its reset or one gate is open"""
     found = netlist.gated_resets()
@@ -290,8 +365,11 @@ def main():
     parser.add_argument("--gated-resets", action="store_true", help="count the registers with a reset behind gates")
     parser.add_argument("--cut-reset", action="store_true", help="with --gated-resets, tie one of them out of reset")
     parser.add_argument("--open-gate", action="store_true", help="with --gated-resets, tie one gate's GATE high")
-    parser.add_argument("--bench", help="with --gated-resets, the reset bench's checks of those registers")
-    parser.add_argument("-o", "--output", help="copy written by --rewire, --hold-enables or --cut-reset")
+    parser.add_argument("--bench", help="with --gated-resets or --sram-enables, the bench's checks")
+    parser.add_argument("--sram-enables", action="store_true", help="list the SRAM enable pins and their gates")
+    parser.add_argument("--tie-low", action="store_true", help="with --sram-enables, tie the first pin low")
+    parser.add_argument("--ungate", action="store_true", help="with --sram-enables, wire the last gated pin to its enable")
+    parser.add_argument("-o", "--output", help="copy written by --rewire, --hold-enables, --cut-reset, --tie-low or --ungate")
     args = parser.parse_args()
 
     with open(args.netlist) as file:
@@ -300,6 +378,8 @@ def main():
         sys.exit(f"SCAN CHAINS FAIL: no instances read from {args.netlist}")
     if args.rewire is not None:
         rewire(netlist, args.rewire, args.output)
+    elif args.sram_enables:
+        report_sram_enables(netlist, args.bench, args.tie_low, args.ungate, args.output)
     elif args.gated_resets:
         report_resets(netlist, args.cut_reset, args.open_gate, args.output, args.bench)
     elif args.hold_enables:

@@ -46,11 +46,19 @@ module scan_shift_tb;
   int gates = -1;
   int gates_seen = 0;
   int enabled_edges = 0;
+  int captures = 0;
+  int edges = 0;
+  int sram_ports = 0;
+  int sram_pins_listed = -1;
+  int sram_failed = 0;
+  event sram_report;
 
   always #(period / 2) clk_core = ~clk_core;
   always #(period / 2) clk_ring = ~clk_ring;
 
   frdemod dut (.*);
+
+  always @(posedge clk_core) edges++;
 
   // a walking one, a walking zero, then alternating bits
   function automatic bit pattern_bit(int index);
@@ -71,6 +79,7 @@ module scan_shift_tb;
     void'($value$plusargs("activity=%s", activity));
     enables_low = $test$plusargs("enables_low");
     void'($value$plusargs("gates=%d", gates));
+    void'($value$plusargs("captures=%d", captures));
     void'($urandom(seed));
 
     for (int chain = 0; chain < chains; chain++) begin
@@ -125,6 +134,17 @@ module scan_shift_tb;
       end
     end
 
+    // each capture is one clock with scan_en low after a full load of random bits
+    for (int capture = 0; capture < captures; capture++) begin
+      for (int cycle = 0; cycle < longest; cycle++) begin
+        scan_in = chains'($urandom);
+        @(negedge clk_core);
+      end
+      scan_en = 1'b0;
+      @(negedge clk_core);
+      scan_en = 1'b1;
+    end
+
     for (int chain = 0; chain < chains; chain++) begin
       if (unknowns[chain] == 0 && mismatches[chain] == 0) begin
         $display("chain %0d: %0d flops, %0d behind clock gates, flushed %0d bits",
@@ -141,6 +161,20 @@ module scan_shift_tb;
     end
     if (failed == 0) $display("SCAN PASS %0d chains, longest %0d flops", chains, longest);
     else $error("SCAN FAIL %0d of %0d chains", failed, chains);
+
+    // the SRAM enable pins listed from the netlist, against the ports of the macro models
+    if (sram_pins_listed >= 0) begin
+      -> sram_report;
+      #1;
+      if (sram_pins_listed != sram_ports) begin
+        sram_failed++;
+        $display("SRAM FAIL %0d enable pins watched, %0d ports in the macros", sram_pins_listed, sram_ports);
+      end
+      if (sram_failed == 0)
+        $display("SRAM PASS %0d enable pins low in every shift cycle, each following its enable at %0d captures",
+                 sram_ports, captures);
+      else $error("SRAM FAIL %0d of %0d enable pins", sram_failed, sram_ports);
+    end
     $finish;
   end
 
@@ -158,11 +192,70 @@ endmodule
 
 bind sg13g2_slgcp_1 gate_watch gate_watch (.enable(GATE), .clock(CLK));
 
+// an SRAM enable pin in shift and at each capture, sampled at the clock port ahead of the tree's delta cycles
+module sram_enable_watch #(parameter string name = "") (input logic clock, input logic pin, input logic enable);
+
+  int shift_cycles = 0;
+  int clock_edges = 0;
+  int not_low = 0;
+  int unknown = 0;
+  int first = -1;
+  int captured = 0;
+  int enabled = 0;
+  int wrong = 0;
+
+  always @(posedge scan_shift_tb.clk_core)
+    if (scan_shift_tb.scan_en === 1'b1) begin
+      shift_cycles++;
+      if (pin !== 1'b0) begin
+        not_low++;
+        unknown += $isunknown(pin);
+        if (first < 0) first = scan_shift_tb.edges;
+      end
+    end else if (scan_shift_tb.scan_en === 1'b0) begin
+      captured++;
+      if ($isunknown(enable) || pin !== enable) wrong++;
+      else enabled += enable;
+    end
+
+  always @(posedge clock)
+    if (scan_shift_tb.scan_en === 1'b1) clock_edges++;
+
+  always @(scan_shift_tb.sram_report) begin
+    automatic int problems = 0;
+    $display("sram enable %s: %0d shift cycles, %0d clock edges, %0d not low; %0d captures, %0d with the enable high, %0d not following it",
+             name, shift_cycles, clock_edges, not_low, captured, enabled, wrong);
+    if (shift_cycles == 0 || clock_edges != shift_cycles) begin
+      problems++;
+      $display("SRAM FAIL %s: %0d clock edges in %0d shift cycles", name, clock_edges, shift_cycles);
+    end
+    if (not_low > 0) begin
+      problems++;
+      $display("SRAM FAIL %s: not low in %0d of %0d shift cycles (%0d unknown), first at clock edge %0d",
+               name, not_low, shift_cycles, unknown, first);
+    end
+    if (captured != scan_shift_tb.captures || wrong > 0) begin
+      problems++;
+      $display("SRAM FAIL %s: %0d of %0d captures do not follow the enable, %0d captures made",
+               name, wrong, captured, scan_shift_tb.captures);
+    end
+    // a capture that saw only one value of the enable cannot tell a stuck pin from a following one
+    if (captured > 0 && wrong == 0 && (enabled == 0 || enabled == captured)) begin
+      problems++;
+      $display("SRAM FAIL %s: the enable was high at %0d of %0d captures", name, enabled, captured);
+    end
+    if (problems > 0) scan_shift_tb.sram_failed++;
+  end
+
+endmodule
+
 // accesses of one SRAM port while the activity is dumped
 module sram_port_count (input logic clock, input logic enable, input logic read, input logic write);
 
   int cycles = 0;
   int accesses = 0;
+
+  initial scan_shift_tb.sram_ports++;
 
   always @(posedge clock)
     if (scan_shift_tb.dumping) begin
