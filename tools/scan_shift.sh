@@ -2,7 +2,11 @@
 # scan shift of the stitched netlist in the simulator: every chain flushes a known pattern, once as built
 # and once with the functional enable of every clock gate tied low
 # usage: tools/scan_shift.sh [--self-test] [NETLIST]
+#        tools/scan_shift.sh --sram-held [--self-test] NETLIST
+#        tools/scan_shift.sh --sram-open NETLIST
 # without NETLIST it takes the flow's final netlist, or writes one from its latest stitched database
+# --sram-held: every SRAM enable pin stays low through a random flush and follows its enable at each capture
+# --sram-open: the same run must fail on every pin in shift and on nothing else, as on a netlist before B1
 set -u
 
 cd "$(dirname "$0")/.."
@@ -14,16 +18,26 @@ cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$out"
 
-self_test=0
-if [ "${1:-}" = "--self-test" ]; then
-    self_test=1
-    shift
-fi
-
 fail() {
     echo "SCAN FAIL: $1"
     exit 1
 }
+
+self_test=0
+sram=
+while [ $# -gt 0 ]; do
+    case $1 in
+        --self-test) self_test=1 ;;
+        --sram-held) sram=held ;;
+        --sram-open) sram=open ;;
+        -*) fail "unknown option $1" ;;
+        *) break ;;
+    esac
+    shift
+done
+[ -z "$sram" ] || [ $# -eq 1 ] || fail "--sram-$sram needs a netlist"
+[ "$sram" != open ] || [ $self_test -eq 0 ] || fail "--sram-open has no self-test"
+captures=16
 
 # netlist
 netlist=${1:-}
@@ -40,12 +54,36 @@ fi
 [ -s "$netlist" ] || fail "no netlist $netlist"
 echo "netlist: $netlist"
 
+# usage: simulate NETLIST LOG [ARGUMENTS...]
 simulate() {
+    design=$1
+    log=$2
+    shift 2
     $simulator -nospecify --threads 4 "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
         "$models"/RM_IHPSG13_2P_256x32_c2_bm_bist.v "$models"/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
         "$models"/RM_IHPSG13_1P_256x64_c2_bm_bist.v "$models"/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
         "$models"/RM_IHPSG13_1P_256x32_c2_bm_bist.v "$models"/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-        "$1" tests/scan/scan_shift_tb.sv --top scan_shift_tb -f "$out/lengths.f" ${3:-} > "$2" 2>&1
+        "$design" tests/scan/scan_shift_tb.sv --top scan_shift_tb -f "$out/lengths.f" "$@" > "$log" 2>&1
+}
+
+# usage: simulate_sram NETLIST LOG, with the watchers written from the intact netlist
+simulate_sram() {
+    simulate "$1" "$2" +random_pattern +captures=$captures "$out/sram_enables.sv"
+    status=$?
+    grep -E "^chain [0-9]+: |^sram enable|^SCAN (PASS|FAIL)|^SRAM (PASS|FAIL)" "$2"
+    return $status
+}
+
+# usage: expect_sram_failure NETLIST LOG PIN REASON: the chains flush and only PIN fails, for REASON
+expect_sram_failure() {
+    if simulate_sram "$1" "$2" > /dev/null; then
+        echo "SCAN SELF-TEST FAIL: $1 passed the SRAM enable check"
+        exit 1
+    fi
+    grep "^SRAM FAIL [^:]*: " "$2"
+    grep -q "^SCAN PASS" "$2" || { echo "SCAN SELF-TEST FAIL: the chains of $1 did not flush"; exit 1; }
+    [ "$(grep -c "^SRAM FAIL [^:]*: " "$2")" -eq 1 ] && grep -q "^SRAM FAIL $3: .*$4" "$2" ||
+        { echo "SCAN SELF-TEST FAIL: $3 alone should have failed: $4"; exit 1; }
 }
 
 # chain lengths from the SCD connections
@@ -54,6 +92,62 @@ python3 scripts/scan_chains.py "$netlist" --plusargs "$out/lengths.f" > "$out/ch
 status=$?
 cat "$out/chains.log"
 [ $status -eq 0 ] || fail "the chains do not trace from scan_out to scan_in"
+
+if [ -n "$sram" ]; then
+    python3 scripts/scan_chains.py "$netlist" --sram-enables --bench "$out/sram_enables.sv" > "$out/sram_enables.log" 2>&1
+    status=$?
+    cat "$out/sram_enables.log"
+    [ $status -eq 0 ] || fail "no SRAM enable pins read from $netlist"
+    pins=$(sed -n 's/^sram enable pins: \([0-9]*\),.*/\1/p' "$out/sram_enables.log")
+fi
+
+if [ "$sram" = held ] && [ $self_test -eq 1 ]; then
+    # the first pin tied low at its macro must fail its captures, and the last gated pin wired to its enable
+    # ahead of the gate must fail in shift
+    python3 scripts/scan_chains.py "$netlist" --sram-enables --tie-low -o "$out/frdemod_sram_low.v" > "$out/sram_low.log" 2>&1 ||
+        { cat "$out/sram_low.log"; fail "no netlist with an SRAM enable tied low"; }
+    pin=$(sed -n 's/^sram enable \(.*\): tied low in .*/\1/p' "$out/sram_low.log")
+    echo "self-test: $pin tied low"
+    expect_sram_failure "$out/frdemod_sram_low.v" "$out/self_test_sram_low.log" "$pin" "captures do not follow the enable"
+    echo "SCAN SELF-TEST PASS: $pin tied low failed its captures"
+
+    python3 scripts/scan_chains.py "$netlist" --sram-enables --ungate -o "$out/frdemod_sram_ungated.v" > "$out/sram_ungated.log" 2>&1 ||
+        { cat "$out/sram_ungated.log"; fail "no netlist with an SRAM enable taken ahead of its gate"; }
+    pin=$(sed -n 's/^sram enable \(.*\): taken from .*/\1/p' "$out/sram_ungated.log")
+    echo "self-test: $pin taken ahead of its gate"
+    expect_sram_failure "$out/frdemod_sram_ungated.v" "$out/self_test_sram_ungated.log" "$pin" "not low in"
+    echo "SCAN SELF-TEST PASS: $pin without its gate was caught high in shift"
+    echo "scan SRAM self-test: $(( $(date +%s) - start )) s"
+    exit 0
+fi
+
+if [ "$sram" = held ]; then
+    simulate_sram "$netlist" "$out/sram.log"
+    status=$?
+    if [ $status -ne 0 ] || ! grep -q "^SCAN PASS" "$out/sram.log" || ! grep -q "^SRAM PASS" "$out/sram.log"; then
+        fail "the SRAM enables are not held low in shift or do not follow at capture, see $out/sram.log"
+    fi
+    echo "scan SRAM enables: $(( $(date +%s) - start )) s"
+    exit 0
+fi
+
+if [ "$sram" = open ]; then
+    # every pin must fail in shift, while the chains flush and every capture follows its enable
+    if simulate_sram "$netlist" "$out/sram_open.log" > "$out/sram_open_summary.log"; then
+        cat "$out/sram_open_summary.log"
+        echo "SRAM OPEN FAIL: $netlist passed the SRAM enable check"
+        exit 1
+    fi
+    cat "$out/sram_open_summary.log"
+    high=$(grep -c "^SRAM FAIL [^:]*: not low in" "$out/sram_open.log")
+    other=$(grep "^SRAM FAIL" "$out/sram_open.log" | grep -v "^SRAM FAIL [^:]*: not low in")
+    grep -q "^SCAN PASS" "$out/sram_open.log" || { echo "SRAM OPEN FAIL: the chains did not flush"; exit 1; }
+    [ -z "$other" ] || { echo "SRAM OPEN FAIL: failed for another reason too"; exit 1; }
+    [ "$high" -eq "$pins" ] || { echo "SRAM OPEN FAIL: $high of $pins enable pins were caught high in shift"; exit 1; }
+    echo "SRAM OPEN PASS: every one of the $pins enable pins was caught high in shift, and nothing else failed"
+    echo "scan SRAM enables, open: $(( $(date +%s) - start )) s"
+    exit 0
+fi
 
 if [ $self_test -eq 1 ]; then
     # one flop of chain 3 bypassed, simulated against the intact lengths
