@@ -191,4 +191,5 @@ include ci.mk
 include views.mk
 include eco/eco.mk
 include eco/b1.mk
+include tests/scan/scan.mk
 include power.mk
