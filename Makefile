@@ -192,4 +192,5 @@ include views.mk
 include eco/eco.mk
 include eco/b1.mk
 include eco/b1_reports.mk
+include tests/scan/scan.mk
 include power.mk
