@@ -4,9 +4,9 @@ CI_OUT ?= build/ci
 CI_NETLIST ?= $(FLOW)/frdemod_stitched.v
 CI_DEF ?= $(FLOW)/5_stitch.def
 
-.PHONY: ci ci-function ci-bench-sim ci-spares ci-equiv ci-early ci-scan ci-xcheck
+.PHONY: ci ci-function ci-bench-sim ci-spares ci-equiv ci-early ci-scan ci-xcheck ci-sram
 
-ci: ci-function ci-bench-sim ci-flow ci-spares ci-equiv ci-early ci-scan ci-xcheck
+ci: ci-function ci-bench-sim ci-flow ci-spares ci-equiv ci-early ci-scan ci-xcheck ci-sram
 	@echo "ci: every step passed"
 
 # lock, design rules, bench, coverage and mutants on the RTL
@@ -42,3 +42,6 @@ ci-scan: ci-flow stitch
 ci-xcheck:
 	tools/reset_xcheck.sh --self-test
 	tools/reset_xcheck.sh
+
+# the SRAM enables stay low while scan_en is high in mid-traffic on B1's RTL, and the frozen RTL fails there
+ci-sram: check-men-rtl check-men-rtl-test

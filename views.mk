@@ -274,8 +274,21 @@ signoff:
 	$(MAKE) -j 3 views
 	$(MAKE) eco-gds
 	$(MAKE) -j 3 views-b
+	$(MAKE) b1-synth
+	$(MAKE) b1-gds
+	$(MAKE) -j 3 views-b1
 	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/summary.txt
 	$(call signoff_stepping,a,frdemod,$(FLOW),)
 	$(call signoff_stepping,b,frdemod_b,$(ECO),CHECK_REFERENCE_DEF=$(ECO_START_DEF),--reference $(ECO_START_DEF))
+	$(call signoff_stepping,b1,frdemod_b1,$(B1),CHECK_REFERENCE_DEF=$(B1_START_DEF),--reference $(B1_START_DEF) --used $(B1)/plan.txt)
+	$(call signoff_check,b1-base,make --no-print-directory b1-base-check)
+	$(call signoff_check,b1-base-test,make --no-print-directory b1-base-check-test)
+	$(call signoff_check,b1-masks,make --no-print-directory b1-masks)
+	$(call signoff_check,b1-enable-pins,make --no-print-directory enable-pins $(B1_ENABLE_PINS))
+	$(call signoff_check,b1-scan-sram,$(call scan_sram_held,b1,$(B1)/final/$(DESIGN_TOP).v))
+	$(call signoff_check,b1-scan-sram-test,$(call scan_sram_held_test,b1,$(B1)/final/$(DESIGN_TOP).v))
+	$(call signoff_check,b-scan-sram-open,$(call scan_sram_open,b,$(ECO)/final/$(DESIGN_TOP).v))
+	$(call signoff_check,b1-rtl-sram,make --no-print-directory check-men-rtl)
+	$(call signoff_check,b1-rtl-sram-test,make --no-print-directory check-men-rtl-test)
 	@echo "signoff summary:"; cat $(SIGNOFF_LOGS)/summary.txt
 	@! grep -q '^FAIL' $(SIGNOFF_LOGS)/summary.txt

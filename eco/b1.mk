@@ -43,7 +43,7 @@ else \
 fi
 endef
 
-b1: eco-gds
+b1: b1-base-check
 	$(call b1_step,connect,$(B1_START_DEF) $(B1_SDC_SHIFT) eco/b1_connect.tcl,\
 	  $(B1_ENV) B1_TAP_REPORT=$(B1)/reports/taps_before.txt $(call pnr,eco/b1_connect.tcl,$(B1)/connect.log))
 	$(call b1_step,prepare,$(B1)/connect.key eco/b1_splice.py,\
@@ -89,3 +89,7 @@ views-b1: b1-gds
 
 port-clocks-b1: b1-gds
 	$(MAKE) port-clocks $(B1_VIEWS)
+
+# the enables of B1 with B1's constraints, beside the same report of B
+B1_ENABLE_PINS = ENABLE_PINS_DEF=$(B1)/final/$(DESIGN_TOP).def ENABLE_PINS_SDC_FUNC=constraints/frdemod_b1_func.sdc \
+  ENABLE_PINS_SDC_SHIFT=constraints/frdemod_b1_shift.sdc ENABLE_PINS_OUT=build/checks/enable_pins_b1
