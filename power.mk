@@ -61,7 +61,7 @@ workload_power_env = POWER_OUT=$(WORKLOAD_POWER)/$(1) POWER_RUN=$(WORKLOAD_RUN) 
   POWER_VCD=$(WORKLOAD_ACTIVITY)/$(1).vcd POWER_SCOPE=$(2) POWER_ACCESSES=$(WORKLOAD_ACTIVITY)/$(1)_accesses.txt \
   POWER_ACCESS_PJ="$(WORKLOAD_ACCESS_PJ)" POWER_PERIOD=6.944
 
-.PHONY: workload-power workload-power-test FORCE
+.PHONY: workload-power workload-power-test workload-power-clock-test FORCE
 
 FORCE:
 
@@ -76,7 +76,7 @@ $(WORKLOAD_ACTIVITY)/%.key: $(WORKLOAD_NETLIST) tb/frdemod_tb.sv tests/power/pow
 	  echo "$$key" > $@; \
 	fi
 
-workload-power: $(foreach window,$(WORKLOAD_WINDOWS),$(WORKLOAD_ACTIVITY)/$(window).key)
+workload-power: workload-power-clock-test $(foreach window,$(WORKLOAD_WINDOWS),$(WORKLOAD_ACTIVITY)/$(window).key)
 	@for file in $(WORKLOAD_NETLIST) $(WORKLOAD_DB) $(WORKLOAD_SPEF) $(WORKLOAD_SDC); do \
 	  [ -s $$file ] || { echo "workload-power: no $$file"; exit 1; }; done
 	@for window in $(WORKLOAD_WINDOWS); do \
@@ -102,3 +102,22 @@ workload-power-test:
 	@grep '^WORKLOAD POWER FAIL' $(WORKLOAD_POWER)/test.log
 	@grep -q '^WORKLOAD POWER FAIL: no pin took its activity' $(WORKLOAD_POWER)/test.log
 	@echo "workload-power-test: the estimate without activity failed as it should"
+
+# an idle flop draws the clock-pin energy of the one Liberty table whose condition holds; OpenSTA,
+# which sign-off runs, adds the pin's default table on top and doubles every idle register, so the
+# estimate stops on such a figure, and a Liberty whose default table also holds must fail
+CLOCK_PIN_TEST = $(WORKLOAD_POWER)/clock_pin
+clock_pin_env = CLOCK_PIN_LIB=$(1) CLOCK_PIN_LEFS="$(TECH_LEF) $(STDCELL_LEF)" CLOCK_PIN_PERIOD=6.944 CLOCK_PIN_SLEW=0.0966
+clock_pin_check = python3 tests/power/clock_pin.py --lib $(STDCELL_LIB_TYP) --period 6.944 --slew 0.0966 --log $(1)
+
+workload-power-clock-test:
+	@mkdir -p $(CLOCK_PIN_TEST)
+	@$(call clock_pin_env,$(STDCELL_LIB_TYP)) $(call pnr,tests/power/clock_pin.tcl,$(CLOCK_PIN_TEST)/kit.log)
+	@$(call clock_pin_check,$(CLOCK_PIN_TEST)/kit.log)
+	@python3 tests/power/clock_pin.py --lib $(STDCELL_LIB_TYP) --bad-lib $(CLOCK_PIN_TEST)/doubled.lib
+	@$(call clock_pin_env,$(CLOCK_PIN_TEST)/doubled.lib) $(call pnr,tests/power/clock_pin.tcl,$(CLOCK_PIN_TEST)/doubled.log)
+	@if $(call clock_pin_check,$(CLOCK_PIN_TEST)/doubled.log) > $(CLOCK_PIN_TEST)/doubled_check.log; then \
+	  echo "workload-power-clock-test: a clock pin with two tables passed"; exit 1; fi
+	@grep -c '^CLOCK PIN CHECK FAIL: .* with the default table' $(CLOCK_PIN_TEST)/doubled_check.log | grep -qx 2 \
+	  || { cat $(CLOCK_PIN_TEST)/doubled_check.log; exit 1; }
+	@echo "workload-power-clock-test: both flops with two tables failed as they should"
