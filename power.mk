@@ -47,8 +47,10 @@ WORKLOAD_DB ?= $(FLOW)/10_final.odb
 WORKLOAD_SPEF ?= build/views/spef/$(DESIGN_TOP)_typ.spef
 WORKLOAD_SDC ?= $(SDC_FUNC)
 WORKLOAD_RUN ?= 25
-# sign-off's power by instance over the whole workload, beside which the whole run is reported
+# sign-off's power by instance, beside which the window that it covers is reported; the [power]
+# tables of the configurations set sign-off to the samples window
 WORKLOAD_SIGNOFF ?= build/signoff/$(DESIGN_TOP)/power/instances.tsv
+WORKLOAD_SIGNOFF_WINDOW ?= samples
 WORKLOAD_WINDOWS := samples run
 WORKLOAD_ACTIVITY = $(WORKLOAD_POWER)/activity
 
@@ -88,10 +90,11 @@ workload-power: workload-power-clock-test $(foreach window,$(WORKLOAD_WINDOWS),$
 	@python3 scripts/register_loads.py --vcd $(WORKLOAD_ACTIVITY)/samples.vcd --scope frdemod_tb.dut \
 	  --out $(WORKLOAD_POWER)/samples > $(WORKLOAD_POWER)/samples_loads.log || { tail -5 $(WORKLOAD_POWER)/samples_loads.log; exit 1; }
 	@python3 scripts/register_loads.py --report $(WORKLOAD_POWER) --windows $(WORKLOAD_WINDOWS) --run $(WORKLOAD_RUN) \
-	  $(if $(wildcard $(WORKLOAD_SIGNOFF)),--signoff $(WORKLOAD_SIGNOFF)) > $(WORKLOAD_POWER)/report.txt \
+	  $(if $(wildcard $(WORKLOAD_SIGNOFF)),--signoff $(WORKLOAD_SIGNOFF) --signoff-window $(WORKLOAD_SIGNOFF_WINDOW)) \
+	  > $(WORKLOAD_POWER)/report.txt \
 	  || { tail -5 $(WORKLOAD_POWER)/report.txt; exit 1; }
 	@cat $(WORKLOAD_POWER)/report.txt
-	@[ -s $(WORKLOAD_SIGNOFF) ] || echo "workload-power: no $(WORKLOAD_SIGNOFF), so the whole run is not set beside sign-off's"
+	@[ -s $(WORKLOAD_SIGNOFF) ] || echo "workload-power: no $(WORKLOAD_SIGNOFF), so no window is set beside sign-off's"
 
 # activity read at the testbench's level, where no pin of the design matches, must stop the estimate
 workload-power-test:

@@ -222,33 +222,42 @@ def report(arguments):
     table(f"register table, run {arguments.run}, {main} window", ("unit", "register", "flops", "gated", "% cycles",
           "% per flop", "mW"), rows)
     if arguments.signoff:
-        compare(arguments, whole)
+        compare(arguments, arguments.signoff_window or whole)
 
 
-def compare(arguments, whole):
-    """The whole run's power beside sign-off's own figure for each instance, summed by unit and group."""
-    ours = read_table(f"{arguments.report}/{whole}/instances.tsv")
-    theirs = {plain(row["instance"]): float(row["total_w"]) for row in read_table(arguments.signoff)}
-    by_unit = defaultdict(lambda: [0.0, 0.0])
-    by_group = defaultdict(lambda: [0.0, 0.0])
+def compare(arguments, window):
+    """A window's power beside sign-off's own figure for each instance, summed by group and unit.
+
+    Internal power is shown apart, because the power tool that sign-off runs adds each clock pin's
+    default Liberty table to the table whose condition holds, where this estimate takes one of them.
+    """
+    ours = read_table(f"{arguments.report}/{window}/instances.tsv")
+    theirs = {plain(row["instance"]): row for row in read_table(arguments.signoff)}
+    by_unit = defaultdict(lambda: [0.0, 0.0, 0.0, 0.0])
+    by_group = defaultdict(lambda: [0.0, 0.0, 0.0, 0.0])
     missing = 0
     for row in ours:
         name = plain(row["instance"])
         if name not in theirs:
             missing += 1
             continue
-        signoff_w = theirs.pop(name)
+        signoff = theirs.pop(name)
+        figures = (float(row["power_w"]), float(signoff["total_w"]), float(row["internal_w"]), float(signoff["internal_w"]))
         for key, sums in ((row["unit"], by_unit), (row["group"], by_group)):
-            sums[key][0] += float(row["power_w"])
-            sums[key][1] += signoff_w
-    left = sum(theirs.values())
-    rows = [(key, f"{1e3 * values[0]:.3f}", f"{1e3 * values[1]:.3f}", f"{1e3 * (values[0] - values[1]):+.3f}")
-            for key, values in sorted(by_group.items(), key=lambda item: -item[1][1])]
-    rows += [(key, f"{1e3 * values[0]:.3f}", f"{1e3 * values[1]:.3f}", f"{1e3 * (values[0] - values[1]):+.3f}")
-             for key, values in sorted(by_unit.items(), key=lambda item: -item[1][1])]
-    table(f"{whole} window against sign-off's power by instance ({missing} of our instances not in sign-off's list, "
+            for index, value in enumerate(figures):
+                sums[key][index] += value
+    left = sum(float(row["total_w"]) for row in theirs.values())
+
+    def line(key, values):
+        ours_w, signoff_w, ours_internal, signoff_internal = (f"{1e3 * value:.3f}" for value in values)
+        return (key, ours_w, signoff_w, f"{1e3 * (values[0] - values[1]):+.3f}", ours_internal, signoff_internal)
+
+    rows = [line(key, values) for key, values in sorted(by_group.items(), key=lambda item: -item[1][1])]
+    rows += [line(key, values) for key, values in sorted(by_unit.items(), key=lambda item: -item[1][1])]
+    table(f"{window} window against sign-off's power by instance ({missing} of our instances not in sign-off's list, "
           f"{1e3 * left:.3f} mW of sign-off's on instances not in ours)",
-          ("group or unit", "mW, this estimate", "mW, sign-off", "difference"), rows)
+          ("group or unit", "mW, this estimate", "mW, sign-off", "difference", "internal, this estimate",
+           "internal, sign-off"), rows)
 
 
 def main():
@@ -259,7 +268,8 @@ def main():
     parser.add_argument("--report")
     parser.add_argument("--windows", nargs="+")
     parser.add_argument("--run", default="")
-    parser.add_argument("--signoff", help="sign-off's power by instance over the whole workload")
+    parser.add_argument("--signoff", help="sign-off's power by instance")
+    parser.add_argument("--signoff-window", help="the window that sign-off's power covers; default: the last")
     arguments = parser.parse_args()
     if arguments.vcd and arguments.out:
         loads(arguments)

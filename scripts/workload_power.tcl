@@ -84,7 +84,7 @@ proc driver_unit {inst depth} {
 
 # instances by unit and group
 set instances [open $out/instances.tsv w]
-puts $instances "instance\tcell\tunit\tgroup\tpower_w"
+puts $instances "instance\tcell\tunit\tgroup\tinternal_w\tswitching_w\tleakage_w\tpower_w"
 set groups {registers clock combinational macros}
 set units [dict create]
 set repaired 0
@@ -125,7 +125,7 @@ foreach inst [$block getInsts] {
   if {$cell eq ""} {
     fail "no cell $name in the timing graph"
   }
-  set inst_w [lindex [sta::instance_power $cell [sta::cmd_scene]] 3]
+  lassign [sta::instance_power $cell [sta::cmd_scene]] internal_w switching_w leakage_w inst_w
   set power($name) $inst_w
   set unit_of($name) $unit
   dict incr units $unit 0
@@ -137,7 +137,7 @@ foreach inst [$block getInsts] {
   incr unit_n($unit,$group)
   set group_w($group) [expr {$group_w($group) + $inst_w}]
   incr group_n($group)
-  puts $instances [join [list $name $master $unit $group $inst_w] \t]
+  puts $instances [join [list $name $master $unit $group $internal_w $switching_w $leakage_w $inst_w] \t]
 }
 close $instances
 puts "instances: $skipped without outputs left out, $repaired repair buffers given to the unit that drives them"
