@@ -149,3 +149,34 @@ PR5     moderate  the new layout left unchecked by the   run once on release 1.2
                   sign-off run leaves out above 10,000
                   cells
 ======  ========  =====================================  ==========================================  ========================================  ================
+
+The plan of release 1.3, which builds B1 as a metal-only revision of B that holds the SRAM
+enables low in scan shift, had the same review. It found five faults, each fixed in that plan.
+Their states rest on run 37, a whole sign-off of B1 that passed every check but the record,
+on run 38, the kit's extra DRC rules on B1's GDS, and on run 42, B1's sign-off with ``--record``
+and its own checks in the working tree.
+
+======  ========  =====================================  ==========================================  ========================================  ================
+id      severity  failing case                           fix                                         covered by                                state
+======  ========  =====================================  ==========================================  ========================================  ================
+MR1     serious   a cluster that taps ``scan_en`` on an  one ``scan_en`` load a cluster, on its      sign-off check ``electrical`` on B1, and  passes, run 37
+                  inverter and a NOR2 takes the nearest  first inverter, which drives every gate     the ECO's tap report (``make b1``,
+                  net to 9 or 10 loads, over the         there; the tap is the nearest net of true   ``taps_before.txt``, ``taps_after.txt``)
+                  library's fan-out of 8, and no buffer  polarity with a load free, wires below
+                  may be added                           Via3 and at most 0.6 ns of transition
+MR2     serious   B1 compared only with a rebuilt B      digests of release 1.2's B (DEF, GDS by     ``make b1-base-check`` ahead of the B1    passes, run 42
+                  cannot show that it fits the           layer) in ``eco/``; the B1 build stops on   build, and ``b1-base-check-test`` (a
+                  released B's base masks                any difference                              changed DEF and a GDS with a square on
+                                                                                                     Metal4 fail)
+MR3     moderate  each capture cycle still accesses      shift power and supply current are          the SRAM part of the scan shift check on  passes, run 42
+                  the macros, so memory contents are     claimed, memory contents are not kept       B1 (every enable low in every shift
+                  not kept through scan test             (specification, Clocks, resets and          cycle, each following its enable in 16
+                                                         modes)                                      captures) and its negative run on B
+MR4     moderate  the extra DRC rules judge layers that  none before the change, since the rules     the kit's extra rules on B1's GDS         see run 38
+                  B1 freezes, so a marker there has no   ran clean on release 1.2's B (run 33);
+                  metal fix                              they run again on B1
+MR5     moderate  the locked bench holds ``scan_en``     the project's RTL check raises ``scan_en``  ``make check-men-rtl`` and                passes, run 42
+                  low, so the mutant ``men = enable``    in mid-traffic on the patched RTL and       ``check-men-rtl-test`` (every pin caught
+                  survives and no bench run sees the     asserts every enable low; the mutants of    high on the frozen RTL), in CI and in
+                  ``~scan_en`` term                      the term are listed in ``signoff/pending``  ``make signoff``
+======  ========  =====================================  ==========================================  ========================================  ================

@@ -10,20 +10,23 @@ physical plan in the specification.
 Steppings
 ---------
 
-Two steppings share the RTL, the outline, the pins and the clock tree. A is the layout that the
-flow builds from the RTL. B is a timing ECO on A's routed database for a hold uncertainty of 60 ps
-and a maximum transition of 0.8 ns. In release 1.2 it resizes four cells, adds one and moves
-two, and keeps every spare cell where A put it. Release 1.2 delivers both, and B is the stepping
-for tape-out. The figures below come from run 32, a ``make signoff`` of both steppings from a
-clean checkout, which run 36 repeated on the release commit, and the run records in ``runs/``
-name every other source.
+Three steppings share the outline, the pins and the clock tree. A is the layout that the flow
+builds from the RTL. B is a timing ECO on A's routed database for a hold uncertainty of 60 ps and
+a maximum transition of 0.8 ns. It resizes four cells, adds one and moves two, and keeps every
+spare cell where A put it. B1 is a metal-only revision of B under B's limits. It holds the 12 SRAM
+enables low while ``scan_en`` is high, with 24 spare cells of the eight clusters at the macros'
+pin edges, and changes only Metal1, Via1, Metal2, Via2 and Metal3 (masks compared layer by layer
+with ``make b1-masks``). Release 1.3 delivers all three, and B1 is the stepping for tape-out. A
+and B are release 1.2's, rebuilt byte for byte. The figures below come from runs 32 (A and B) and 42 (B1),
+and the run records in ``runs/`` name every other source.
 
 Views
 -----
 
 ``make views`` builds A's views from its routed database and reads each one back, and ``make
-views-b`` does the same for B under ``build/views_b/``. ``make signoff`` builds both as part of
-the whole run. Each view also has a target of its own.
+views-b`` and ``make views-b1`` do the same for B and B1 under ``build/views_b/`` and
+``build/views_b1/``. ``make signoff`` builds all three as part of the whole run. Each view also
+has a target of its own.
 
 ===========  ==================  =========================================  ===============================
 view         target              file under ``build/views/``                content
@@ -253,9 +256,15 @@ Every flip-flop is a scan flip-flop. There are nine chains, each starting at ``s
 ending at ``scan_out[k]``. Chains 0 to 6 run on ``clk_core`` with 616 flops each, chain 7 on
 ``clk_core`` with 617, and chain 8 on ``clk_ring`` with 160, in both steppings. A chain holds flops
 of one clock only, so it needs no lock-up latch. The block's scan-shift simulation flushes every
-chain on each stepping's routed netlist. No test patterns are generated. Every SRAM enable comes
-from a scan flip-flop without gating, so shifting can read and write the SRAMs, and the
-calibration sets and the unwrap state must be written again after a scan test.
+chain on each stepping's routed netlist. No test patterns are generated. In A and B every SRAM
+enable comes from a scan flip-flop without gating, so shifting can read and write the SRAMs. In
+B1 every enable stays low in every shift cycle (checked with random data on every chain), but
+each capture cycle passes the scan-loaded enable to the macro, so a macro can still be written
+once a pattern. In every stepping the calibration sets, the unwrap state and the sums must be
+written again after a scan test. In B1 the path from ``scan_en`` to the enables is timed apart
+from the sign-off modes, which hold ``scan_en`` constant: with ``scan_en`` on the tester's 30%
+budget its worst hold slack at an enable is +0.113 ns at the fast corner and its setup slack at
+least +20.5 ns (run 39, ``make enable-pins``).
 
 Agreements with the neighbours
 ------------------------------
@@ -282,5 +291,5 @@ Open items
 * The drop inside the macros and the current density of the block's grid are not checked.
 * The block holds no fill, and the kit's density rules fail on it alone (run 13). B's hold
   margin with the top's fill rests on release 1.0's trial on A.
-* Scan shift can change the SRAM contents, as the Scan section says.
+* Scan test can change the SRAM contents in every stepping, as the Scan section says.
 * The block's timing models, like its sign-off, rest on parasitics without fill.

@@ -356,6 +356,12 @@ Every flip-flop is a scan flip-flop. Scan has eight ``clk_core`` chains and one
 ``clk_ring`` chain, stitched by location after the first global placement, and no chain ends on a
 synchronizer's first stage.
 
+Memory contents are not kept through scan test. In A and B every macro enable comes from a scan
+flip-flop, so each shift cycle can read or write a macro at a random address. In B1 every enable
+is held low while ``scan_en`` is high, but the capture cycle between two loads still passes the
+scan-loaded enable, address and write enable to the macros, so a macro can be written once a
+pattern. The calibration sets, the unwrap state and the sums must be written again after scan test.
+
 Memories
 --------
 
@@ -754,6 +760,35 @@ lanes (one lane)                       (10,240)               (10,240)
 The B stepping is an ECO on the routed A database. RTL, clock tree, outline, pins and macros stay
 frozen, and the ECO netlist stays equivalent to the frozen RTL. It may resize cells, add buffers
 up to 4% of the instances and move up to 3% of the cells, and setup must stay non-negative.
+
+B1 stepping
+-----------
+
+B1 is a metal-only revision of B and the stepping for tape-out. It meets B's limits in both modes at
+every corner, and it holds each of the 12 macro enables (``A_MEN`` and ``B_MEN`` of the four
+two-port macros, ``A_MEN`` of the four one-port macros) low while ``scan_en`` is high. Its RTL is
+the frozen RTL with ``men = enable & ~scan_en`` in each SRAM wrapper, kept as a patch in ``eco/``,
+so that A and B still build from the frozen RTL. With ``scan_en`` low B1 is equivalent to B.
+
+The change uses only spare cells of B's cluster at each macro's pin edge. The cluster's first
+``sg13g2_inv_2`` takes ``scan_en`` and drives every gate of the cluster. ``A_MEN`` is driven by
+the cluster's ``sg13g2_and2_1`` and ``B_MEN`` by a ``sg13g2_nand2_1`` followed by the second
+inverter. Each cluster takes exactly one load from the ``scan_en`` tree, on a net of true polarity
+that has a load free under the library's fan-out of 8, routes below Via3 and has a transition of
+at most 0.6 ns at the slow corner before the change. Each enable net is cut at its macro pin, back
+to the first Via2 of the wire that reaches the pin, or to the Metal3 above it where that via lies
+within 2 um of the pin.
+
+Frozen against B's routed database are every cell with its master, place and orientation, the
+clock tree, ports, pins, pin order and outline, and every wire and via on Via3 and above. Only
+Metal1, Via1, Metal2, Via2 and Metal3 may change. No cell is added, removed, moved or resized. The
+B1 build starts only from a B whose DEF and GDS layers equal the committed digests of release
+1.2's B.
+
+In ``func`` the enable path gains one gate (two for ``B_MEN``). In ``shift`` the enables are
+constant under the mode's ``scan_en`` constant, so the path from ``scan_en`` to each enable is
+timed separately, with ``scan_en`` free on the tester's budget of the other core inputs, against
+the enables' hold need of 0.26 to 0.41 ns.
 
 Timing
 ------

@@ -46,4 +46,12 @@ run   commit                    stage reached          WNS      TNS       hold  
 34    077c6d5 (1.1 B, 1.2 A B)  power, sample window   -        -         -       -         -      641,142  ``19_release_1_2.rst``
 35    077c6d5 (B, shift)        shift power estimate   -        -         -       -         -      641,156  ``19_release_1_2.rst``
 36    1c74f64 (release 1.2)     release run, PASS      +0.655   0         +0.042  0         0      641,156  ``19_release_1_2.rst``
+37    e7d6bc2 (B1, tree)        sign-off of B1, PASS   +0.655   0         +0.042  0         0      641,156  ``20_b1_stepping.rst``
+                                but record
+38    e7d6bc2 (B1 of run 37)    DRC, extra rules       -        -         -       -         -      641,156  ``20_b1_stepping.rst``
+39    b1cc8f7 (B and B1)        enable pins, shift     -        -         -       -         -      641,156  ``20_b1_stepping.rst``
+                                power
+40    1c74f64, f4a94e6          power, window, A B     -        -         -       -         -      641,156  ``20_b1_stepping.rst``
+41    9cb64e9 (A, B, B1)        make signoff, stopped  -        -         -       -         -      -        ``20_b1_stepping.rst``
+42    176c0da (B1; A, B power)  record, B1 PASS        +0.655   0         +0.042  0         0      641,156  ``20_b1_stepping.rst``
 ====  ========================  =====================  =======  ========  ======  ========  =====  =======  ==========================

@@ -9,7 +9,7 @@ frdemod,exceptions,16
 frdemod,hold_slack_ns,0.06202
 frdemod,max_delays_ns,96.944
 frdemod,period_ns,6.944
-frdemod,power_mw,24.2158
+frdemod,power_mw,71.0004
 frdemod,setup_slack_ns,0.654708
 frdemod,synth_cells,30940
 frdemod,timed_endpoints,27639
@@ -26,8 +26,23 @@ frdemod_b,exceptions,16
 frdemod_b,hold_slack_ns,0.042076
 frdemod_b,max_delays_ns,96.944
 frdemod_b,period_ns,6.944
-frdemod_b,power_mw,24.2157
+frdemod_b,power_mw,70.9989
 frdemod_b,setup_slack_ns,0.654709
 frdemod_b,synth_cells,30940
 frdemod_b,timed_endpoints,27639
 frdemod_b,wire_length_um,1.85969e+06
+frdemod_b1,bench_frame_interval_cycles,72
+frdemod_b1,bench_frame_latency_cycles,9428
+frdemod_b1,cell_area_um2,641156
+frdemod_b1,core_area_um2,2.33928e+06
+frdemod_b1,die_area_um2,2.41061e+06
+frdemod_b1,excepted_endpoints,324
+frdemod_b1,exceptions,16
+frdemod_b1,hold_slack_ns,0.042157
+frdemod_b1,max_delays_ns,96.944
+frdemod_b1,period_ns,6.944
+frdemod_b1,power_mw,71.005
+frdemod_b1,setup_slack_ns,0.654709
+frdemod_b1,synth_cells,30904
+frdemod_b1,timed_endpoints,27179
+frdemod_b1,wire_length_um,1.86085e+06
