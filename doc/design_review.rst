@@ -172,7 +172,7 @@ MR3     moderate  each capture cycle still accesses      shift power and supply 
                   the macros, so memory contents are     claimed, memory contents are not kept       B1 (every enable low in every shift
                   not kept through scan test             (specification, Clocks, resets and          cycle, each following its enable in 16
                                                          modes)                                      captures) and its negative run on B
-MR4     moderate  the extra DRC rules judge layers that  none before the change, since the rules     the kit's extra rules on B1's GDS         see run 38
+MR4     moderate  the extra DRC rules judge layers that  none before the change, since the rules     the kit's extra rules on B1's GDS         clean, run 38
                   B1 freezes, so a marker there has no   ran clean on release 1.2's B (run 33);
                   metal fix                              they run again on B1
 MR5     moderate  the locked bench holds ``scan_en``     the project's RTL check raises ``scan_en``  ``make check-men-rtl`` and                passes, run 42

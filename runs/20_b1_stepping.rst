@@ -69,7 +69,7 @@ worst ``func`` hold at an enable, fast     +0.153 (``frame_buffer``)     +0.198
 ``shift`` power, 25 MHz, Liberty           17.51 mW (est.)               14.11 mW (est.)
 SRAM port accesses a shift cycle           3.54                          0.00
 supply current in ``shift``                14.6 mA (est.)                11.8 mA (est.)
-extra DRC rules                            clean (run 33)                see below (run 38)
+extra DRC rules                            clean (run 33)                clean (run 38)
 =========================================  ============================  ============================
 
 The slacks come from ``make enable-pins`` (``scripts/enable_pins.tcl``) on both layouts with the
@@ -105,7 +105,12 @@ Run 38
 ------
 
 The kit's extra DRC rules on B1's GDS ran from a local copy of the configuration with
-``extra_rules`` set (``signoff run ... --only drc``), as run 33 did for B.
+``extra_rules`` set (``signoff run ... --only drc``), as run 33 did for B. They found nothing, in
+10,538 s while other runs shared the machine::
+
+    PASS  drc          3 of 3 items passed, 10538 s
+
+The macros are black boxes there, as in every DRC run, and density was not checked.
 
 Run 40, sign-off's power over the streaming window
 --------------------------------------------------

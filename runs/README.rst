@@ -54,4 +54,5 @@ run   commit                    stage reached          WNS      TNS       hold  
 40    1c74f64, f4a94e6          power, window, A B     -        -         -       -         -      641,156  ``20_b1_stepping.rst``
 41    9cb64e9 (A, B, B1)        make signoff, stopped  -        -         -       -         -      -        ``20_b1_stepping.rst``
 42    176c0da (B1; A, B power)  record, B1 PASS        +0.655   0         +0.042  0         0      641,156  ``20_b1_stepping.rst``
+43    281bdc1 (release 1.3)     release run, PASS      +0.655   0         +0.042  0         0      641,156  ``21_release_1_3.rst``
 ====  ========================  =====================  =======  ========  ======  ========  =====  =======  ==========================
