@@ -9,6 +9,11 @@ SDC_SHIFT ?= constraints/frdemod_shift.sdc
 export FLOW_RESULTS := $(FLOW)
 export NETLIST SDC_FUNC
 
+# a derived level reads flow/level_NAME.tcl over the block's settings
+FLOW_LEVEL ?=
+LEVEL_SETTINGS := $(if $(FLOW_LEVEL),flow/level_$(FLOW_LEVEL).tcl)
+export FLOW_LEVEL
+
 LAYOUT_THREADS ?= 8
 LAYOUT_TARGETS := floorplan scan grid place-global spares stitch place cts route-global route final-db gds final \
   timing clock-tree clock-tree-test picture check-floorplan check-floorplan-test check-supply-test check-constraints-test ci-flow
@@ -17,7 +22,7 @@ $(LAYOUT_TARGETS): THREADS = $(LAYOUT_THREADS)
 .PHONY: floorplan scan grid place-global spares stitch place cts route-global route final-db gds final timing clock-tree clock-tree-test picture check-floorplan check-floorplan-test check-supply-test check-constraints-test ci-flow
 
 # settings sections that a stage reads, besides libraries and routing
-section = awk -v name='$(1)' '/^\# (libraries|floorplan|routing|power grid|scan|placement|spares|clock tree|global route|detailed route)$$/ { on = ($$0 == "\# " name) } on' flow/settings.tcl
+section = awk -v name='$(1)' 'FNR == 1 { on = 0 } /^\# (libraries|floorplan|routing|power grid|scan|placement|spares|clock tree|global route|detailed route)$$/ { on = ($$0 == "\# " name) } on' flow/settings.tcl $(LEVEL_SETTINGS)
 
 # a stage reruns only when the hash of its inputs differs from the one it last ran with
 # usage: $(call stage,name,input files,settings section,script)
@@ -192,5 +197,6 @@ include views.mk
 include eco/eco.mk
 include eco/b1.mk
 include eco/b1_reports.mk
+include c.mk
 include tests/scan/scan.mk
 include power.mk

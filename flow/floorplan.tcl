@@ -38,9 +38,15 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_w [$core_site getWidth]
 set row_h [$core_site getHeight]
-set core_um2 [expr {($sizing_area + $macro_area) / $core_utilization}]
-set core_w [expr {round(sqrt($core_um2 * $core_aspect) * $dbu / $site_w) * $site_w}]
-set core_h [expr {round(sqrt($core_um2 / $core_aspect) * $dbu / $row_h) * $row_h}]
+if {$core_sites ne ""} {
+  set core_w [expr {$core_sites * $site_w}]
+  set core_h [expr {$core_rows * $row_h}]
+  puts "core of $core_sites sites by $core_rows rows"
+} else {
+  set core_um2 [expr {($sizing_area + $macro_area) / $core_utilization}]
+  set core_w [expr {round(sqrt($core_um2 * $core_aspect) * $dbu / $site_w) * $site_w}]
+  set core_h [expr {round(sqrt($core_um2 / $core_aspect) * $dbu / $row_h) * $row_h}]
+}
 set core_x [expr {round($core_margin * $dbu / $site_w) * $site_w}]
 set core_y [expr {round($core_margin * $dbu / $row_h) * $row_h}]
 set die_w [expr {$core_w + 2 * $core_x}]
@@ -212,6 +218,6 @@ foreach {side patterns} $pin_sides {
   puts "$side pins ([llength $names]) in $region($side)"
   set_io_pin_constraint -pin_names $names -region $region($side)
 }
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -min_distance $pin_spacing
+place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v -min_distance $pin_spacing
 
 save_stage 1_floorplan

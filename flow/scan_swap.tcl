@@ -62,8 +62,9 @@ if {[llength $plain_left] > 0} {
   fail "[llength $plain_left] flops have no scan twin"
 }
 
-# clock gates take their test enable from scan_en too, through the buffers of synthesis
+# clock gates take their test enable from scan_en too, through the buffers and inverter pairs of synthesis
 proc buffered_source {net} {
+  set inversions 0
   while {$net ne "NULL"} {
     set driver NULL
     foreach iterm [$net getITerms] {
@@ -71,19 +72,25 @@ proc buffered_source {net} {
         set driver $iterm
       }
     }
-    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-      return $net
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      incr inversions
+    } elseif {![string match sg13g2_buf_* $master]} {
+      break
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }
-  return $net
+  return [list $net $inversions]
 }
 
 set loose_gates 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-    set net [buffered_source [[$inst findITerm SCE] getNet]]
-    if {$net eq "NULL" || [$net getName] ne [$enable_net getName]} {
+    lassign [buffered_source [[$inst findITerm SCE] getNet]] net inversions
+    if {$net eq "NULL" || [$net getName] ne [$enable_net getName] || $inversions % 2} {
       puts "clock gate without scan_en: [clean_name [$inst getName]]"
       incr loose_gates
     }

@@ -20,14 +20,19 @@ set core_cell_area frozen
 set core_cell_area_frozen 525667
 set core_utilization 0.52
 set core_aspect 2.0
+# a core given in whole sites and rows replaces the sizing above
+set core_sites {}
+set core_rows {}
+set die_aspect_range {1.8 2.2}
+set die_area_max {}
 set core_margin 10.08
 set macro_halo 10.0
 set west_offset 40.0
 set sum_channel 200.0
 set carrier_gap 90.0
 set strobe_gap 270.0
-set pin_layer_h Metal3
-set pin_layer_v Metal2
+set pin_layers_h {Metal3}
+set pin_layers_v {Metal2}
 set pin_spacing 2.0
 
 # each wrapper, the edge that its pins face, and the orientation that gives it
@@ -65,6 +70,7 @@ set core_strap_width 2.0
 set core_strap_pitch 113.4
 set top_strap_width 4.0
 set top_strap_pitch 100.0
+set top_strap_offset 25.0
 set upright_strap_width 4.0
 set upright_strap_pitch 12.0
 set macro_grid_halo 2.0

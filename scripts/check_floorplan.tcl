@@ -36,10 +36,19 @@ set die [$block getDieArea]
 
 # die shape
 set ratio [expr {double([$die dx]) / [$die dy]}]
-if {abs($ratio - $core_aspect) > 0.2} {
-  failed die "aspect [format %.2f $ratio] is not near $core_aspect"
+set die_um2 [expr {double([$die dx]) * [$die dy] / ($dbu * $dbu)}]
+lassign $die_aspect_range aspect_low aspect_high
+if {$ratio < $aspect_low || $ratio > $aspect_high} {
+  failed die [format "aspect %.3f:1 is outside %.1f:1 to %.1f:1" $ratio $aspect_low $aspect_high]
 } else {
-  pass die "[um [$die dx]] x [um [$die dy]] um, core [um [$core dx]] x [um [$core dy]] um"
+  pass die "[um [$die dx]] x [um [$die dy]] um, core [um [$core dx]] x [um [$core dy]] um, aspect [format %.3f $ratio]:1"
+}
+if {$die_area_max ne ""} {
+  if {$die_um2 > $die_area_max} {
+    failed die [format "area %.0f um2 is over %.0f um2" $die_um2 $die_area_max]
+  } else {
+    pass die [format "area %.0f um2, at most %.0f um2" $die_um2 $die_area_max]
+  }
 }
 
 # macros: present, on grid, in the core, apart, facing their logic
@@ -231,9 +240,9 @@ foreach bterm [$block getBTerms] {
     foreach box [$bpin getBoxes] {
       set side [side_of $box]
       set layer [[$box getTechLayer] getName]
-      set layer_wanted [expr {$wanted in {north south} ? $pin_layer_v : $pin_layer_h}]
-      if {$side ne $wanted || $layer ne $layer_wanted} {
-        failed pin "$name on $side $layer, not $wanted $layer_wanted"
+      set layers_wanted [expr {$wanted in {north south} ? $pin_layers_v : $pin_layers_h}]
+      if {$side ne $wanted || $layer ni $layers_wanted} {
+        failed pin "$name on $side $layer, not $wanted [join $layers_wanted { or }]"
         incr misplaced
       }
     }
