@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Scan chains of a flat netlist, traced from each scan_out back to its scan_in through SCD."""
 import argparse
+import os
 import re
 import sys
 
@@ -11,8 +12,6 @@ CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\w+$")
 RESET_FLOP = re.compile(r"sg13g2_s?dfrbpq?_\w+$")
 TIE = re.compile(r"sg13g2_tie(hi|lo)$")
 SRAM = re.compile(r"RM_IHPSG13_\w+$")
-AND = re.compile(r"sg13g2_and2_\w+$")
-NAND = re.compile(r"sg13g2_nand2_\w+$")
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO"}
 
 NAME = r"(?:\\\S+ |[A-Za-z_][\w$]*(?:\[\d+\])?|\d+'b[01])"
@@ -20,14 +19,108 @@ INSTANCE = re.compile(r"^ *(\w+) +(\\\S+ |[A-Za-z_][\w$]*) *\((.*?)\);", re.S | 
 PIN = re.compile(r"\.(\w+)\(\s*(" + NAME + r")?\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(" + NAME + r")\s*=\s*(" + NAME + r")\s*;", re.M)
 
+# the kit's cell functions, for the gates in front of the SRAM enables
+KIT_LIBERTY = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
+                           "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
+LIBERTY_ITEM = re.compile(r"\b(cell|pin)\s*\(\s*\"?(\w+)\"?\s*\)|\b(function|three_state)\s*:\s*\"([^\"]*)\"")
+# truth tables over scan_en (S) and the enable (E) as bit masks: E & ~S is 0b0010, ~E & ~S 0b0001
+ONES, S, E = 0b1111, 0b1100, 0b1010
+HELD = {E & ~S & ONES: False, ~E & ~S & ONES: True}
+DEPTH = 3
+
 
 def clean(name):
     return name.strip().lstrip("\\")
 
 
+def expression(text):
+    """a Liberty function as a tree of ("!", a), ("&", a, b), ("|", a, b), ("^", a, b), pin names and 0 or 1"""
+    tokens = re.findall(r"\w+|\S", text)[::-1]
+
+    def either():
+        tree = both()
+        while tokens and tokens[-1] in "+|":
+            tokens.pop()
+            tree = ("|", tree, both())
+        return tree
+
+    def both():
+        tree = differ()
+        while tokens and tokens[-1] not in "+|)":
+            if tokens[-1] in "*&":
+                tokens.pop()
+            tree = ("&", tree, differ())
+        return tree
+
+    def differ():
+        tree = factor()
+        while tokens and tokens[-1] == "^":
+            tokens.pop()
+            tree = ("^", tree, factor())
+        return tree
+
+    def factor():
+        token = tokens.pop()
+        if token == "!":
+            tree = ("!", factor())
+        elif token == "(":
+            tree = either()
+            if tokens.pop() != ")":
+                raise ValueError(f"unbalanced function {text}")
+        else:
+            tree = token
+        while tokens and tokens[-1] == "'":
+            tokens.pop()
+            tree = ("!", tree)
+        return tree
+
+    tree = either()
+    if tokens:
+        raise ValueError(f"unread {''.join(reversed(tokens))} in function {text}")
+    return tree
+
+
+def variables(tree):
+    if isinstance(tree, str):
+        return set() if tree in ("0", "1") else {tree}
+    return set().union(*map(variables, tree[1:]))
+
+
+def evaluate(tree, values):
+    """a tree's truth table from those of its pins"""
+    if isinstance(tree, str):
+        return {"0": 0, "1": ONES}.get(tree, values.get(tree))
+    if tree[0] == "!":
+        return ONES ^ evaluate(tree[1], values)
+    left, right = evaluate(tree[1], values), evaluate(tree[2], values)
+    return {"&": left & right, "|": left | right, "^": left ^ right}[tree[0]]
+
+
+def read_liberty(path):
+    """the combinational function of each cell's outputs, from the pin groups of a Liberty file"""
+    with open(path) as file:
+        text = file.read()
+    functions, pins, tristate, cell, pin = {}, {}, set(), None, None
+    for group, name, attribute, value in LIBERTY_ITEM.findall(text):
+        if group == "cell":
+            cell, pin = name, None
+            functions[cell], pins[cell] = {}, set()
+        elif group == "pin" and cell:
+            pin = name
+            pins[cell].add(pin)
+        elif attribute == "three_state" and cell:
+            tristate.add(cell)
+        elif attribute == "function" and pin:
+            functions[cell][pin] = expression(value)
+    # flops and latches read internal states (IQ, int_GATE) and tristate buffers float: neither is combinational
+    return {cell: {pin: tree for pin, tree in outputs.items() if variables(tree) <= pins[cell]}
+            for cell, outputs in functions.items() if cell not in tristate}
+
+
 class Netlist:
-    def __init__(self, text):
+    def __init__(self, text, liberty=KIT_LIBERTY):
         self.text = text
+        self.liberty, self.functions = liberty, None
         body_start = text.index(");") + 2
         self.cells, self.pins, self.raw_scd, self.span = {}, {}, {}, {}
         for match in INSTANCE.finditer(text, body_start):
@@ -106,29 +199,79 @@ class Netlist:
             return f"gate {gate}: test enable {'inverted ' if inverted else ''}from {origin}, not scan_en"
         return None
 
-    def scan_off(self, name, pin):
-        """whether a pin is driven by scan_en inverted"""
-        net, source, inverted = self.trace(self.pins[name].get(pin, "unconnected"))
-        return source is None and net == "scan_en" and inverted
+    def function(self, net):
+        """the cell driving a net, the Liberty function of its output and the pins that it reads, if combinational"""
+        if self.functions is None:
+            self.functions = read_liberty(self.liberty)
+        name, pin = self.driver.get(net, (None, None))
+        tree = self.functions.get(self.cells.get(name), {}).get(pin)
+        return (name, tree, sorted(variables(tree))) if tree is not None else (None, None, [])
+
+    def cone(self, net, enable, depth):
+        """a net's truth table over scan_en and the root net of the enable, through at most depth cells,
+        or None if any other net reaches it"""
+        root, source, inverted = self.trace(net)
+        name, tree, pins = self.function(root)
+        if source is None and root == "scan_en":
+            table = S
+        elif root == enable:
+            table = E
+        elif root in ("1'b0", "1'b1"):
+            table = ONES if root == "1'b1" else 0
+        elif name and (depth > 0 or not pins):
+            values = {pin: self.cone(self.input_of(name, pin), enable, depth - 1) for pin in pins}
+            if None in values.values():
+                return None
+            table = evaluate(tree, values)
+        else:
+            return None
+        return table ^ ONES if inverted else table
+
+    def cone_nets(self, net, depth):
+        """the nets read by the cells within depth of a net, and those behind them through buffers and inverters,
+        nearest first"""
+        found, level = [], [net]
+        for _ in range(depth):
+            inputs = []
+            for net in level:
+                name, _, pins = self.function(self.trace(net)[0])
+                inputs += [self.input_of(name, pin) for pin in pins]
+            for net in inputs:
+                while net not in found:
+                    found.append(net)
+                    name, _ = self.driver.get(net, (None, None))
+                    if name is None or not (BUFFER.match(self.cells[name]) or INVERTER.match(self.cells[name])):
+                        break
+                    net = self.input_of(name, "A")
+            level = inputs
+        return found
+
+    def held_by_scan_en(self, net):
+        """the enable and the gate if a net computes enable & ~scan_en in the smallest cone of up to DEPTH cells,
+        the enable as the net nearest the gate that carries it, else as ~net of one that carries it inverted"""
+        _, gate, _ = self.trace(net)
+        inverted_only = None
+        for depth in range(1, DEPTH + 1 if gate else 1):
+            nets = self.cone_nets(net, depth)
+            for enable in dict.fromkeys(self.trace(each)[0] for each in nets):
+                constant = enable in ("scan_en", "1'b0", "1'b1") or self.function(enable)[1] in ("0", "1")
+                inverted = None if constant else HELD.get(self.cone(net, enable, depth))
+                if inverted is None:
+                    continue
+                carriers = [each for each in nets if self.trace(each)[0] == enable]
+                same = [each for each in carriers if self.trace(each)[2] == inverted]
+                if same:
+                    return same[0], gate
+                # a deeper cone may read a net that carries the enable itself
+                inverted_only = inverted_only or "~" + carriers[0]
+        return (inverted_only, gate) if inverted_only else (net, None)
 
     def sram_enables(self):
         """every SRAM enable pin with its clock pin, the enable in front of it and the gate that holds it low in shift"""
         found = []
         for name in sorted(name for name, cell in self.cells.items() if SRAM.match(cell)):
             for pin in sorted(pin for pin in self.pins[name] if pin in ("A_MEN", "B_MEN")):
-                net = self.input_of(name, pin)
-                enable, gate = net, None
-                driver = self.driver.get(net)
-                # an AND2, or a NAND2 followed by an inverter
-                if driver and INVERTER.match(self.cells[driver[0]]):
-                    driver = self.driver.get(self.input_of(driver[0], "A"))
-                    driver = driver if driver and NAND.match(self.cells[driver[0]]) else None
-                elif driver and not AND.match(self.cells[driver[0]]):
-                    driver = None
-                for enable_pin, off_pin in (("A", "B"), ("B", "A")) if driver else ():
-                    if self.scan_off(driver[0], off_pin) and not self.scan_off(driver[0], enable_pin):
-                        enable, gate = self.input_of(driver[0], enable_pin), driver[0]
-                        break
+                enable, gate = self.held_by_scan_en(self.input_of(name, pin))
                 found.append((name, pin, pin[0] + "_CLK", enable, gate))
         return found
 
@@ -220,12 +363,12 @@ def rewire(netlist, index, output):
     print(f"chain {index}: {skipped} bypassed, {later} now shifts from {clean(bypass)}")
 
 
-def tie(netlist, pins, output, value="1'b0"):
-    """a copy with the given pins of the given instances tied to a constant"""
+def tie(netlist, pins, output, value="1'b0", before=""):
+    """a copy with the given pins of the given instances tied to a constant or a net, and lines put before them"""
     text, last, pieces = netlist.text, 0, []
     for name in sorted(pins, key=lambda name: netlist.span[name][0]):
         start, end = netlist.span[name]
-        block = text[start:end]
+        block = before + text[start:end]
         for pin in pins[name]:
             block, count = re.subn(r"\." + pin + r"\(\s*" + NAME + r"?\s*\)", f".{pin}({value})", block)
             if count != 1:
@@ -290,6 +433,11 @@ def reference(name):
     return name if re.fullmatch(r"[A-Za-z_]\w*(\[\d+\])?", name) else f"\\{name} "
 
 
+def probe(enable):
+    """the bench's view of an enable, a net or ~net"""
+    return ("~" if enable[0] == "~" else "") + "scan_shift_tb.dut." + reference(enable.lstrip("~"))
+
+
 def write_sram_bench(found, path):
     """the shift bench's watcher of each SRAM enable pin, with the enable that the pin must follow at a capture"""
     gated = sum(gate is not None for *_, gate in found)
@@ -300,7 +448,7 @@ def write_sram_bench(found, path):
         lines += [f"  sram_enable_watch #(\"{name} {pin}\") watch_{index} (",
                   f"    .clock(scan_shift_tb.dut.\\{name} .{clock}),",
                   f"    .pin(scan_shift_tb.dut.\\{name} .{pin}),",
-                  f"    .enable(scan_shift_tb.dut.{reference(enable)}));", ""]
+                  f"    .enable({probe(enable)}));", ""]
     lines += ["endmodule", "", "bind scan_shift_tb sram_enables sram_enables ();"]
     with open(path, "w") as file:
         file.write("\n".join(lines) + "\n")
@@ -312,9 +460,9 @@ def report_sram_enables(netlist, bench, tie_low, ungate, output):
     if not found:
         sys.exit("SRAM ENABLES FAIL: no SRAM enable pin in the netlist")
     for name, pin, _, enable, gate in found:
-        _, source, _ = netlist.trace(enable)
+        _, source, _ = netlist.trace(enable.lstrip("~"))
         print(f"sram enable {name} {pin}: enable {enable} from {source or 'no cell'}, "
-              f"{'held low in shift by ' + gate if gate else 'not gated by scan_en'}")
+              f"{f'held low in shift by {netlist.cells[gate]} {gate}' if gate else 'not gated by scan_en'}")
     gated = [item for item in found if item[4]]
     print(f"sram enable pins: {len(found)}, held by scan_en: {len(gated)}")
     if bench:
@@ -327,7 +475,13 @@ def report_sram_enables(netlist, bench, tie_low, ungate, output):
         if not gated:
             sys.exit("SRAM ENABLES FAIL: no pin is held by scan_en, so none can be ungated")
         name, pin, _, enable, gate = gated[-1]
-        tie(netlist, {name: [pin]}, output, reference(enable))
+        value, before = reference(enable), ""
+        if enable[0] == "~":
+            # no net carries the enable itself: an inverter of the net that carries it inverted
+            value = "ungated_" + re.sub(r"\W", "_", f"{name}_{pin}")
+            before = (f"  wire {value};\n  sg13g2_inv_1 {value}_inverter (\n    .A({reference(enable[1:])}),\n"
+                      f"    .Y({value})\n  );\n")
+        tie(netlist, {name: [pin]}, output, value, before)
         print(f"sram enable {name} {pin}: taken from {enable} before {gate} in {output}")
 
 
@@ -369,11 +523,12 @@ def main():
     parser.add_argument("--sram-enables", action="store_true", help="list the SRAM enable pins and their gates")
     parser.add_argument("--tie-low", action="store_true", help="with --sram-enables, tie the first pin low")
     parser.add_argument("--ungate", action="store_true", help="with --sram-enables, wire the last gated pin to its enable")
+    parser.add_argument("--liberty", default=KIT_LIBERTY, help="with --sram-enables, the cell functions")
     parser.add_argument("-o", "--output", help="copy written by --rewire, --hold-enables, --cut-reset, --tie-low or --ungate")
     args = parser.parse_args()
 
     with open(args.netlist) as file:
-        netlist = Netlist(file.read())
+        netlist = Netlist(file.read(), args.liberty)
     if not netlist.cells:
         sys.exit(f"SCAN CHAINS FAIL: no instances read from {args.netlist}")
     if args.rewire is not None:

@@ -11,7 +11,8 @@ scan_sram_held = $(call scan_sram,$(1),$(2),--sram-held)
 scan_sram_held_test = $(call scan_sram,$(1),$(2),--sram-held --self-test)
 scan_sram_open = $(call scan_sram,$(1),$(2),--sram-open)
 
-.PHONY: check-men-rtl check-men-rtl-test check-men-netlist check-men-netlist-test check-men-open b1-like check-men-b1-like
+.PHONY: check-men-rtl check-men-rtl-test check-men-netlist check-men-netlist-test check-men-open check-men-function-test \
+	b1-like check-men-b1-like
 
 # the B1 copy of the RTL holds every enable low in scan windows opened during the workload, and the
 # frozen RTL must fail there on every pin
@@ -26,8 +27,13 @@ check-men-netlist:
 	$(call scan_sram_held,b1,$(SCAN_SRAM_NETLIST))
 
 # one pin tied low and one taken ahead of its gate must each fail, and so must B on every pin in shift
-check-men-netlist-test: check-men-open
+check-men-netlist-test: check-men-function-test check-men-open
 	$(call scan_sram_held_test,b1,$(SCAN_SRAM_NETLIST))
+
+# the gate finder on a small netlist: each gate of enable & ~scan_en found from the kit's cell functions, with
+# the enable that the ungated pin then takes, and E | ~scan_en, E & scan_en and their like refused
+check-men-function-test:
+	PDK_ROOT=$(PDK_ROOT) python3 tests/scan/men_function_test.py -o $(SCAN_SRAM_OUT)_function
 
 check-men-open:
 	$(call scan_sram_open,b,$(SCAN_SRAM_OPEN_NETLIST))
