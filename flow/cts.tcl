@@ -286,7 +286,24 @@ proc sram_balance {} {
   return $report
 }
 
-# an SRAM clock pin that comes early gets a buffer in front of it; a late one stops the flow
+# the clock buffer that drives an SRAM clock pin
+proc leaf_buffer {pin} {
+  lassign [split $pin /] name port
+  foreach inst [sram_instances] {
+    if {[clean_name [$inst getName]] eq $name} {
+      set net [[$inst findITerm $port] getNet]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# an SRAM clock pin that comes early gets a buffer in front of it, and a late one a larger leaf
+# buffer while that helps; one still off stops the flow
 proc check_sram_balance {mend} {
   foreach item [sram_balance] {
     lassign $item key pin pin_latency capture_latency count
@@ -298,6 +315,22 @@ proc check_sram_balance {mend} {
       insert_buffer -load_pins [get_pins $pin] -buffer_cell $::sram_clock_delay \
         -buffer_name $name -net_name $name
       puts "  delayed by $::sram_clock_delay"
+    } elseif {$mend && $skew > $::sram_skew_limit} {
+      set leaf [leaf_buffer $pin]
+      while {$skew > $::sram_skew_limit && $leaf ne "NULL"} {
+        set size [lsearch $::cts_buffers [[$leaf getMaster] getName]]
+        if {$size < 0 || $size == [llength $::cts_buffers] - 1} {
+          break
+        }
+        set larger [lindex $::cts_buffers $size+1]
+        $leaf swapMaster [[ord::get_db] findMaster $larger]
+        estimate_parasitics -placement
+        set skew [expr {[latency $pin] - $capture_latency}]
+        puts [format "  leaf buffer %s resized to %s, skew %+.3f" [$leaf getName] $larger $skew]
+      }
+      if {$skew > $::sram_skew_limit} {
+        fail "the clock at $pin is [format %+.3f $skew] ns off its capture registers"
+      }
     } elseif {abs($skew) > $::sram_skew_limit} {
       fail "the clock at $pin is [format %+.3f $skew] ns off its capture registers"
     }

@@ -17,3 +17,4 @@ set top_strap_offset 50.0
 
 # placement
 set utilization_range {0.55 0.65}
+set tie_separation 2.0

@@ -12,6 +12,12 @@ if {[llength $unconstrained] > 0} {
   fail "[llength $unconstrained] endpoints are unconstrained in the functional constraints"
 }
 
+# a tie cell shared across the die leaves a constant net that the flow does not time but sign-off
+# does, and whose buffers then miss the transition limit, so each load gets a tie of its own
+if {$tie_separation ne ""} {
+  repair_tie_fanout -separation $tie_separation
+}
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 estimate_parasitics -placement

@@ -110,6 +110,8 @@ set spare_clearance 5.0
 
 # placement
 set place_density 0.60
+# a gap in um gives each load of a tie cell its own tie
+set tie_separation {}
 set place_padding 1
 set timing_derate 0.05
 set setup_uncertainty 0.2
