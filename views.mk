@@ -277,6 +277,8 @@ signoff:
 	$(MAKE) b1-synth
 	$(MAKE) b1-gds
 	$(MAKE) -j 3 views-b1
+	$(MAKE) c-gds
+	$(MAKE) -j 3 views-c
 	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/summary.txt
 	$(call signoff_stepping,a,frdemod,$(FLOW),)
 	$(call signoff_stepping,b,frdemod_b,$(ECO),CHECK_REFERENCE_DEF=$(ECO_START_DEF),--reference $(ECO_START_DEF))
@@ -290,5 +292,14 @@ signoff:
 	$(call signoff_check,b-scan-sram-open,$(call scan_sram_open,b,$(ECO)/final/$(DESIGN_TOP).v))
 	$(call signoff_check,b1-rtl-sram,make --no-print-directory check-men-rtl)
 	$(call signoff_check,b1-rtl-sram-test,make --no-print-directory check-men-rtl-test)
+	$(call signoff_check,b1-release,make --no-print-directory b1-release-check)
+	$(call signoff_check,b1-release-test,make --no-print-directory b1-release-check-test)
+	$(call signoff_stepping,c,frdemod_c,$(C)/flow,FLOW_LEVEL=c,)
+	$(call signoff_check,c-floorplan-test,make --no-print-directory c-check-floorplan-level-test)
+	$(call signoff_check,c-clock-tree,make --no-print-directory c-clock-tree CLOCK_TREE_OUT=build/checks/clock_tree_c)
+	$(call signoff_check,c-enable-pins,make --no-print-directory enable-pins-c)
+	$(call signoff_check,c-scan-sram,$(call scan_sram_held,c,$(C)/flow/final/$(DESIGN_TOP).v))
+	$(call signoff_check,c-scan-sram-test,$(call scan_sram_held_test,c,$(C)/flow/final/$(DESIGN_TOP).v))
+	$(call signoff_check,sram-gate-function-test,make --no-print-directory check-men-function-test)
 	@echo "signoff summary:"; cat $(SIGNOFF_LOGS)/summary.txt
 	@! grep -q '^FAIL' $(SIGNOFF_LOGS)/summary.txt

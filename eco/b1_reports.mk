@@ -1,5 +1,6 @@
 # B1 reports: the SRAM enables with the spares and scan_en nets near them, and the digests of B
-B1_REPORT_TARGETS := enable-pins enable-pins-test b1-base-digest b1-base-check b1-base-check-test b1-masks
+B1_REPORT_TARGETS := enable-pins enable-pins-test b1-base-digest b1-base-check b1-base-check-test b1-masks \
+  b1-release-digest b1-release-check b1-release-check-test
 $(B1_REPORT_TARGETS): THREADS = 4
 
 .PHONY: $(B1_REPORT_TARGETS)
@@ -92,3 +93,29 @@ b1-base-check-test: $(if $(filter $(ECO)/final/$(DESIGN_TOP).def,$(B1_BASE_DEF))
 # the layers in which B1 differs from B, of which only the metal-only layers may
 b1-masks: $(B1_MASKS_BEFORE) $(B1_MASKS_AFTER)
 	@$(DIGEST) compare $(B1_MASKS_BEFORE) $(B1_MASKS_AFTER) --may-differ $(B1_MASKS_MAY_DIFFER)
+
+# B1 as released in 1.3, so that a later level is seen to leave it as it was
+B1_RELEASE_DIGEST := eco/b1_release_1_3.digest
+B1_RELEASE_OUT ?= build/checks/b1_release
+
+# written once from the build of a clean clone of release 1.3, such as make b1-release-digest B1_RELEASE_BUILD=CLONE/build
+b1-release-digest:
+	@test -n "$(B1_RELEASE_BUILD)" || { echo "b1-release-digest: set B1_RELEASE_BUILD to the build folder of release 1.3"; exit 1; }
+	$(DIGEST) write --def $(B1_RELEASE_BUILD)/b1/final/$(DESIGN_TOP).def --gds $(B1_RELEASE_BUILD)/b1/final/$(DESIGN_TOP).gds \
+	  --out $(B1_RELEASE_DIGEST) \
+	  --how "through make b1-release-digest from build/b1/final of a clean clone of release 1.3 (commit 281bdc1)"
+
+b1-release-check: b1-gds $(B1_RELEASE_DIGEST)
+	@$(DIGEST) check $(B1_RELEASE_DIGEST) --def $(B1)/final/$(DESIGN_TOP).def --gds $(B1)/final/$(DESIGN_TOP).gds \
+	  || { echo "b1-release-check: FAIL, B1 is not release 1.3's"; exit 1; }
+	@echo "b1-release-check: B1's DEF byte for byte and every GDS layer equal release 1.3's"
+
+# a B1 DEF with one spare moved by a database unit must fail
+b1-release-check-test: b1-gds $(B1_RELEASE_DIGEST)
+	@mkdir -p $(B1_RELEASE_OUT)
+	sed -e '/^    - spare_sums_i1_and2_0 /s/PLACED ( \([0-9]*\)0 /PLACED ( \11 /' $(B1)/final/$(DESIGN_TOP).def > $(B1_RELEASE_OUT)/moved.def
+	@! cmp -s $(B1)/final/$(DESIGN_TOP).def $(B1_RELEASE_OUT)/moved.def || { echo "b1-release-check-test: the coordinate was not changed"; exit 1; }
+	@if $(DIGEST) check $(B1_RELEASE_DIGEST) --def $(B1_RELEASE_OUT)/moved.def --gds $(B1)/final/$(DESIGN_TOP).gds > $(B1_RELEASE_OUT)/moved.log; then \
+	  echo "b1-release-check-test: a changed DEF passed"; exit 1; fi
+	@grep -q '^FAIL  def ' $(B1_RELEASE_OUT)/moved.log
+	@echo "b1-release-check-test: the moved spare failed as it should"
