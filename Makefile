@@ -16,10 +16,10 @@ export FLOW_LEVEL
 
 LAYOUT_THREADS ?= 8
 LAYOUT_TARGETS := floorplan scan grid place-global spares stitch place cts route-global route final-db gds final \
-  timing clock-tree clock-tree-test picture check-floorplan check-floorplan-test check-supply-test check-constraints-test ci-flow
+  timing clock-tree clock-tree-test picture check-floorplan check-floorplan-test check-supply-test check-constraints-test check-floorplan-global ci-flow
 $(LAYOUT_TARGETS): THREADS = $(LAYOUT_THREADS)
 
-.PHONY: floorplan scan grid place-global spares stitch place cts route-global route final-db gds final timing clock-tree clock-tree-test picture check-floorplan check-floorplan-test check-supply-test check-constraints-test ci-flow
+.PHONY: floorplan scan grid place-global spares stitch place cts route-global route final-db gds final timing clock-tree clock-tree-test picture check-floorplan check-floorplan-test check-supply-test check-constraints-test check-floorplan-global ci-flow
 
 # settings sections that a stage reads, besides libraries and routing
 section = awk -v name='$(1)' 'FNR == 1 { on = 0 } /^\# (libraries|floorplan|routing|power grid|scan|placement|spares|clock tree|global route|detailed route)$$/ { on = ($$0 == "\# " name) } on' flow/settings.tcl $(LEVEL_SETTINGS)
@@ -187,7 +187,9 @@ check-constraints-test: grid
 	@grep -q '^constraint matches nothing: get_ports smp_absent' $(FLOW)/check/unmatched.log
 	@echo "check-constraints-test: both faulty constraint sets failed as they should"
 
-ci-flow: place-global check-floorplan-test check-supply-test check-constraints-test
+ci-flow: place-global check-floorplan-test check-supply-test check-constraints-test check-floorplan-global
+
+check-floorplan-global: place-global
 	@mkdir -p $(FLOW)/check
 	@$(call check,global,$(FLOW)/4_global.def,$(FLOW)/check/global.log); status=$$?; \
 	  grep -E '^(PASS|FAIL|----|note)' $(FLOW)/check/global.log; exit $$status

@@ -5,8 +5,9 @@ C_SDC_SHIFT := constraints/frdemod_c_shift.sdc
 C_SETTINGS = FLOW=$(C)/flow RTL_DIR=$(B1_RTL) SYNTH_DIR=$(C)/synth NETLIST=$(C)/synth/$(DESIGN_TOP).v \
   SDC_FUNC=$(C_SDC_FUNC) SDC_SHIFT=$(C_SDC_SHIFT) FLOW_LEVEL=c
 
-C_TARGETS := $(addprefix c-,synth floorplan place-global place cts route-global route final-db gds final timing \
-  clock-tree picture check-floorplan check-floorplan-final check-floorplan-level-test ci-flow)
+C_TARGETS := $(addprefix c-,synth floorplan place-global spares stitch place cts route-global route final-db gds final timing \
+  clock-tree picture check-floorplan check-floorplan-final check-floorplan-test check-supply-test check-floorplan-global \
+  check-floorplan-level-test)
 .PHONY: $(C_TARGETS)
 
 $(C_TARGETS): c-%: b1-rtl

@@ -4,9 +4,9 @@ CI_OUT ?= build/ci
 CI_NETLIST ?= $(FLOW)/frdemod_stitched.v
 CI_DEF ?= $(FLOW)/5_stitch.def
 
-.PHONY: ci ci-function ci-bench-sim ci-spares ci-equiv ci-early ci-scan ci-xcheck ci-sram
+.PHONY: ci ci-function ci-bench-sim ci-spares ci-equiv ci-early ci-scan ci-xcheck ci-sram ci-c
 
-ci: ci-function ci-bench-sim ci-flow ci-spares ci-equiv ci-early ci-scan ci-xcheck ci-sram
+ci: ci-function ci-bench-sim ci-flow ci-spares ci-equiv ci-early ci-scan ci-xcheck ci-sram ci-c
 	@echo "ci: every step passed"
 
 # lock, design rules, bench, coverage and mutants on the RTL
@@ -45,3 +45,9 @@ ci-xcheck:
 
 # the SRAM enables stay low while scan_en is high in mid-traffic on B1's RTL, and the frozen RTL fails there
 ci-sram: check-men-rtl check-men-rtl-test
+
+# C through the first global placement and the stitching of its chains: its floorplan checks with
+# their negative tests, and its constraints and taps on the placed design
+ci-c: ci-sram
+	$(MAKE) c-check-floorplan-global c-check-floorplan-test c-check-supply-test c-check-floorplan-level-test c-stitch
+	signoff run signoff/frdemod_c.toml --early $(C)/flow/5_stitch.def --out $(CI_OUT)/early_c
