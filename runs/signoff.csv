@@ -46,3 +46,18 @@ frdemod_b1,setup_slack_ns,0.654709
 frdemod_b1,synth_cells,30904
 frdemod_b1,timed_endpoints,27179
 frdemod_b1,wire_length_um,1.86085e+06
+frdemod_c,bench_frame_interval_cycles,72
+frdemod_c,bench_frame_latency_cycles,9428
+frdemod_c,cell_area_um2,654536
+frdemod_c,core_area_um2,1.97591e+06
+frdemod_c,die_area_um2,2.04198e+06
+frdemod_c,excepted_endpoints,324
+frdemod_c,exceptions,16
+frdemod_c,hold_slack_ns,0.063104
+frdemod_c,max_delays_ns,96.944
+frdemod_c,period_ns,6.944
+frdemod_c,power_mw,70.5449
+frdemod_c,setup_slack_ns,0.57564
+frdemod_c,synth_cells,30904
+frdemod_c,timed_endpoints,27179
+frdemod_c,wire_length_um,1.76491e+06
