@@ -2,7 +2,7 @@ frdemod integration notes
 =========================
 
 ``frdemod`` is delivered as a hard block of 2,184.00 x 1,103.76 um in IHP SG13G2, with its eight
-SRAM macros inside. The top places it as one instance, joins its supply straps from TopMetal2,
+SRAM macros inside, and as C, a compact derivative of 2,046.24 x 997.92 um. The top places it as one instance, joins its supply straps from TopMetal2,
 clocks it from the channelizer and the register ring, and connects its frame port to the
 packetizer. Ports and registers are given in the interface reference, and the schedule and the
 physical plan in the specification.
@@ -18,7 +18,47 @@ enables low while ``scan_en`` is high, with 24 spare cells of the eight clusters
 pin edges, and changes only Metal1, Via1, Metal2, Via2 and Metal3 (masks compared layer by layer
 with ``make b1-masks``). Release 1.3 delivers all three, and B1 is the stepping for tape-out. A
 and B are release 1.2's, rebuilt byte for byte. The figures below come from runs 32 (A and B) and 42 (B1),
-and the run records in ``runs/`` name every other source.
+and the run records in ``runs/`` name every other source. Release 1.4 adds C, the same design in
+an outline of its own, described in the next section. A, B and B1 stay release 1.3's, rebuilt
+byte for byte.
+
+C, the compact derivative
+-------------------------
+
+C is a separate block of 2,046.24 x 997.92 um (2,041,984 um2), 15.3% smaller than A's die. It is
+B1's design with one lane, laid out anew by the whole flow, and it keeps B's limits, B1's ports,
+logic and modes, and the SRAM enables held low in shift. The top that takes C in place of B1
+changes the following:
+
+* the outline, and with it the instance's site, the channel around it and the top's grid over it;
+* the pin positions on every edge, and the south ports, which now alternate between Metal2 and
+  Metal4, with the north port ``ramp_strobe`` on Metal4;
+* the supply straps, which keep their width and pitch but start at other x positions;
+* the views, which are C's own under ``build/views_c/`` (``make views-c``), with the constraint
+  files ``frdemod_c_func.sdc`` and ``frdemod_c_shift.sdc`` beside A's and B's that they source;
+* the clock latencies and port-register arrivals, which the top takes from C's timing models and
+  ``make port-clocks-c`` instead of B1's.
+
+Signal pins lie on the die edge, at least 2 um apart on each layer. Positions are the pins'
+centres in um from the die's south-west corner.
+
+=======  =========  ===================  =====  ==============================================
+edge     layer      span                 ports  names
+=======  =========  ===================  =====  ==============================================
+west     Metal3     y 472.08 to 526.68   26     ``clk_core``, ``rst_core_n``, ``smp_*``
+north    Metal4     x 921.12             1      ``ramp_strobe``
+east     Metal3     y 224.28 to 379.68   41     ``frm_*``
+south    Metal2     x 1,547.52 to        21     ``clk_ring``, ring and scan ports, alternating
+                    1,607.52                    with Metal4
+south    Metal4     x 1,547.52 to        21     ring and scan ports
+                    1,607.52
+=======  =========  ===================  =====  ==============================================
+
+The supply pins are C's TopMetal1 straps, 4 um wide and 100 um apart for each net, running north
+to south from y = 11.12 to 986.80 um: ``VSS`` from x = 58.08 um and ``VDD`` from x = 108.08 um
+(left edges), with short TopMetal1 pieces of both nets in the west band. The abstract blocks
+Metal1 to TopMetal1 over the whole block, as for the other steppings. The figures of C come from
+run 47, and C's run record compares it with B1.
 
 Views
 -----

@@ -790,6 +790,68 @@ constant under the mode's ``scan_en`` constant, so the path from ``scan_en`` to 
 timed separately, with ``scan_en`` free on the tester's budget of the other core inputs, against
 the enables' hold need of 0.26 to 0.41 ns.
 
+C, the compact derivative
+-------------------------
+
+C is the B1 design in an outline at least 15% smaller than A's, for a readout chip that carries
+several demodulators. Its die is at most 2,049,000 um2, against A's 2,410,611.8 um2. C takes B1's
+RTL (the frozen RTL with ``men = enable & ~scan_en`` in each SRAM wrapper) with one lane, and is
+laid out by the whole flow, so its cells, tree, pins and wires are new. It meets B's limits: setup
+with 200 ps of uncertainty, hold at both corners with 60 ps, 0.8 ns transition, the port budgets,
+3% static drop and the bench goals. The data flow, the pin sides and the macro orientations are
+those of A, and the rectangle stays between 1.9:1 and 2.2:1.
+
+The south row binds the width. It holds ``sums_i2`` (702.83 um), ``cal_carrier`` (784.48 um) and
+``frame_buffer`` (416.64 um), and the 42 south ports. At 2 um on one vertical layer the ports
+need 84 um, and 42 um when they alternate between Metal2 and Metal4. With 20 um from the west
+edge to ``sums_i2``, 20 um to ``cal_carrier``, and 20 um of halo and 42 um of ports between
+``cal_carrier`` and ``frame_buffer``, the row needs
+
+    20 + 702.83 + 20 + 784.48 + 20 + 42 + 20 + 416.64 = 2,025.95 um,
+
+which is 4,221 sites of 0.48 um (2,026.08 um). The core is given in whole sites and rows, because
+a core sized to the area goal and then snapped to rows misses it. At 258 rows of 3.78 um the core
+is 2,026.08 x 975.24 um. With the margins of 10.08 um (west and east) and 11.34 um (south and
+north) the die is 2,046.24 x 997.92 um, 2,041,984 um2 and 2.05:1. One more row would give
+2,049,719 um2, over the goal.
+
+The west column stacks the four sum macros, 4 x 136.97 = 547.88 um, which leaves 427.36 um: two
+accumulate channels of 185 um and a middle band of 57.36 um. The band takes the 26 west ports on
+Metal3 (52 um at 2 um), the input registers and the sample broadcast. The north row holds
+``sums_i1``, ``cal_curve`` centred in the remaining width, and ``unwrap_state`` upright in the
+north-east, pins facing west. The east edge keeps 239.98 um between the halos of
+``frame_buffer`` and ``unwrap_state`` for the 41 frame ports.
+
+==================  ======  ==================  ==================
+macro               turn    origin (um)         edge
+==================  ======  ==================  ==================
+``sums_i1``         R0      29.76, 849.61       north, pins south
+``sums_q1``         MX      29.76, 527.64       west, pins north
+``sums_q2``         R0      29.76, 333.31       west, pins south
+``sums_i2``         MX      29.76, 11.34        south, pins north
+``cal_curve``       R0      932.64, 867.80      north, pins south
+``cal_carrier``     MX      752.64, 11.34       south, pins north
+``frame_buffer``    MX      1,619.52, 11.34     south, pins north
+``unwrap_state``    R270    1,917.12, 390.10    east, pins west
+==================  ======  ==================  ==================
+
+The core of 1,975,914 um2 starts at 61.6% utilization with the frozen netlist's 525,667 um2 of
+cells and the 691,766 um2 of macros. After the macros and their 10 um halos about 1,150,000 um2
+remain for the cells. A TopMetal1 strap crosses the 62 um port gap, so that the rows there keep
+their supply and take the port buffers. Each load of a tie cell gets a tie of its own before the
+first placement, because a tie net shared across the die is constant for the flow's timing but
+not for sign-off's transition check.
+
+The clock tree follows the rules of A's: fan-out 8, 150 ps clock-pin transition at the typical
+corner, about 0.7 ns on a net at the router's extraction, and the same balance of branches. It
+may use at most 950 buffers and 1.8 ns of ``clk_core`` insertion at the slow corner, and its
+spread is held to A's 0.272 ns. An SRAM clock pin that arrives more than 0.1 ns after the
+registers that capture its data gets a larger leaf buffer.
+
+In C synthesis maps ``enable & ~scan_en`` to a cell of its own choosing (``sg13g2_nor2b_1`` in
+each wrapper), so the SRAM-enable checks find each gate by its logic function. C's ports move
+along their edges against B1's, so its LEF, pin list and outline are new for the chip's top.
+
 Timing
 ------
 
