@@ -54,7 +54,8 @@ enable-pins-c-test: c-final-db
 workload-power-c: views-c
 	$(MAKE) workload-power WORKLOAD_POWER=build/c/workload_power WORKLOAD_NETLIST=$(C)/flow/final/$(DESIGN_TOP).v \
 	  WORKLOAD_DB=$(C)/flow/10_final.odb WORKLOAD_SPEF=build/views_c/spef/$(DESIGN_TOP)_typ.spef \
-	  WORKLOAD_SDC=$(C_SDC_FUNC) WORKLOAD_SIGNOFF=build/signoff/frdemod_c/power/instances.tsv WORKLOAD_WINDOWS=samples
+	  WORKLOAD_SDC=$(C_SDC_FUNC) WORKLOAD_SIGNOFF=build/signoff/frdemod_c/power/instances.tsv WORKLOAD_WINDOWS=samples \
+	  WORKLOAD_RUN=49
 
 # the SRAM enables of C's routed netlist held low in shift and followed at capture, with both self-tests
 check-men-c: c-final-db
