@@ -180,3 +180,29 @@ MR5     moderate  the locked bench holds ``scan_en``     the project's RTL check
                   survives and no bench run sees the     asserts every enable low; the mutants of    high on the frozen RTL), in CI and in
                   ``~scan_en`` term                      the term are listed in ``signoff/pending``  ``make signoff``
 ======  ========  =====================================  ==========================================  ========================================  ================
+
+The plan of release 1.4, which lays out C as a compact derivative in an outline of its own, had
+the same review. It found four faults, each fixed in that plan. Their states rest on run 47, C's
+whole sign-off with ``--record``, on run 49, C's own checks in the working tree, and on run 50,
+the release run on a clean clone.
+
+======  ========  =====================================  ==========================================  ========================================  ================
+id      severity  failing case                           fix                                         covered by                                state
+======  ========  =====================================  ==========================================  ========================================  ================
+CR1     serious   an outline sized exactly at the die    C's core is a setting in whole sites and    ``die_area_um2`` in C's sign-off, and     passes, runs 47
+                  area goal misses it once the core is   rows, 4,221 x 258 (die 2,046.24 x 997.92    the floorplan check on C with its         and 50
+                  snapped to sites and rows              um, 2,041,984 um2), with the west column    negative test (a die one row taller
+                                                         redone for 427.36 um                        fails at 2,049,719 um2)
+CR2     serious   balancing on the earliest registers    C keeps the balance rule of A's tree and    ``make clock-tree`` on C (864 buffers,    passes, runs 49
+                  breaks the 950-buffer budget and, in   is judged against A's 0.272 ns; the         1.546 ns, spread 0.247 ns), and B's       and 50
+                  the shared balance step, A's and B's   earliest-register rule was not tried, so    digest and B1's byte comparison in the
+                  builds                                 no setting of A changed                     release run
+CR3     moderate  the south ports need two vertical      the vertical pin layers are a list          the floorplan check on C (21 ports on     passes, runs 49
+                  layers, which the pin settings and     setting of the level, Metal2 and Metal4     each layer) and its negative test (a      and 50
+                  the floorplan check allow only one of  for C, and the check tests membership       south port on Metal3 fails)
+CR4     moderate  the SRAM-enable checks recognise only  each enable's gate is found by its logic    the SRAM-enable check on C's routed       passes, runs 49
+                  B1's spare gates, so on C's            function from the kit's cell functions      netlist (12 pins on ``sg13g2_nor2b``      and 50
+                  synthesized gate they pass or stop                                                 gates) with the tie-low and ungated
+                  vacuously                                                                          self-tests, and a 21-case test of the
+                                                                                                     finder
+======  ========  =====================================  ==========================================  ========================================  ================
