@@ -41,9 +41,12 @@ proc liberty_view {path} {
   }
   file mkdir $::results/liberty
   set copy $::results/liberty/[file tail $path]
-  set file [open $copy w]
+  # sessions side by side read the same copy, so it is written under another name and renamed
+  set partial $copy.[pid]
+  set file [open $partial w]
   puts -nonewline $file $text
   close $file
+  file rename -force $partial $copy
   return $copy
 }
 
