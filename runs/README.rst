@@ -55,4 +55,14 @@ run   commit                    stage reached          WNS      TNS       hold  
 41    9cb64e9 (A, B, B1)        make signoff, stopped  -        -         -       -         -      -        ``20_b1_stepping.rst``
 42    176c0da (B1; A, B power)  record, B1 PASS        +0.655   0         +0.042  0         0      641,156  ``20_b1_stepping.rst``
 43    281bdc1 (release 1.3)     release run, PASS      +0.655   0         +0.042  0         0      641,156  ``21_release_1_3.rst``
+44    uncommitted (C, first)    sign-off of C, PASS    +0.615   0         +0.040  0         0      641,302  ``22_c_floorplan.rst``
+                                but record
+45    dec1676 (C, port strap)   record, electrical     +0.528   0         +0.026  0         0      642,508  ``22_c_floorplan.rst``
+                                fails
+46    uncommitted (C, ties)     slack, electrical,     +0.576   0         +0.063  0         0      654,536  ``22_c_floorplan.rst``
+                                clocks, PASS
+47    4935208 (C)               record, C PASS         +0.576   0         +0.063  0         0      654,536  ``23_c_closure.rst``
+48    4935208 (C of run 47)     DRC, extra rules       -        -         -       -         -      654,536  ``23_c_closure.rst``
+49    4935208 (C of run 47)     own checks, power      -        -         -       -         -      654,536  ``23_c_closure.rst``
+50    5e8701b (release 1.4)     release run, PASS      +0.576   0         +0.063  0         0      654,536  ``24_release_1_4.rst``
 ====  ========================  =====================  =======  ========  ======  ========  =====  =======  ==========================
