@@ -9,7 +9,12 @@ ECO follows. Run 47 is a whole sign-off of C with ``--record`` in the working tr
     SIGNOFF PASS frdemod_c: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 Run 48 is the kit's extra DRC rules on C's GDS, from a local copy of the configuration with
-``extra_rules`` set (``--only drc``). Run 49 is C's own checks in the working tree: the hand-off
+``extra_rules`` set (``--only drc``). They found nothing, in 5,204 s while other runs shared the
+machine::
+
+    PASS  drc          3 of 3 items passed, 5204 s
+
+The macros are black boxes there, as in every DRC run, and density was not checked. Run 49 is C's own checks in the working tree: the hand-off
 views (``make views-c``, with the standalone constraints against the committed ones), the clock
 tree (``make c-clock-tree``), the SRAM enables in shift on the routed netlist with both
 self-tests, ``make enable-pins-c`` and the own power estimate over the streaming window
