@@ -200,5 +200,6 @@ include eco/eco.mk
 include eco/b1.mk
 include eco/b1_reports.mk
 include c.mk
+include d.mk
 include tests/scan/scan.mk
 include power.mk
