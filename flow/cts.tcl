@@ -229,41 +229,6 @@ balance_clock_trees $cts_clocks pad
 detailed_placement
 estimate_parasitics -placement
 
-# latency of the rising clock edge at a pin, slow corner
-proc latency {pin} {
-  return [get_property [get_pins $pin] arrival_max_rise]
-}
-
-# registers that take a macro's read data, through repair buffers
-proc capture_clock_pins {inst} {
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set nets [list [$iterm getNet]]
-    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
-      set next {}
-      foreach net $nets {
-        foreach load [$net getITerms] {
-          if {[$load isOutputSignal]} {
-            continue
-          }
-          set cell [$load getInst]
-          set clock [$cell findITerm CLK]
-          if {[[$cell getMaster] isSequential] && $clock ne "NULL"} {
-            lappend pins [clean_name [$cell getName]]/CLK
-          } elseif {[string match sg13g2_buf_* [[$cell getMaster] getName]]} {
-            lappend next [[$cell findITerm X] getNet]
-          }
-        }
-      }
-      set nets $next
-    }
-  }
-  return [lsort -unique $pins]
-}
-
 # macro clock pins against the registers that capture their outputs
 proc sram_balance {} {
   set report {}
@@ -336,7 +301,169 @@ proc check_sram_balance {mend} {
     }
   }
 }
-check_sram_balance 1
+# the driver of a net, or NULL where a port drives it
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# the nets of the tree above a net, nearest first, up to the net that the trunk's first buffer drives
+proc nets_above {net} {
+  set found {}
+  while {[set driver [net_driver $net]] ne "NULL"} {
+    set inst [$driver getInst]
+    set net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+          && [sta::is_clock [get_pins [clean_name [$inst getName]]/[[$iterm getMTerm] getName]]]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "NULL" || [net_driver $net] eq "NULL"} {
+      break
+    }
+    lappend found $net
+  }
+  return $found
+}
+
+# an early pin's cells: its driver of the given size, fed from the tap through a chain of delay
+# buffers, all beside the pin; the chain is built anew for each trial
+proc early_configure {name pin_iterm tap size count} {
+  set driver [$::block findInst $name]
+  if {$driver eq "NULL"} {
+    set old [$pin_iterm getNet]
+    set driver [odb::dbInst_create $::block [$::db findMaster $size] $name]
+    set net [odb::dbNet_create $::block [string map {clkbuf_ clknet_} $name]]
+    $net setSigType CLOCK
+    lassign [pin_point $pin_iterm] x y
+    place_cell $driver $x $y
+    $pin_iterm disconnect
+    $pin_iterm connect $net
+    [$driver findITerm X] connect $net
+    set ::early_chain($name) {}
+    # a leaf buffer left without loads goes
+    if {[llength [$old getITerms]] == 1} {
+      set leaf [[net_driver $old] getInst]
+      foreach iterm [$leaf getITerms] {
+        $iterm disconnect
+      }
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $old
+    }
+  }
+  $driver swapMaster [$::db findMaster $size]
+  foreach cell $::early_chain($name) {
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      $iterm disconnect
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+    }
+    odb::dbInst_destroy $cell
+  }
+  set ::early_chain($name) {}
+  [$driver findITerm A] disconnect
+  lassign [pin_point $pin_iterm] x y
+  set input [$driver findITerm A]
+  for {set index 1} {$index <= $count} {incr index} {
+    set cell [odb::dbInst_create $::block [$::db findMaster $::sram_early_delay] ${name}_d$index]
+    set net [odb::dbNet_create $::block [string map {clkbuf_ clknet_} $name]_d$index]
+    $net setSigType CLOCK
+    place_cell $cell $x $y
+    [$cell findITerm X] connect $net
+    $input connect $net
+    set input [$cell findITerm A]
+    lappend ::early_chain($name) $cell
+  }
+  $input connect $tap
+  estimate_parasitics -placement
+}
+
+# the offset of a pin against the earliest capture register of its macro, and its transition
+proc early_offset {inst port} {
+  set pin [clean_name [$inst getName]]/$port
+  return [list [expr {[earliest_capture $inst] - [latency $pin]}] [get_property [get_pins $pin] slew_max]]
+}
+
+# each SRAM clock pin gets a driver of its own: the nearest tap that makes it early enough, then
+# the driver size and delay chain that bring it nearest the middle of its window; the read pin
+# of a macro sets the need, and its write pin keeps the same window
+proc early_sram_pins {} {
+  set low_side [expr {$::sram_early_margin + $::sram_early_guard}]
+  set high_side [expr {$::sram_early_margin + $::sram_early_window - $::sram_early_guard}]
+  set middle [expr {$::sram_early_margin + $::sram_early_window / 2.0}]
+  foreach inst [sram_instances] {
+    set key [macro_key $inst]
+    set need [sram_need $inst]
+    foreach port {A_CLK B_CLK} {
+      set pin_iterm [$inst findITerm $port]
+      if {$pin_iterm eq "NULL" || [$pin_iterm getNet] eq "NULL"} {
+        continue
+      }
+      set name clkbuf_early_${key}_[string tolower $port]
+      set taps [nets_above [$pin_iterm getNet]]
+      set default [lindex $::sram_early_drivers 1]
+      set chosen {}
+      foreach tap $taps {
+        early_configure $name $pin_iterm $tap $default 0
+        if {$port eq "A_CLK"} {
+          set need [sram_need $inst]
+        }
+        lassign [early_offset $inst $port] offset slew
+        if {$offset >= $need + $low_side} {
+          set chosen $tap
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        fail [format "%s %s: no tap of the tree is early enough for a need of %.3f ns" $key $port $need]
+      }
+      set best {}
+      foreach size $::sram_early_drivers {
+        for {set count 0} {$count <= $::sram_early_delays} {incr count} {
+          early_configure $name $pin_iterm $chosen $size $count
+          if {$port eq "A_CLK"} {
+            set need [sram_need $inst]
+          }
+          lassign [early_offset $inst $port] offset slew
+          set miss [expr {abs($offset - $need - $middle)}]
+          if {$slew <= $::cts_slew_limit && ($best eq "" || $miss < [lindex $best 0])} {
+            set best [list $miss $size $count]
+          }
+        }
+      }
+      if {$best eq ""} {
+        fail "$key $port: no driver keeps the transition at the pin within $::cts_slew_limit ns"
+      }
+      lassign $best miss size count
+      early_configure $name $pin_iterm $chosen $size $count
+      if {$port eq "A_CLK"} {
+        set need [sram_need $inst]
+      }
+      lassign [early_offset $inst $port] offset slew
+      puts [format "%-13s %-5s early %.3f ns for a need of %.3f (window %.3f to %.3f), tap %s, %s, %d delay buffers, transition %.3f" \
+        $key $port $offset $need [expr {$need + $::sram_early_margin}] [expr {$need + $::sram_early_margin + $::sram_early_window}] \
+        [$chosen getName] $size $count $slew]
+      if {$offset < $need + $::sram_early_margin || $offset > $need + $::sram_early_margin + $::sram_early_window} {
+        fail [format "%s %s: early by %.3f ns, outside its window of %.3f to %.3f" $key $port $offset \
+          [expr {$need + $::sram_early_margin}] [expr {$need + $::sram_early_margin + $::sram_early_window}]]
+      }
+    }
+  }
+}
+
+if {$sram_early} {
+  early_sram_pins
+  detailed_placement
+} else {
+  check_sram_balance 1
+}
 estimate_parasitics -placement
 
 report_clock_skew > $results/reports/cts_skew.rpt
@@ -353,7 +480,9 @@ check_placement -verbose
 # back to the functional mode for the figures
 leave_repair_mode
 estimate_parasitics -placement
-check_sram_balance 0
+if {!$sram_early} {
+  check_sram_balance 0
+}
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   > $results/reports/cts_setup.rpt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \

@@ -160,6 +160,17 @@ set hold_uncertainty 0.04
 set sram_hold_margin 0.1
 set sram_skew_limit 0.1
 set sram_clock_delay sg13g2_buf_2
+# SRAM clock pins launched early, a level's setting: each pin gets a driver of its own beside the
+# macro, tapped from the tree above its leaf and slowed by delay buffers where needed, so that it
+# comes at least the margin over its macro's need before the earliest capture register, and at most
+# the window more; the guard keeps the tree step that far inside the window for the routes
+set sram_early 0
+set sram_early_margin 0.05
+set sram_early_window 0.15
+set sram_early_guard 0.03
+set sram_early_drivers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set sram_early_delay sg13g2_buf_1
+set sram_early_delays 3
 
 # global route
 # the via stacks from the rails to each TopMetal1 strap take most Metal2 tracks in the strap's

@@ -266,11 +266,13 @@ proc clock_output {inst} {
 
 # branches balanced from the root down: a branch whose latest register is early by a step against
 # the latest of its net, as it was before this level was balanced, gets a delay buffer at its input,
-# one a round, so that no branch is made later than the latest
+# one a round, so that no branch is made later than the latest; the drivers of early SRAM clock pins
+# stay out of it
 proc tree_children {net} {
   set children {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && [clock_output [$iterm getInst]] ne "NULL"} {
+    if {![$iterm isOutputSignal] && [clock_output [$iterm getInst]] ne "NULL"
+        && ![string match clkbuf_early_* [[$iterm getInst] getName]]} {
       lappend children $iterm
     }
   }
@@ -414,6 +416,66 @@ proc sram_clock_pins {} {
     }
   }
   return $pins
+}
+
+# latency of the rising clock edge at a pin, slow corner
+proc latency {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# registers that take a macro's read data, through repair buffers
+proc capture_clock_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set nets [list [$iterm getNet]]
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach load [$net getITerms] {
+          if {[$load isOutputSignal]} {
+            continue
+          }
+          set cell [$load getInst]
+          set clock [$cell findITerm CLK]
+          if {[[$cell getMaster] isSequential] && $clock ne "NULL"} {
+            lappend pins [clean_name [$cell getName]]/CLK
+          } elseif {[string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+            lappend next [[$cell findITerm X] getNet]
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# SRAM clock pins launched early (a level's setting): the arrival at the earliest of a macro's
+# capture registers, and its need, the offset of its read clock pin against that register less
+# the worst setup slack of its reads, so the offset at which the slowest read just meets setup;
+# both at the slow corner, whose late arrivals include the derates of the clock paths
+proc earliest_capture {inst} {
+  set earliest {}
+  foreach pin [capture_clock_pins $inst] {
+    set time [latency $pin]
+    if {$earliest eq "" || $time < $earliest} {
+      set earliest $time
+    }
+  }
+  return $earliest
+}
+
+proc read_slack {inst} {
+  set path [find_timing_paths -from [get_pins [clean_name [$inst getName]]/A_CLK] -path_delay max -group_path_count 1]
+  return [get_property $path slack]
+}
+
+proc sram_need {inst} {
+  set offset [expr {[earliest_capture $inst] - [latency [clean_name [$inst getName]]/A_CLK]}]
+  return [expr {$offset - [read_slack $inst]}]
 }
 
 # repairs run with scan_en free, so that the shift paths into SCD get hold repair too, and with extra

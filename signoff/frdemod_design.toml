@@ -10,13 +10,13 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
-# scan ports in functional mode: the chains are idle, and 30% of the core period keeps the
-# stitched ends of each chain timed like the tester's budget in shift
+# scan ports in functional mode: the chains are idle, and 30% of the period of each chain's clock
+# keeps the stitched ends timed like the tester's budget in shift, at every level's core period
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 2.083]
-output_ns = [0.0, 2.083]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
 
 # scan is added by the layout: the flops are swapped after the floorplan and stitched by
 # location after the first global placement, so the chains and their ports differ from the RTL

@@ -1,0 +1,24 @@
+include = ["signoff/frdemod_d.limits.toml", "signoff/frdemod_design.toml"]
+design = "signoff/frdemod_d.json"
+patience = 3
+
+# the whole flow on B1's patched RTL at 172.8 MHz, in A's outline with B1's pins
+[vars]
+flow = "build/d/flow"
+
+[files]
+synth = "build/d/synth/frdemod.v"
+def = "$flow/final/frdemod.def"
+gds = "$flow/final/frdemod.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/frdemod_d_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/frdemod_d_shift.sdc"]
+
+# D takes B1's place at the chip's top: its ports, pins, pin order and outline are held to B1's routed layout
+[frozen]
+start = "build/b1/final/frdemod.def"
