@@ -44,8 +44,12 @@ $(NETLIST):
 	$(MAKE) synth
 
 # synthesis is keyed on the content of the RTL, so a changed RTL is synthesized again before the floorplan
+# a level that takes another layout's socket names that layout's DEF, whose pins the floorplan copies
+PIN_DEF ?=
+export PIN_DEF
+
 floorplan: $(if $(filter $(SYNTH_NETLIST),$(NETLIST)),synth,$(NETLIST))
-	$(call stage,1_floorplan,$(NETLIST) flow/floorplan.tcl,floorplan,flow/floorplan.tcl)
+	$(call stage,1_floorplan,$(NETLIST) flow/floorplan.tcl $(PIN_DEF),floorplan,flow/floorplan.tcl)
 
 scan: floorplan
 	$(call stage,2_scan,$(FLOW)/1_floorplan.key flow/scan_swap.tcl,scan,flow/scan_swap.tcl)

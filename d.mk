@@ -7,7 +7,7 @@ D_SDC_SHIFT := constraints/frdemod_d_shift.sdc
 D_SDC_SOURCED := constraints/frdemod_b1_func.sdc $(ECO_SDC_FUNC) $(SDC_FUNC) constraints/frdemod_b1_shift.sdc \
   $(ECO_SDC_SHIFT) $(SDC_SHIFT)
 D_SETTINGS = FLOW=$(D)/flow RTL_DIR=$(D_RTL) SYNTH_DIR=$(D)/synth NETLIST=$(D)/synth/$(DESIGN_TOP).v \
-  SDC_FUNC=$(D_SDC_FUNC) SDC_SHIFT=$(D_SDC_SHIFT) FUNC_SDC=$(D_SDC_FUNC) FLOW_LEVEL=d
+  SDC_FUNC=$(D_SDC_FUNC) SDC_SHIFT=$(D_SDC_SHIFT) FUNC_SDC=$(D_SDC_FUNC) FLOW_LEVEL=d PIN_DEF=$(B1)/final/$(DESIGN_TOP).def
 
 .PHONY: d-rtl
 
@@ -26,7 +26,8 @@ D_TARGETS := $(addprefix d-,synth floorplan place-global spares stitch place cts
   check-floorplan-global check-constraints-test)
 .PHONY: $(D_TARGETS)
 
-$(D_TARGETS): d-%: b1-rtl d-rtl
+# D takes B1's socket, so its floorplan copies the pins of B1's routed layout
+$(D_TARGETS): d-%: b1 d-rtl
 	$(MAKE) --no-print-directory $* $(D_SETTINGS)
 
 # setup endpoints by class of path at the slow corner: B1's routed layout timed at D's clock, which

@@ -9,15 +9,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-proc um {value} {
-  return [expr {$value / double($::dbu)}]
-}
-
-proc pin_point {iterm} {
-  set box [$iterm getBBox]
-  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
 # a node of the tree is {x y input_iterm}
 proc extent {nodes} {
   set xs [lsort -real [lmap node $nodes {lindex $node 0}]]
@@ -49,13 +40,6 @@ proc centre {nodes} {
     set y [expr {$y + [lindex $node 1]}]
   }
   return [list [expr {$x / [llength $nodes]}] [expr {$y / [llength $nodes]}]]
-}
-
-proc place_cell {inst x y} {
-  set master [$inst getMaster]
-  $inst setLocation [expr {round($x * $::dbu - [$master getWidth] / 2)}] \
-    [expr {round($y * $::dbu - [$master getHeight] / 2)}]
-  $inst setPlacementStatus PLACED
 }
 
 # a buffer at x y that drives the nodes on a net of its own; returns its input as a node
@@ -301,164 +285,8 @@ proc check_sram_balance {mend} {
     }
   }
 }
-# the driver of a net, or NULL where a port drives it
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-# the nets of the tree above a net, nearest first, up to the net that the trunk's first buffer drives
-proc nets_above {net} {
-  set found {}
-  while {[set driver [net_driver $net]] ne "NULL"} {
-    set inst [$driver getInst]
-    set net NULL
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
-          && [sta::is_clock [get_pins [clean_name [$inst getName]]/[[$iterm getMTerm] getName]]]} {
-        set net [$iterm getNet]
-      }
-    }
-    if {$net eq "NULL" || [net_driver $net] eq "NULL"} {
-      break
-    }
-    lappend found $net
-  }
-  return $found
-}
-
-# an early pin's cells: its driver of the given size, fed from the tap through a chain of delay
-# buffers, all beside the pin; the chain is built anew for each trial
-proc early_configure {name pin_iterm tap size count} {
-  set driver [$::block findInst $name]
-  if {$driver eq "NULL"} {
-    set old [$pin_iterm getNet]
-    set driver [odb::dbInst_create $::block [$::db findMaster $size] $name]
-    set net [odb::dbNet_create $::block [string map {clkbuf_ clknet_} $name]]
-    $net setSigType CLOCK
-    lassign [pin_point $pin_iterm] x y
-    place_cell $driver $x $y
-    $pin_iterm disconnect
-    $pin_iterm connect $net
-    [$driver findITerm X] connect $net
-    set ::early_chain($name) {}
-    # a leaf buffer left without loads goes
-    if {[llength [$old getITerms]] == 1} {
-      set leaf [[net_driver $old] getInst]
-      foreach iterm [$leaf getITerms] {
-        $iterm disconnect
-      }
-      odb::dbInst_destroy $leaf
-      odb::dbNet_destroy $old
-    }
-  }
-  $driver swapMaster [$::db findMaster $size]
-  foreach cell $::early_chain($name) {
-    foreach iterm [$cell getITerms] {
-      set net [$iterm getNet]
-      $iterm disconnect
-      if {[$iterm isOutputSignal] && $net ne "NULL"} {
-        odb::dbNet_destroy $net
-      }
-    }
-    odb::dbInst_destroy $cell
-  }
-  set ::early_chain($name) {}
-  [$driver findITerm A] disconnect
-  lassign [pin_point $pin_iterm] x y
-  set input [$driver findITerm A]
-  for {set index 1} {$index <= $count} {incr index} {
-    set cell [odb::dbInst_create $::block [$::db findMaster $::sram_early_delay] ${name}_d$index]
-    set net [odb::dbNet_create $::block [string map {clkbuf_ clknet_} $name]_d$index]
-    $net setSigType CLOCK
-    place_cell $cell $x $y
-    [$cell findITerm X] connect $net
-    $input connect $net
-    set input [$cell findITerm A]
-    lappend ::early_chain($name) $cell
-  }
-  $input connect $tap
-  estimate_parasitics -placement
-}
-
-# the offset of a pin against the earliest capture register of its macro, and its transition
-proc early_offset {inst port} {
-  set pin [clean_name [$inst getName]]/$port
-  return [list [expr {[earliest_capture $inst] - [latency $pin]}] [get_property [get_pins $pin] slew_max]]
-}
-
-# each SRAM clock pin gets a driver of its own: the nearest tap that makes it early enough, then
-# the driver size and delay chain that bring it nearest the middle of its window; the read pin
-# of a macro sets the need, and its write pin keeps the same window
-proc early_sram_pins {} {
-  set low_side [expr {$::sram_early_margin + $::sram_early_guard}]
-  set high_side [expr {$::sram_early_margin + $::sram_early_window - $::sram_early_guard}]
-  set middle [expr {$::sram_early_margin + $::sram_early_window / 2.0}]
-  foreach inst [sram_instances] {
-    set key [macro_key $inst]
-    set need [sram_need $inst]
-    foreach port {A_CLK B_CLK} {
-      set pin_iterm [$inst findITerm $port]
-      if {$pin_iterm eq "NULL" || [$pin_iterm getNet] eq "NULL"} {
-        continue
-      }
-      set name clkbuf_early_${key}_[string tolower $port]
-      set taps [nets_above [$pin_iterm getNet]]
-      set default [lindex $::sram_early_drivers 1]
-      set chosen {}
-      foreach tap $taps {
-        early_configure $name $pin_iterm $tap $default 0
-        if {$port eq "A_CLK"} {
-          set need [sram_need $inst]
-        }
-        lassign [early_offset $inst $port] offset slew
-        if {$offset >= $need + $low_side} {
-          set chosen $tap
-          break
-        }
-      }
-      if {$chosen eq ""} {
-        fail [format "%s %s: no tap of the tree is early enough for a need of %.3f ns" $key $port $need]
-      }
-      set best {}
-      foreach size $::sram_early_drivers {
-        for {set count 0} {$count <= $::sram_early_delays} {incr count} {
-          early_configure $name $pin_iterm $chosen $size $count
-          if {$port eq "A_CLK"} {
-            set need [sram_need $inst]
-          }
-          lassign [early_offset $inst $port] offset slew
-          set miss [expr {abs($offset - $need - $middle)}]
-          if {$slew <= $::cts_slew_limit && ($best eq "" || $miss < [lindex $best 0])} {
-            set best [list $miss $size $count]
-          }
-        }
-      }
-      if {$best eq ""} {
-        fail "$key $port: no driver keeps the transition at the pin within $::cts_slew_limit ns"
-      }
-      lassign $best miss size count
-      early_configure $name $pin_iterm $chosen $size $count
-      if {$port eq "A_CLK"} {
-        set need [sram_need $inst]
-      }
-      lassign [early_offset $inst $port] offset slew
-      puts [format "%-13s %-5s early %.3f ns for a need of %.3f (window %.3f to %.3f), tap %s, %s, %d delay buffers, transition %.3f" \
-        $key $port $offset $need [expr {$need + $::sram_early_margin}] [expr {$need + $::sram_early_margin + $::sram_early_window}] \
-        [$chosen getName] $size $count $slew]
-      if {$offset < $need + $::sram_early_margin || $offset > $need + $::sram_early_margin + $::sram_early_window} {
-        fail [format "%s %s: early by %.3f ns, outside its window of %.3f to %.3f" $key $port $offset \
-          [expr {$need + $::sram_early_margin}] [expr {$need + $::sram_early_margin + $::sram_early_window}]]
-      }
-    }
-  }
-}
-
 if {$sram_early} {
+  set ::early_parasitics placement
   early_sram_pins
   detailed_placement
 } else {

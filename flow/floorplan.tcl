@@ -55,10 +55,6 @@ puts [format "core %.2f x %.2f um, die %.2f x %.2f um" \
   [expr {$core_w / double($dbu)}] [expr {$core_h / double($dbu)}] \
   [expr {$die_w / double($dbu)}] [expr {$die_h / double($dbu)}]]
 
-proc um {value} {
-  return [expr {$value / double($::dbu)}]
-}
-
 initialize_floorplan -site $site \
   -die_area [list 0 0 [um $die_w] [um $die_h]] \
   -core_area [list [um $core_x] [um $core_y] [um [expr {$core_x + $core_w}]] [um [expr {$core_y + $core_h}]]]
@@ -213,11 +209,56 @@ set region(north) "top:[um $strobe_low]-[um $strobe_high]"
 set region(east) "right:[um $frame_low]-[um $frame_high]"
 set region(south) "bottom:[um $ring_low]-[um $ring_high]"
 
-foreach {side patterns} $pin_sides {
-  set names [ports_like $patterns]
-  puts "$side pins ([llength $names]) in $region($side)"
-  set_io_pin_constraint -pin_names $names -region $region($side)
+# the signal pins of a layout in DEF, each as {name layer x y width height} in um, x y its centre
+proc def_pins {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\nPINS [0-9]+ ;(.*?)\nEND PINS} $text -> section]} {
+    fail "$file has no PINS section"
+  }
+  set entries {}
+  foreach line [split $section \n] {
+    if {[string match "    - *" $line]} {
+      lappend entries [string range $line 6 end]
+    } elseif {[llength $entries] > 0} {
+      lset entries end "[lindex $entries end] [string trim $line]"
+    }
+  }
+  set pins {}
+  foreach entry $entries {
+    if {[string match "*USE POWER*" $entry] || [string match "*USE GROUND*" $entry]} {
+      continue
+    }
+    if {![regexp {^\s*(\S+) .*\+ LAYER (\S+) \( (-?[0-9]+) (-?[0-9]+) \) \( (-?[0-9]+) (-?[0-9]+) \)\s+\+ PLACED \( (-?[0-9]+) (-?[0-9]+) \) N ;} \
+          $entry -> name layer x1 y1 x2 y2 px py]} {
+      fail "$file: a pin that is not one shape placed N: [string range $entry 0 80]"
+    }
+    lappend pins [list $name $layer [um [expr {$px + ($x1 + $x2) / 2.0}]] [um [expr {$py + ($y1 + $y2) / 2.0}]] \
+      [um [expr {$x2 - $x1}]] [um [expr {$y2 - $y1}]]]
+  }
+  return $pins
 }
-place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v -min_distance $pin_spacing
+
+if {[info exists ::env(PIN_DEF)] && $::env(PIN_DEF) ne ""} {
+  # a level that takes another's socket places each pin where that layout has it
+  set count 0
+  foreach pin [def_pins $::env(PIN_DEF)] {
+    lassign $pin name layer x y pin_width pin_height
+    if {[$block findBTerm $name] eq "NULL"} {
+      fail "$::env(PIN_DEF) has a pin $name that this design lacks"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $pin_width $pin_height] -placed_status
+    incr count
+  }
+  puts "$count pins placed as in $::env(PIN_DEF)"
+} else {
+  foreach {side patterns} $pin_sides {
+    set names [ports_like $patterns]
+    puts "$side pins ([llength $names]) in $region($side)"
+    set_io_pin_constraint -pin_names $names -region $region($side)
+  }
+  place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v -min_distance $pin_spacing
+}
 
 save_stage 1_floorplan

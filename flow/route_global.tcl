@@ -32,6 +32,13 @@ global_route -start_incremental
 
 # the tree's branches balanced again on the routes, which time its wires closer than the placement
 balance_clock_trees $cts_clocks route_pad
+if {$sram_early} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set ::early_parasitics global_routing
+  early_retune
+}
 enter_repair_mode
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin

@@ -163,12 +163,14 @@ set sram_clock_delay sg13g2_buf_2
 # SRAM clock pins launched early, a level's setting: each pin gets a driver of its own beside the
 # macro, tapped from the tree above its leaf and slowed by delay buffers where needed, so that it
 # comes at least the margin over its macro's need before the earliest capture register, and at most
-# the window more; the guard keeps the tree step that far inside the window for the routes
+# the window more; the tree step and global route keep it the guard inside, with the fewest cells
 set sram_early 0
 set sram_early_margin 0.05
 set sram_early_window 0.15
 set sram_early_guard 0.03
-set sram_early_drivers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+# taps within this many um (across and along) of the pin
+set sram_early_span 1000.0
+set sram_early_drivers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 set sram_early_delay sg13g2_buf_1
 set sram_early_delays 3
 

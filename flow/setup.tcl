@@ -478,6 +478,288 @@ proc sram_need {inst} {
   return [expr {$offset - [read_slack $inst]}]
 }
 
+# the driver of a net, or NULL where a port drives it
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# the nets of the tree above a net, nearest first, up to the net that the trunk's first buffer drives
+proc nets_above {net} {
+  set found {}
+  while {[set driver [net_driver $net]] ne "NULL"} {
+    set inst [$driver getInst]
+    set net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+          && [sta::is_clock [get_pins [clean_name [$inst getName]]/[[$iterm getMTerm] getName]]]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "NULL" || [net_driver $net] eq "NULL"} {
+      break
+    }
+    lappend found $net
+  }
+  return $found
+}
+
+# placement helpers of the clock tree steps, in um on the block's grid; ::dbu is the step's
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc place_cell {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($x * $::dbu - [$master getWidth] / 2)}] \
+    [expr {round($y * $::dbu - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+}
+
+# the delay buffers of an early pin, from its driver towards the tap
+proc early_chain {name} {
+  set chain {}
+  for {set index 1} {[set cell [$::block findInst ${name}_d$index]] ne "NULL"} {incr index} {
+    lappend chain $cell
+  }
+  return $chain
+}
+
+# an early pin's cells: its driver of the given size, fed from the tap through a chain of delay
+# buffers, all beside the pin; the chain is built anew for each trial
+proc early_configure {name pin_iterm tap size count} {
+  set driver [$::block findInst $name]
+  if {$driver eq "NULL"} {
+    set old [$pin_iterm getNet]
+    set driver [odb::dbInst_create $::block [$::db findMaster $size] $name]
+    set net [odb::dbNet_create $::block [string map {clkbuf_ clknet_} $name]]
+    $net setSigType CLOCK
+    lassign [pin_point $pin_iterm] x y
+    place_cell $driver $x $y
+    $pin_iterm disconnect
+    $pin_iterm connect $net
+    [$driver findITerm X] connect $net
+    # a leaf buffer left without loads goes
+    if {[llength [$old getITerms]] == 1} {
+      set leaf [[net_driver $old] getInst]
+      foreach iterm [$leaf getITerms] {
+        $iterm disconnect
+      }
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $old
+    }
+  }
+  $driver swapMaster [$::db findMaster $size]
+  foreach cell [early_chain $name] {
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      $iterm disconnect
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+    }
+    odb::dbInst_destroy $cell
+  }
+  [$driver findITerm A] disconnect
+  lassign [pin_point $pin_iterm] x y
+  set input [$driver findITerm A]
+  for {set index 1} {$index <= $count} {incr index} {
+    set cell [odb::dbInst_create $::block [$::db findMaster $::sram_early_delay] ${name}_d$index]
+    set net [odb::dbNet_create $::block [string map {clkbuf_ clknet_} $name]_d$index]
+    $net setSigType CLOCK
+    place_cell $cell $x $y
+    [$cell findITerm X] connect $net
+    $input connect $net
+    set input [$cell findITerm A]
+  }
+  $input connect $tap
+  estimate_parasitics -$::early_parasitics
+}
+
+# the offset of a pin against the earliest capture register of its macro, and its transition
+proc early_offset {inst port} {
+  set pin [clean_name [$inst getName]]/$port
+  return [list [expr {[earliest_capture $inst] - [latency $pin]}] [get_property [get_pins $pin] slew_max]]
+}
+
+# the driver size and delay chain at a tap: the fewest cells that bring the pin inside its window
+# with the guard on both sides, and of those the nearest the middle; else the nearest the middle;
+# returns {miss size count}, or nothing where no driver keeps the transition within the limit
+proc early_choose {name pin_iterm tap inst port need} {
+  set best {}
+  for {set count 0} {$count <= $::sram_early_delays} {incr count} {
+    foreach size $::sram_early_drivers {
+      early_configure $name $pin_iterm $tap $size $count
+      if {$port eq "A_CLK"} {
+        set need [sram_need $inst]
+      }
+      lassign [early_offset $inst $port] offset slew
+      if {$slew > $::cts_slew_limit} {
+        continue
+      }
+      set low [expr {$need + $::sram_early_margin + $::sram_early_guard}]
+      set high [expr {$need + $::sram_early_margin + $::sram_early_window - $::sram_early_guard}]
+      set middle [expr {$need + $::sram_early_margin + $::sram_early_window / 2.0}]
+      set inside [expr {$offset >= $low && $offset <= $high}]
+      set rank [list [expr {!$inside}] [expr {$inside ? $count : 0}] [expr {abs($offset - $middle)}]]
+      if {$best eq "" || [rank_less $rank [lindex $best 0]]} {
+        set best [list $rank $size $count]
+      }
+    }
+  }
+  if {$best eq ""} {
+    return {}
+  }
+  return [list [lindex $best 0 2] [lindex $best 1] [lindex $best 2]]
+}
+
+proc rank_less {a b} {
+  foreach x $a y $b {
+    if {$x < $y} {
+      return 1
+    }
+    if {$x > $y} {
+      return 0
+    }
+  }
+  return 0
+}
+
+# an early pin's driver set to the choice of early_choose, reported against its window; one
+# outside it stops the flow
+proc early_settle {key name pin_iterm tap inst port need} {
+  set best [early_choose $name $pin_iterm $tap $inst $port $need]
+  if {$best eq ""} {
+    fail "$key $port: no driver keeps the transition at the pin within $::cts_slew_limit ns"
+  }
+  lassign $best miss size count
+  early_configure $name $pin_iterm $tap $size $count
+  if {$port eq "A_CLK"} {
+    set need [sram_need $inst]
+  }
+  lassign [early_offset $inst $port] offset slew
+  set low [expr {$need + $::sram_early_margin}]
+  set high [expr {$low + $::sram_early_window}]
+  puts [format "%-13s %-5s early %.3f ns for a need of %.3f (window %.3f to %.3f), tap %s, %s, %d delay buffers, transition %.3f" \
+    $key $port $offset $need $low $high [$tap getName] $size $count $slew]
+  if {$offset < $low || $offset > $high} {
+    fail [format "%s %s: early by %.3f ns, outside its window of %.3f to %.3f" $key $port $offset $low $high]
+  }
+  return $need
+}
+
+# nets that may feed an early pin: those of the tree above the leaves in the pin's own branch below
+# its nearest clock gate, reached from there through buffers alone, each with room under the
+# fan-out limit and a pin within the span of the macro's, the nearest first
+proc early_taps {pin_iterm name} {
+  set above [nets_above [$pin_iterm getNet]]
+  set start [lindex $above end]
+  foreach net $above {
+    set driver [[net_driver $net] getInst]
+    if {[llength [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? 1 : [continue]}}]] > 1} {
+      set start $net
+      break
+    }
+  }
+  lassign [pin_point $pin_iterm] px py
+  set taps {}
+  set front [list $start]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      set loads 0
+      set sinks 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[string match ${name}* [$inst getName]]} {
+          continue
+        }
+        incr loads
+        set output [clock_output $inst]
+        if {$output eq "NULL"} {
+          incr sinks
+        } elseif {[llength [lmap term [$inst getITerms] {expr {[$term isInputSignal] && [$term getNet] ne "NULL" ? 1 : [continue]}}]] == 1
+                  && ![string match clkbuf_early_* [$inst getName]]} {
+          lappend next [$output getNet]
+        }
+      }
+      # the stub from the net's nearest pin to the macro's, which the tap adds to the net's load
+      set stub {}
+      foreach iterm [$net getITerms] {
+        lassign [pin_point $iterm] x y
+        set length [expr {abs($x - $px) + abs($y - $py)}]
+        if {$stub eq "" || $length < $stub} {
+          set stub $length
+        }
+      }
+      if {$sinks == 0 && $loads < $::cts_fanout && $stub <= $::sram_early_span} {
+        lappend taps [list $net $stub]
+      }
+    }
+    set front $next
+  }
+  return [lmap tap [lsort -real -index 1 $taps] {lindex $tap 0}]
+}
+
+# each SRAM clock pin gets a driver of its own at the nearest tap that, with the driver and delay
+# chain of early_choose, brings it inside its window; the read pin of a macro sets the need, and its
+# write pin keeps the same window
+proc early_sram_pins {} {
+  foreach inst [sram_instances] {
+    set key [macro_key $inst]
+    set need [sram_need $inst]
+    foreach port {A_CLK B_CLK} {
+      set pin_iterm [$inst findITerm $port]
+      if {$pin_iterm eq "NULL" || [$pin_iterm getNet] eq "NULL"} {
+        continue
+      }
+      set name clkbuf_early_${key}_[string tolower $port]
+      set chosen {}
+      foreach tap [early_taps $pin_iterm $name] {
+        set best [early_choose $name $pin_iterm $tap $inst $port $need]
+        if {$best ne "" && [lindex $best 0] <= $::sram_early_window / 2.0 - $::sram_early_guard} {
+          set chosen $tap
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        fail [format "%s %s: no tap of the tree within reach brings it inside its window over a need of %.3f ns" $key $port $need]
+      }
+      set need [early_settle $key $name $pin_iterm $chosen $inst $port $need]
+    }
+  }
+}
+
+# the same choice again at the same taps, once the tree is balanced on the routes
+proc early_retune {} {
+  foreach inst [sram_instances] {
+    set key [macro_key $inst]
+    set need [sram_need $inst]
+    foreach port {A_CLK B_CLK} {
+      set name clkbuf_early_${key}_[string tolower $port]
+      set driver [$::block findInst $name]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set chain [early_chain $name]
+      set first [expr {[llength $chain] ? [lindex $chain end] : $driver}]
+      set tap [[$first findITerm A] getNet]
+      set need [early_settle $key $name [$inst findITerm $port] $tap $inst $port $need]
+    }
+  }
+}
 # repairs run with scan_en free, so that the shift paths into SCD get hold repair too, and with extra
 # hold uncertainty at the SRAM clock pins, whose hold at the slow corner is near 1 ns
 proc enter_repair_mode {} {

@@ -129,7 +129,9 @@ foreach clock $clocks {
   }
   set lates {}
   set earlies {}
+  set register_lates {}
   set pin_slew 0.0
+  set sram_pins [sram_clock_pins]
   foreach name [array names sink_clock] {
     if {$sink_clock($name) ne $clock} {
       continue
@@ -143,6 +145,9 @@ foreach clock $clocks {
     }
     lappend lates $late
     lappend earlies $early
+    if {$name ni $sram_pins} {
+      lappend register_lates $late
+    }
     set pin_slew [expr {max($pin_slew, [get_property $pin slew_max])}]
   }
   if {[llength $lates] == 0} {
@@ -164,6 +169,13 @@ foreach clock $clocks {
   lappend lines [format "%-34s %.3f" "late arrival, latest" $high]
   lappend lines [format "%-34s %.3f" "skew, latest less earliest" [expr {$high - $low}]]
   lappend lines [format "%-34s %.3f" "skew, 99th less 1st percentile" [expr {[percentile $lates 0.99] - [percentile $lates 0.01]}]]
+  set register_lates [lsort -real $register_lates]
+  set spread [expr {[lindex $register_lates end] - [lindex $register_lates 0]}]
+  lappend lines [format "%-34s %.3f" "registers alone, latest less earliest" $spread]
+  if {[info exists ::env(CLOCK_SPREAD_LIMIT)] && $::env(CLOCK_SPREAD_LIMIT) ne "" && $corner eq "slow"
+      && $clock eq "clk_core" && $spread > $::env(CLOCK_SPREAD_LIMIT)} {
+    error_line [format "%s: the registers' arrivals spread over %.3f ns, over %.3f ns" $clock $spread $::env(CLOCK_SPREAD_LIMIT)]
+  }
   lappend lines [format "%-34s %.3f" "early arrival, earliest" [lindex $earlies 0]]
   lappend lines [format "%-34s %d" "buffers and inverters" $buffers($clock)]
   lappend lines [format "%-34s %d" "clock gates" $gates($clock)]
@@ -182,6 +194,53 @@ foreach clock $clocks {
     error_line [format "%s: a transition of %.3f ns at %s is over %.3f ns" $clock $net_slew($clock) \
       $net_slew_pin($clock) $slew_limit]
   }
+}
+
+# SRAM clock pins launched early (a level's setting): each pin against the earliest capture register
+# of its macro, in its window over the need of the macro's reads at the slow corner, with the parts
+# of the slowest read: the macro's clock-to-output at the pin's transition and the capture load,
+# the wire after it, and the capture register's setup; every corner reports the pin's transition,
+# which stays within the tree's limit at the typical corner
+if {$::sram_early} {
+  lappend lines ""
+  lappend lines "SRAM clock pins launched early, $corner corner"
+  lappend lines [format "%-13s %-5s %7s %7s %7s %7s %7s %7s %7s %7s %7s" macro pin slew load_fF clk_out wire capture \
+    need offset low high]
+  foreach inst [sram_instances] {
+    set key [macro_key $inst]
+    set path [find_timing_paths -from [get_pins [clean_name [$inst getName]]/A_CLK] -path_delay max -group_path_count 1]
+    set points [get_property $path points]
+    set output_pin [get_property [lindex $points 0] pin]
+    set clock_time [latency [clean_name [$inst getName]]/A_CLK]
+    set output_time [get_property [lindex $points 0] arrival]
+    set end_time [get_property [lindex $points end] arrival]
+    set need [sram_need $inst]
+    set load [expr {1000.0 * [get_property [get_nets -of_objects $output_pin] capacitance]}]
+    foreach port {A_CLK B_CLK} {
+      if {[$inst findITerm $port] eq "NULL" || [[$inst findITerm $port] getNet] eq "NULL"} {
+        continue
+      }
+      set pin [clean_name [$inst getName]]/$port
+      set offset [expr {[earliest_capture $inst] - [latency $pin]}]
+      set slew [get_property [get_pins $pin] slew_max]
+      set low [expr {$need + $::sram_early_margin}]
+      set high [expr {$low + $::sram_early_window}]
+      lappend lines [format "%-13s %-5s %7.3f %7.1f %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f" $key $port $slew $load \
+        [expr {$output_time - $clock_time}] [expr {$end_time - $output_time}] \
+        [expr {$need - ($end_time - $clock_time) - $::setup_uncertainty + [get_property [get_clocks clk_core] period]}] \
+        $need $offset $low $high]
+      if {$corner eq "slow" && ($offset < $low || $offset > $high)} {
+        error_line [format "%s: early by %.3f ns, outside its window of %.3f to %.3f ns" $pin $offset $low $high]
+      }
+      if {$corner eq "typ" && $slew > $::cts_slew_limit} {
+        error_line [format "%s: a transition of %.3f ns at the typical corner is over %.3f ns" $pin $slew $::cts_slew_limit]
+      }
+    }
+  }
+  lappend lines "slew at the pin and load on the slowest output; clk_out and wire: the slowest read, late-derated;"
+  lappend lines "capture: the need less the read, less the 0.2 ns uncertainty, plus the period, so the capture register's"
+  lappend lines "setup and the derates of the clock paths that the pin and that register do not share; offset: the"
+  lappend lines "earliest capture register's late arrival less the pin's; low and high: the need plus 0.05 and 0.2 ns"
 }
 
 # power under the default activity, by group
