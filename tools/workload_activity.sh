@@ -3,10 +3,11 @@
 set -u
 
 cd "$(dirname "$0")/.."
-usage="usage: tools/workload_activity.sh NETLIST OUT samples|run"
+usage="usage: tools/workload_activity.sh NETLIST OUT samples|run [CORE_PERIOD_NS]"
 netlist=${1:?$usage}
 out=${2:?$usage}
 window=${3:?$usage}
+period=${4:-6.944}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 fail() {
@@ -27,7 +28,7 @@ done
 ${SIM:-poppy sim} -nospecify --x-initial 0 --threads 4 "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
     "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" $models \
     "$netlist" tb/frdemod_tb.sv tests/power/power_window.sv --top frdemod_tb --top power_window --seed 1 \
-    +test=workload +period_ns=6.944 +activity="$out/$window.vcd" +window="$window" > "$out/$window.log" 2>&1
+    +test=workload +period_ns=$period +activity="$out/$window.vcd" +window="$window" > "$out/$window.log" 2>&1
 status=$?
 grep -E "^activity:|^BENCH|^POWER WINDOW|^error" "$out/$window.log"
 [ $status -eq 0 ] || fail "the simulator ended with exit $status, see $out/$window.log"
