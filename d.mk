@@ -3,9 +3,12 @@ D ?= build/d
 D_RTL := $(D)/rtl
 D_SDC_FUNC := constraints/frdemod_d_func.sdc
 D_SDC_SHIFT := constraints/frdemod_d_shift.sdc
-# the files that D's constraints read as text
-D_SDC_SOURCED := constraints/frdemod_b1_func.sdc $(ECO_SDC_FUNC) $(SDC_FUNC) constraints/frdemod_b1_shift.sdc \
-  $(ECO_SDC_SHIFT) $(SDC_SHIFT)
+# the files that D's shift constraints source
+D_SDC_SOURCED := constraints/frdemod_b1_shift.sdc $(ECO_SDC_SHIFT) $(SDC_SHIFT)
+# D's functional constraints are generated, flat, from B1's with the period of clk_core changed
+D_SDC_BASE := constraints/frdemod_b1_func.sdc
+D_SDC_GENERATE = python3 scripts/level_sdc.py $(D_SDC_BASE) --variable core_period --old 6.944 --new $(1) \
+  --title "D: B1's constraints with clk_core at 5.787 ns (172.8 MHz), the only change"
 D_SETTINGS = FLOW=$(D)/flow RTL_DIR=$(D_RTL) SYNTH_DIR=$(D)/synth NETLIST=$(D)/synth/$(DESIGN_TOP).v \
   SDC_FUNC=$(D_SDC_FUNC) SDC_SHIFT=$(D_SDC_SHIFT) FUNC_SDC=$(D_SDC_FUNC) FLOW_LEVEL=d PIN_DEF=$(B1)/final/$(DESIGN_TOP).def
 
@@ -48,3 +51,72 @@ d-classes: d-final-db
 	@$(call path_classes,DB=$(D)/flow/8_route_global.odb,global,$(D)/classes/d_global.rpt)
 	@$(call path_classes,DB=$(D)/flow/10_final.odb,extracted,$(D)/classes/d_routed.rpt)
 	@grep -E '^(#|class|failing)' $(D)/classes/d_global.rpt $(D)/classes/d_routed.rpt
+
+# D's tree: the registers' spread within A's 0.272 ns and each early SRAM pin inside its window,
+# which the tree report checks at the slow corner, with the typical corner's transition at each pin
+D_CLOCK_TREE_OUT := build/checks/clock_tree_d
+.PHONY: d-tree d-tree-test
+d-tree:
+	$(MAKE) --no-print-directory d-clock-tree CLOCK_TREE_OUT=$(D_CLOCK_TREE_OUT) CLOCK_SPREAD_LIMIT=0.272
+
+# an early SRAM pin behind a slower delay gate, and a spread limit that no tree meets, must each fail
+d-tree-test:
+	$(MAKE) --no-print-directory d-clock-tree-early-test CLOCK_TREE_OUT=$(D_CLOCK_TREE_OUT)
+
+# D's views and clock arrivals, from its database and constraints, which read those of B1, B and A
+D_VIEWS = VIEWS=build/views_d VIEW_FLOW=$(D)/flow VIEW_STAGE=10_final VIEW_TARGET=d-final FLOW_LEVEL=d \
+  VIEW_SDC_FUNC=$(D_SDC_FUNC) VIEW_SDC_SHIFT=$(D_SDC_SHIFT) VIEW_SDC_SOURCED="$(D_SDC_SOURCED)"
+.PHONY: views-d port-clocks-d enable-pins-d enable-pins-d-test workload-power-d check-men-d check-men-d-test
+
+views-d: d-gds
+	$(MAKE) views $(D_VIEWS)
+
+port-clocks-d: d-gds
+	$(MAKE) port-clocks $(D_VIEWS)
+
+# the enables of D with D's constraints, and the check itself on a loose enable
+D_ENABLE_PINS = ENABLE_PINS_DEF=$(D)/flow/final/$(DESIGN_TOP).def ENABLE_PINS_SDC_FUNC=$(D_SDC_FUNC) \
+  ENABLE_PINS_SDC_SHIFT=$(D_SDC_SHIFT) ENABLE_PINS_OUT=build/checks/enable_pins_d
+
+enable-pins-d: d-final-db
+	$(MAKE) enable-pins $(D_ENABLE_PINS)
+
+enable-pins-d-test: d-final-db
+	$(MAKE) enable-pins-test $(D_ENABLE_PINS)
+
+# standard-cell power over the streaming window at D's clock, the window of A's target
+workload-power-d: views-d
+	$(MAKE) workload-power WORKLOAD_POWER=build/d/workload_power WORKLOAD_NETLIST=$(D)/flow/final/$(DESIGN_TOP).v \
+	  WORKLOAD_DB=$(D)/flow/10_final.odb WORKLOAD_SPEF=build/views_d/spef/$(DESIGN_TOP)_typ.spef \
+	  WORKLOAD_SDC=$(D_SDC_FUNC) WORKLOAD_SIGNOFF=build/signoff/frdemod_d/power/instances.tsv WORKLOAD_WINDOWS=samples \
+	  WORKLOAD_RUN=$(D_WORKLOAD_RUN) WORKLOAD_PERIOD=5.787
+
+# the SRAM enables of D's routed netlist held low in shift and followed at capture, with both self-tests
+check-men-d: d-final-db
+	$(call scan_sram_held,d,$(D)/flow/final/$(DESIGN_TOP).v)
+
+check-men-d-test: d-final-db
+	$(call scan_sram_held_test,d,$(D)/flow/final/$(DESIGN_TOP).v)
+
+# D's functional constraints written again from B1's, and the check that the committed file is current,
+# with the generator's own failure on a period that B1's constraints do not set
+.PHONY: d-constraints d-constraints-check d-constraints-check-test
+d-constraints:
+	$(call D_SDC_GENERATE,5.787) > $(D_SDC_FUNC)
+
+d-constraints-check:
+	@mkdir -p build/checks
+	@$(call D_SDC_GENERATE,5.787) > build/checks/frdemod_d_func.sdc
+	@cmp $(D_SDC_FUNC) build/checks/frdemod_d_func.sdc || { echo "d-constraints-check: $(D_SDC_FUNC) is not current"; exit 1; }
+	@echo "d-constraints-check: $(D_SDC_FUNC) is B1's constraints with clk_core at 5.787 ns"
+
+d-constraints-check-test:
+	@mkdir -p build/checks
+	@if python3 scripts/level_sdc.py $(D_SDC_BASE) --variable core_period --old 5.787 --new 6.944 --title test \
+	  > build/checks/level_sdc_test.sdc 2> build/checks/level_sdc_test.log; then \
+	  echo "d-constraints-check-test: a period that the constraints do not set passed"; exit 1; fi
+	@grep -q "stands 0 times" build/checks/level_sdc_test.log
+	@$(call D_SDC_GENERATE,5.788) > build/checks/frdemod_d_func_bad.sdc
+	@if cmp -s $(D_SDC_FUNC) build/checks/frdemod_d_func_bad.sdc; then \
+	  echo "d-constraints-check-test: another period compared equal"; exit 1; fi
+	@echo "d-constraints-check-test: the absent period and the changed file both failed as they should"

@@ -47,6 +47,8 @@ WORKLOAD_DB ?= $(FLOW)/10_final.odb
 WORKLOAD_SPEF ?= build/views/spef/$(DESIGN_TOP)_typ.spef
 WORKLOAD_SDC ?= $(SDC_FUNC)
 WORKLOAD_RUN ?= 25
+# the core clock's period, in the bench and in the estimate
+WORKLOAD_PERIOD ?= 6.944
 # sign-off's power by instance, beside which the window that it covers is reported; the [power]
 # tables of the configurations set sign-off to the samples window
 WORKLOAD_SIGNOFF ?= build/signoff/$(DESIGN_TOP)/power/instances.tsv
@@ -61,7 +63,7 @@ WORKLOAD_ACCESS_PJ ?= RM_IHPSG13_2P_256x32_c2_bm_bist {26.0 33.4 37.7} RM_IHPSG1
 workload_power_env = POWER_OUT=$(WORKLOAD_POWER)/$(1) POWER_RUN=$(WORKLOAD_RUN) POWER_WINDOW=$(1) \
   POWER_LIBS="$(STDCELL_LIB_TYP) $(SRAM_LIB_TYP)" POWER_DB=$(WORKLOAD_DB) POWER_SPEF=$(WORKLOAD_SPEF) POWER_SDC=$(WORKLOAD_SDC) \
   POWER_VCD=$(WORKLOAD_ACTIVITY)/$(1).vcd POWER_SCOPE=$(2) POWER_ACCESSES=$(WORKLOAD_ACTIVITY)/$(1)_accesses.txt \
-  POWER_ACCESS_PJ="$(WORKLOAD_ACCESS_PJ)" POWER_PERIOD=6.944
+  POWER_ACCESS_PJ="$(WORKLOAD_ACCESS_PJ)" POWER_PERIOD=$(WORKLOAD_PERIOD)
 
 .PHONY: workload-power workload-power-test workload-power-clock-test FORCE
 
@@ -70,11 +72,11 @@ FORCE:
 # each window's activity is simulated again only when the netlist or the bench differs from the last run's
 $(WORKLOAD_ACTIVITY)/%.key: $(WORKLOAD_NETLIST) tb/frdemod_tb.sv tests/power/power_window.sv tools/workload_activity.sh FORCE
 	@mkdir -p $(dir $@)
-	@key=$(call content_key,$(filter-out FORCE,$^)); \
+	@key=$(call content_key,$(filter-out FORCE,$^))-$(WORKLOAD_PERIOD); \
 	if [ -s $(WORKLOAD_ACTIVITY)/$*.vcd ] && [ "$$(cat $@ 2>/dev/null)" = "$$key" ]; then \
 	  echo "workload activity ($*): netlist and bench unchanged, kept"; \
 	else \
-	  rm -f $@; SIM="$(SIM)" tools/workload_activity.sh $(WORKLOAD_NETLIST) $(WORKLOAD_ACTIVITY) $* || exit 1; \
+	  rm -f $@; SIM="$(SIM)" tools/workload_activity.sh $(WORKLOAD_NETLIST) $(WORKLOAD_ACTIVITY) $* $(WORKLOAD_PERIOD) || exit 1; \
 	  echo "$$key" > $@; \
 	fi
 
