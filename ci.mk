@@ -4,9 +4,9 @@ CI_OUT ?= build/ci
 CI_NETLIST ?= $(FLOW)/frdemod_stitched.v
 CI_DEF ?= $(FLOW)/5_stitch.def
 
-.PHONY: ci ci-function ci-bench-sim ci-spares ci-equiv ci-early ci-scan ci-xcheck ci-sram ci-c
+.PHONY: ci ci-function ci-bench-sim ci-spares ci-equiv ci-early ci-scan ci-xcheck ci-sram ci-c ci-d
 
-ci: ci-function ci-bench-sim ci-flow ci-spares ci-equiv ci-early ci-scan ci-xcheck ci-sram ci-c
+ci: ci-function ci-bench-sim ci-flow ci-spares ci-equiv ci-early ci-scan ci-xcheck ci-sram ci-c ci-d
 	@echo "ci: every step passed"
 
 # lock, design rules, bench, coverage and mutants on the RTL
@@ -51,3 +51,11 @@ ci-sram: check-men-rtl check-men-rtl-test
 ci-c: ci-sram
 	$(MAKE) c-check-floorplan-global c-check-floorplan-test c-check-supply-test c-check-floorplan-level-test c-stitch
 	signoff run signoff/frdemod_c.toml --early $(C)/flow/5_stitch.def --out $(CI_OUT)/early_c
+
+# D through the first global placement and the stitching of its chains, on B1's pins, which need B1's
+# routed layout: its floorplan checks with their negative tests, its generated constraints, and its
+# constraints and taps on the placed design
+ci-d: ci-c
+	$(MAKE) d-constraints-check d-constraints-check-test
+	$(MAKE) d-check-floorplan-global d-check-floorplan-test d-check-supply-test d-stitch
+	signoff run signoff/frdemod_d.toml --early $(D)/flow/5_stitch.def --out $(CI_OUT)/early_d

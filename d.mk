@@ -25,7 +25,7 @@ $(D_RTL)/patched.key: $(B1_RTL)/patched.key $(D_PATCHES)
 	@echo "d-rtl: $(D_RTL) is $(B1_RTL)$(if $(D_PATCHES), with $(D_PATCHES))"
 
 D_TARGETS := $(addprefix d-,synth floorplan place-global spares stitch place cts route-global route final-db gds final timing \
-  clock-tree clock-tree-test picture check-floorplan check-floorplan-final check-floorplan-test check-supply-test \
+  clock-tree clock-tree-test clock-tree-early-test picture check-floorplan check-floorplan-final check-floorplan-test check-supply-test \
   check-floorplan-global check-constraints-test)
 .PHONY: $(D_TARGETS)
 
@@ -64,6 +64,8 @@ d-tree-test:
 	$(MAKE) --no-print-directory d-clock-tree-early-test CLOCK_TREE_OUT=$(D_CLOCK_TREE_OUT)
 
 # D's views and clock arrivals, from its database and constraints, which read those of B1, B and A
+# the run that the own power estimate of D is recorded under
+D_WORKLOAD_RUN ?= 57
 D_VIEWS = VIEWS=build/views_d VIEW_FLOW=$(D)/flow VIEW_STAGE=10_final VIEW_TARGET=d-final FLOW_LEVEL=d \
   VIEW_SDC_FUNC=$(D_SDC_FUNC) VIEW_SDC_SHIFT=$(D_SDC_SHIFT) VIEW_SDC_SOURCED="$(D_SDC_SOURCED)"
 .PHONY: views-d port-clocks-d enable-pins-d enable-pins-d-test workload-power-d check-men-d check-men-d-test

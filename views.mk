@@ -279,6 +279,8 @@ signoff:
 	$(MAKE) -j 3 views-b1
 	$(MAKE) c-gds
 	$(MAKE) -j 3 views-c
+	$(MAKE) d-gds
+	$(MAKE) -j 3 views-d
 	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/summary.txt
 	$(call signoff_stepping,a,frdemod,$(FLOW),)
 	$(call signoff_stepping,b,frdemod_b,$(ECO),CHECK_REFERENCE_DEF=$(ECO_START_DEF),--reference $(ECO_START_DEF))
@@ -301,5 +303,14 @@ signoff:
 	$(call signoff_check,c-scan-sram,$(call scan_sram_held,c,$(C)/flow/final/$(DESIGN_TOP).v))
 	$(call signoff_check,c-scan-sram-test,$(call scan_sram_held_test,c,$(C)/flow/final/$(DESIGN_TOP).v))
 	$(call signoff_check,sram-gate-function-test,make --no-print-directory check-men-function-test)
+	$(call signoff_stepping,d,frdemod_d,$(D)/flow,FLOW_LEVEL=d CHECK_REFERENCE_DEF=$(B1)/final/$(DESIGN_TOP).def,)
+	$(call signoff_check,d-constraints,make --no-print-directory d-constraints-check)
+	$(call signoff_check,d-constraints-test,make --no-print-directory d-constraints-check-test)
+	$(call signoff_check,d-floorplan-test,make --no-print-directory d-check-floorplan-test)
+	$(call signoff_check,d-tree,make --no-print-directory d-tree)
+	$(call signoff_check,d-tree-test,make --no-print-directory d-tree-test)
+	$(call signoff_check,d-enable-pins,make --no-print-directory enable-pins-d)
+	$(call signoff_check,d-scan-sram,$(call scan_sram_held,d,$(D)/flow/final/$(DESIGN_TOP).v))
+	$(call signoff_check,d-scan-sram-test,$(call scan_sram_held_test,d,$(D)/flow/final/$(DESIGN_TOP).v))
 	@echo "signoff summary:"; cat $(SIGNOFF_LOGS)/summary.txt
 	@! grep -q '^FAIL' $(SIGNOFF_LOGS)/summary.txt

@@ -206,3 +206,37 @@ CR4     moderate  the SRAM-enable checks recognise only  each enable's gate is f
                   vacuously                                                                          self-tests, and a 21-case test of the
                                                                                                      finder
 ======  ========  =====================================  ==========================================  ========================================  ================
+
+The plan of release 1.5, which lays out D as a 172.8 MHz speed grade of B1 in B1's socket, had the
+same review. It found four faults, each fixed in that plan. Their states rest on run 51, B1's
+routed layout timed at D's clock, on run 54, D's routed layout with its tree report, on run 55,
+D's whole sign-off, on run 57, D's own checks, and on run 58, the release run on a clean clone.
+
+======  ========  =====================================  ==========================================  ========================================  ================
+id      severity  failing case                           fix                                         covered by                                state
+======  ========  =====================================  ==========================================  ========================================  ================
+SR1     serious   an SRAM clock offset of about 0.5 ns   each macro's need is the offset against     the tree report of D (``make d-tree``):   passes, runs 54,
+                  within 0.1 ns passes at 0.4 ns, where  the earliest of its own capture registers   each of the 12 pins inside its window,    55 and 57
+                  the slowest reads miss setup           at which its slowest read meets setup at    transitions of 36 to 47 ps at the
+                                                         the slow corner, with the derates and the   typical corner, with its self-test (a
+                                                         slew at its pin; each pin stands at least   pin behind a slower delay gate fails);
+                                                         50 ps over it and at most 0.15 ns more,     sign-off setup of D at the slow corner
+                                                         from a driver of its own beside the macro
+SR2     serious   a register stage inside the sum loop   D's RTL is B1's with no change of its own,  D's RTL copied from B1's patched copy by  passes, runs 55
+                  moves the write past the forwarding,   since every logic path closed at 5.787 ns   ``make d-rtl``; sign-off's equivalence    and 58
+                  and a channel repeated at the new      in the flow; the sum loop keeps its         of D's netlist with it; no stage was
+                  distance loses a sample                distance and forwarding                     added, so no directed runs were needed
+SR3     moderate  the top is told that only the timing   the integration notes give D's supply       sign-off's power and drop on D over the   passes, runs 55
+                  views change, while D draws about a    current and static drop beside B1's         streaming window, and the integration     and 57
+                  quarter more current                                                               notes' D section
+SR4     serious   "held to B's limits" takes B's frozen  D has its own locked limits: C's with       D's sign-off with ``frdemod_d.limits``    passes but for
+                  table and ECO goals, and its 6.944 ns  ``clk_core`` at 5.787 ns, A's die area and  (period 5.787 ns, frozen ports, pins,     the locked case
+                  period lets D pass at any period up    a frozen table of ports, pins, pin order    pin order and outline against B1's        ``core_reset``,
+                  to 6.944 ns                            and outline against B1's routed layout      routed layout)                            runs 55 and 58
+======  ========  =====================================  ==========================================  ========================================  ================
+
+The locked case ``core_reset`` fails at D's clock ratio in its own set-up: its probe 'request held
+across a one-cycle core reset' searches core edges 2 to 4 after the request for one whose refusal
+window holds a ring edge, and at 5.788 ns against 50 ns none does. The case stays in; its rows in
+``signoff/pending`` keep D's sign-off open, and with it the mutation and coverage runs, which need
+every locked case to pass on the RTL.

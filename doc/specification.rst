@@ -852,6 +852,83 @@ In C synthesis maps ``enable & ~scan_en`` to a cell of its own choosing (``sg13g
 each wrapper), so the SRAM-enable checks find each gate by its logic function. C's ports move
 along their edges against B1's, so its LEF, pin list and outline are new for the chip's top.
 
+D, the 172.8 MHz speed grade
+----------------------------
+
+D is B1's design at 172.8 MHz (``clk_core`` 5.787 ns), for a readout chip whose channelizer
+delivers 1.2 MS/s per channel, samples still valid on 8 of every 9 cycles over 128 channels. All
+that the design counts in cycles stays: the shortest ramp with one lane is 9,216 cycles (53.3 us,
+18.75 kHz), the frame offset is 9,300 cycles, the last frame leaves within 10,240 cycles and a
+frame takes at most 72 cycles at the shortest ramp. D replaces B1 at the chip's top: A's outline
+(2,184.00 x 1,103.76 um), the same 110 ports on the same layers at the same places, the same nine
+scan chains and the same cycle behaviour at every port. Only the timing views and the supply
+current change for the top.
+
+D takes B1's RTL (B1's patched copy) with one lane and no change of its own, and is laid out by the
+whole flow with A's floorplan, macro places, power grid, spare clusters, scan chains and tree
+rules. Its floorplan places each pin where B1's routed layout has it. D's constraints are B1's
+with the period of ``clk_core`` set to 5.787 ns, and every budget that they derive from the period
+follows: the idle scan ports at 30% of it, and the reset and crossing bounds of one core period.
+The port budgets stay in nanoseconds (samples 2.5 ns, strobe 3.8 ns, frame port 3.5 ns in and
+out), ``clk_ring`` stays at 20 MHz, and scan shift at 25 MHz. D is held to C's limits with
+``clk_core`` at 5.787 ns in ``func``: setup with 200 ps of uncertainty, hold at both corners with
+60 ps, 5% derates, 0.8 ns transition, 3% static drop, A's die area, and the ports, pin shapes, pin
+order and outline of B1's routed layout.
+
+At the slow corner a register-to-register path has (5.787 - 0.2) / 1.05 = 5.32 ns of delay before
+clock-path derates. Timed against D's constraints, B1's routed layout fails 477 endpoints: the
+reads of all eight SRAMs by 0.25 to 0.42 ns, the lane's multipliers and CORDIC by up to 0.47 ns,
+the accumulate products by 0.39 ns, the reference generator by 0.34 ns and ``frm_ready`` by
+0.12 ns. Synthesized and laid out for 5.787 ns, every logic path closes without a change of the
+RTL, and only the SRAM reads need more than the flow gives.
+
+An SRAM read takes 5.43 to 5.56 ns from the clock pin to the capture register at the slow corner
+with the 5% derate, by macro, load and clock transition (the kit's Liberty; 5.32 ns in the 256x32
+two-port datasheet), and ``sg13g2_sdfrbp_1`` and its kin add about 0.31 ns of setup. Against the
+5.587 ns that the period leaves, each SRAM clock pin is launched early. A macro's need is the
+offset, against the earliest of its own capture registers, at which its slowest read just meets
+setup at the slow corner: its Liberty's clock-to-output at the transition measured at its pin and
+the load of its capture net, the wire to the register, the register's setup, and the derates of
+the clock paths that the pin and that register do not share. Each of the 12 pins is placed at
+least its macro's need plus 50 ps early and at most 0.15 ns more. Each has a driver of its own
+beside the macro (a buffer or a delay gate), fed from a net of the tree above the leaves that has
+room under the fan-out limit of 8, so that its transition stays within the tree's 150 ps at the
+typical corner. The tree step chooses the nearest such net and the driver that puts the pin inside
+the window with 30 ps to spare on both sides, and global route chooses the driver again on the
+routes. The write pin of a two-port macro keeps the window of its read pin. Figures of the routed
+layout, slow corner (run 52):
+
+==============  =======  ========  =======  =======  =====  ===============  =======
+macro           slew     load      read     capture  need   window           offset
+==============  =======  ========  =======  =======  =====  ===============  =======
+``cal_carrier``  0.072   5.8 fF    5.454    0.427    0.294  0.344 to 0.494   0.409
+``cal_curve``    0.073   6.9 fF    5.458    0.386    0.258  0.308 to 0.458   0.457
+``frame_buffer`` 0.074   6.5 fF    5.431    0.387    0.231  0.281 to 0.431   0.387
+``sums_i1``      0.070   4.2 fF    5.559    0.401    0.373  0.423 to 0.573   0.526
+``sums_i2``      0.068   4.5 fF    5.559    0.391    0.362  0.412 to 0.562   0.475
+``sums_q1``      0.068   4.9 fF    5.560    0.392    0.365  0.415 to 0.565   0.539
+``sums_q2``      0.074   4.1 fF    5.559    0.388    0.360  0.410 to 0.560   0.461
+``unwrap_state`` 0.056   4.7 fF    5.559    0.385    0.357  0.407 to 0.557   0.464
+==============  =======  ========  =======  =======  =====  ===============  =======
+
+Times in ns. Read: clock-to-output at the pin's transition and the capture load, late-derated;
+capture: the register's setup and the derates of the clock paths that the pin and the register do
+not share; need = read + capture + 0.2 - 5.787. The write pins of the four sum macros stand within
+2 ps of their read pins. Address, data and enable setup into the macros keep more than 3 ns at the
+early edge, and the fast-corner access of about 1.85 ns keeps the reads' hold far above the
+offset. The kit's SRAM datasheet gives a one-cycle access (5.32 ns at the slow corner) and a
+0.4 ns minimum pulse width, but no cycle time: the macros' cycle at 5.787 ns rests on those
+figures.
+
+No port register gets an early branch, since the port budgets count from the mean arrival at the
+port's registers and sign-off checks their skew. The strobe has 5.787 - 0.2 - 3.8 - 0.31 =
+1.48 ns from its pin to its first register's setup, the tightest input. The tree keeps A's rules:
+at most 950 buffers and inverters, 1.8 ns of ``clk_core`` insertion at the slow corner, and a
+spread over the registers, the SRAM pins aside, within A's 0.272 ns. Hold is closed at 60 ps and
+transition at 0.8 ns in the flow, with hold cells under 8% of the cell area. Standard-cell power
+over the workload's streaming window is at most 39.31 mW by the own estimate, release 1.2's
+31.20 mW of A and B scaled to 172.8 MHz with 5% for the faster cells.
+
 Timing
 ------
 
