@@ -2,7 +2,8 @@ frdemod integration notes
 =========================
 
 ``frdemod`` is delivered as a hard block of 2,184.00 x 1,103.76 um in IHP SG13G2, with its eight
-SRAM macros inside, and as C, a compact derivative of 2,046.24 x 997.92 um. The top places it as one instance, joins its supply straps from TopMetal2,
+SRAM macros inside, as C, a compact derivative of 2,046.24 x 997.92 um, and as D, a 172.8 MHz
+speed grade in B1's socket. The top places it as one instance, joins its supply straps from TopMetal2,
 clocks it from the channelizer and the register ring, and connects its frame port to the
 packetizer. Ports and registers are given in the interface reference, and the schedule and the
 physical plan in the specification.
@@ -59,6 +60,45 @@ to south from y = 11.12 to 986.80 um: ``VSS`` from x = 58.08 um and ``VDD`` from
 (left edges), with short TopMetal1 pieces of both nets in the west band. The abstract blocks
 Metal1 to TopMetal1 over the whole block, as for the other steppings. The figures of C come from
 run 47, and C's run record compares it with B1.
+
+D, the 172.8 MHz speed grade
+----------------------------
+
+D is B1's design with ``clk_core`` at 5.787 ns (172.8 MHz), laid out anew by the whole flow in
+A's outline with B1's pins. It keeps B1's 110 ports with their names, layers, pin shapes and
+places, the pin order, the outline, the supply straps' places, the nine scan chains, the modes,
+and the cycle behaviour at every port; sign-off holds its ports, pins, pin order and outline to
+B1's routed layout. ``clk_ring`` stays at 20 MHz and scan shift at 25 MHz, and the port budgets
+keep their nanoseconds: samples 2.5 ns, strobe 3.8 ns and the frame port 3.5 ns in and out, now
+against a 5.787 ns period. A top that takes D in place of B1 changes the following:
+
+* the timing views, which are D's own under ``build/views_d/`` (``make views-d``), with the
+  constraint files ``frdemod_d_func.sdc`` (generated from B1's, flat, with the period changed) and
+  ``frdemod_d_shift.sdc`` (B1's);
+* the clock latencies and port-register arrivals, which the top takes from D's timing models and
+  ``make port-clocks-d``; the port registers keep their balance, and only the 12 SRAM clock pins
+  inside the block come early;
+* the supply current and the static drop, which rise with the clock:
+
+=========================================  ===================  ===================
+figure, streaming window, typical corner   B1 (run 42)          D (run 55)
+=========================================  ===================  ===================
+``clk_core``                               6.944 ns             5.787 ns
+power, sign-off                            71.0 mW (est.)       85.4 mW (est.)
+of which the SRAM macros                   33.3 mW (est.)       40.0 mW (est.)
+supply current at 1.2 V                    59.2 mA (est.)       71.2 mA (est.)
+static drop, worst point                   1.07 mV, 0.089%      1.45 mV, 0.121%
+standard cells, own estimate               31.20 mW (run 34)    37.68 mW (run 57)
+=========================================  ===================  ===================
+
+D draws about a fifth more current than B1 and drops about a third more. A top that shares its
+own drop budget among several demodulators sized for B1 must allow for D's current in each.
+
+The kit's SRAM datasheet gives a one-cycle access of 5.32 ns at the slow corner and a minimum
+pulse width of 0.4 ns, but no cycle time, so the macros' cycle at 5.787 ns rests on those figures;
+the block meets setup at 5.787 ns with each SRAM clock pin launched 0.39 to 0.54 ns before its
+capture registers (specification, D, the 172.8 MHz speed grade). D's figures come from runs 55
+and 57 (``runs/25_d_speed_grade.rst``).
 
 Views
 -----

@@ -61,3 +61,18 @@ frdemod_c,setup_slack_ns,0.57564
 frdemod_c,synth_cells,30904
 frdemod_c,timed_endpoints,27179
 frdemod_c,wire_length_um,1.76491e+06
+frdemod_d,bench_frame_interval_cycles,72
+frdemod_d,bench_frame_latency_cycles,9428
+frdemod_d,cell_area_um2,647460
+frdemod_d,core_area_um2,2.33928e+06
+frdemod_d,die_area_um2,2.41061e+06
+frdemod_d,excepted_endpoints,324
+frdemod_d,exceptions,16
+frdemod_d,hold_slack_ns,0.047277
+frdemod_d,max_delays_ns,95.787
+frdemod_d,period_ns,5.787
+frdemod_d,power_mw,85.4298
+frdemod_d,setup_slack_ns,0.108888
+frdemod_d,synth_cells,31857
+frdemod_d,timed_endpoints,27179
+frdemod_d,wire_length_um,1.90051e+06
