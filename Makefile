@@ -16,10 +16,10 @@ export FLOW_LEVEL
 
 LAYOUT_THREADS ?= 8
 LAYOUT_TARGETS := floorplan scan grid place-global spares stitch place cts route-global route final-db gds final \
-  timing clock-tree clock-tree-test picture check-floorplan check-floorplan-test check-supply-test check-constraints-test check-floorplan-global ci-flow
+  timing clock-tree clock-tree-test clock-tree-early-test picture check-floorplan check-floorplan-test check-supply-test check-constraints-test check-floorplan-global ci-flow
 $(LAYOUT_TARGETS): THREADS = $(LAYOUT_THREADS)
 
-.PHONY: floorplan scan grid place-global spares stitch place cts route-global route final-db gds final timing clock-tree clock-tree-test picture check-floorplan check-floorplan-test check-supply-test check-constraints-test check-floorplan-global ci-flow
+.PHONY: floorplan scan grid place-global spares stitch place cts route-global route final-db gds final timing clock-tree clock-tree-test clock-tree-early-test picture check-floorplan check-floorplan-test check-supply-test check-constraints-test check-floorplan-global ci-flow
 
 # settings sections that a stage reads, besides libraries and routing
 section = awk -v name='$(1)' 'FNR == 1 { on = 0 } /^\# (libraries|floorplan|routing|power grid|scan|placement|spares|clock tree|global route|detailed route)$$/ { on = ($$0 == "\# " name) } on' flow/settings.tcl $(LEVEL_SETTINGS)
@@ -114,8 +114,11 @@ CLOCK_TREE_DB ?= $(FLOW)/10_final.odb
 CLOCK_TREE_OUT ?= $(FLOW)/clock_tree
 CLOCK_TREE_CORNERS ?= slow typ fast
 CLOCK_SLEW_LIMIT ?= 0.7
+# a limit on the spread of the registers' arrivals at the slow corner, where a level sets one
+CLOCK_SPREAD_LIMIT ?=
 # usage: $(call clock_tree,corner,CLOCK_DB= or CLOCK_DEF= layout,slew limit,report)
 clock_tree = CLOCK_CORNER=$(1) $(2) CLOCK_SDC=$(SDC_FUNC) CLOCK_PARASITICS=extracted CLOCK_SLEW_LIMIT=$(3) \
+  CLOCK_SPREAD_LIMIT=$(CLOCK_SPREAD_LIMIT) \
   CLOCK_REPORT=$(4) FLOW_RESULTS=$(CLOCK_TREE_OUT) $(call pnr,scripts/clock_tree.tcl,$(basename $(4)).log)
 
 clock-tree: $(if $(filter $(FLOW)/10_final.odb,$(CLOCK_TREE_DB)),final-db)
@@ -136,6 +139,22 @@ clock-tree-test: final-db
 	  echo "clock-tree-test: a transition over the limit passed"; exit 1; fi
 	@grep -q '^error: clk_core: a transition of .* is over 0.010 ns' $(CLOCK_TREE_OUT)/slow_edges.rpt
 	@echo "clock-tree-test: both faulty inputs failed as they should"
+
+# on a level with early SRAM clock pins: one pin behind a slower delay gate, and a spread limit
+# that no tree meets, must each fail
+clock-tree-early-test: final-db
+	@mkdir -p $(CLOCK_TREE_OUT)
+	sed -e '/^    - clkbuf_early_sums_i1_a_clk sg13g2_/s/ sg13g2_[a-z0-9_]* / sg13g2_dlygate4sd3_1 /' \
+	  $(FLOW)/final/$(DESIGN_TOP).def > $(CLOCK_TREE_OUT)/late_pin.def
+	@! cmp -s $(FLOW)/final/$(DESIGN_TOP).def $(CLOCK_TREE_OUT)/late_pin.def || { echo "clock-tree-early-test: no early driver of sums_i1 A_CLK"; exit 1; }
+	@if $(call clock_tree,slow,CLOCK_DEF=$(CLOCK_TREE_OUT)/late_pin.def,$(CLOCK_SLEW_LIMIT),$(CLOCK_TREE_OUT)/late_pin.rpt) >/dev/null; then \
+	  echo "clock-tree-early-test: a pin outside its window passed"; exit 1; fi
+	@grep '^error: sums_i1.u_macro/A_CLK: early by .* outside its window' $(CLOCK_TREE_OUT)/late_pin.rpt
+	@if $(MAKE) --no-print-directory clock-tree CLOCK_TREE_CORNERS=slow CLOCK_SPREAD_LIMIT=0.01 \
+	  CLOCK_TREE_OUT=$(CLOCK_TREE_OUT)/tight > /dev/null 2>&1; then \
+	  echo "clock-tree-early-test: a spread over the limit passed"; exit 1; fi
+	@grep '^error: clk_core: the registers. arrivals spread over .* over 0.010 ns' $(CLOCK_TREE_OUT)/tight/clock_tree_slow.rpt
+	@echo "clock-tree-early-test: both faulty inputs failed as they should"
 
 picture: place
 	PICTURE_DEF=$(FLOW)/placed.def PICTURE_PNG=$(FLOW)/placed.png PICTURE_WIDTH=800 \
