@@ -896,20 +896,20 @@ room under the fan-out limit of 8, so that its transition stays within the tree'
 typical corner. The tree step chooses the nearest such net and the driver that puts the pin inside
 the window with 30 ps to spare on both sides, and global route chooses the driver again on the
 routes. The write pin of a two-port macro keeps the window of its read pin. Figures of the routed
-layout, slow corner (run 52):
+layout, slow corner (run 54):
 
-==============  =======  ========  =======  =======  =====  ===============  =======
-macro           slew     load      read     capture  need   window           offset
-==============  =======  ========  =======  =======  =====  ===============  =======
-``cal_carrier``  0.072   5.8 fF    5.454    0.427    0.294  0.344 to 0.494   0.409
-``cal_curve``    0.073   6.9 fF    5.458    0.386    0.258  0.308 to 0.458   0.457
-``frame_buffer`` 0.074   6.5 fF    5.431    0.387    0.231  0.281 to 0.431   0.387
-``sums_i1``      0.070   4.2 fF    5.559    0.401    0.373  0.423 to 0.573   0.526
-``sums_i2``      0.068   4.5 fF    5.559    0.391    0.362  0.412 to 0.562   0.475
-``sums_q1``      0.068   4.9 fF    5.560    0.392    0.365  0.415 to 0.565   0.539
-``sums_q2``      0.074   4.1 fF    5.559    0.388    0.360  0.410 to 0.560   0.461
-``unwrap_state`` 0.056   4.7 fF    5.559    0.385    0.357  0.407 to 0.557   0.464
-==============  =======  ========  =======  =======  =====  ===============  =======
+================  =====  ======  =====  =======  =====  ==============  ======
+macro             slew   load    read   capture  need   window          offset
+================  =====  ======  =====  =======  =====  ==============  ======
+``cal_carrier``   0.072  5.8 fF  5.454  0.427    0.294  0.344 to 0.494  0.409
+``cal_curve``     0.073  6.9 fF  5.458  0.386    0.258  0.308 to 0.458  0.457
+``frame_buffer``  0.074  6.5 fF  5.431  0.387    0.231  0.281 to 0.431  0.387
+``sums_i1``       0.070  4.2 fF  5.559  0.401    0.373  0.423 to 0.573  0.526
+``sums_i2``       0.068  4.5 fF  5.559  0.391    0.362  0.412 to 0.562  0.475
+``sums_q1``       0.068  4.9 fF  5.560  0.392    0.365  0.415 to 0.565  0.539
+``sums_q2``       0.074  4.1 fF  5.559  0.388    0.360  0.410 to 0.560  0.461
+``unwrap_state``  0.056  4.7 fF  5.559  0.385    0.357  0.407 to 0.557  0.464
+================  =====  ======  =====  =======  =====  ==============  ======
 
 Times in ns. Read: clock-to-output at the pin's transition and the capture load, late-derated;
 capture: the register's setup and the derates of the clock paths that the pin and the register do

@@ -65,8 +65,8 @@ run   commit                    stage reached          WNS      TNS       hold  
 48    4935208 (C of run 47)     DRC, extra rules       -        -         -       -         -      654,536  ``23_c_closure.rst``
 49    4935208 (C of run 47)     own checks, power      -        -         -       -         -      654,536  ``23_c_closure.rst``
 50    5e8701b (release 1.4)     release run, PASS      +0.576   0         +0.063  0         0      654,536  ``24_release_1_4.rst``
-51    0a7adf9 (B1 at D's clock) timing by class, B1      -0.468   -        -       -         -      641,156  ``25_d_speed_grade.rst``
-52    uncommitted (D, first)    global route, D        -0.479   -112.947 +0.076  0         -      653,425  ``25_d_speed_grade.rst``
+51    0a7adf9 (B1, D's clock)   timing by class, B1    -0.468   -         -       -         -      641,156  ``25_d_speed_grade.rst``
+52    uncommitted (D, first)    global route, D        -0.479   -112.95   +0.076  0         -      653,425  ``25_d_speed_grade.rst``
 53    bf0826a (D, early pins)   sign-off of D, FAIL    +0.085   0         +0.066  0         0      646,413  ``25_d_speed_grade.rst``
                                 (fan-out, pins)
 54    8e1a70a (D)               route, tree, D         +0.101   0         +0.062  0         0      647,460  ``25_d_speed_grade.rst``
