@@ -238,10 +238,18 @@ D's repair adds 706 buffers against B1's for the shorter period, and its hold re
 half of B1's cells: the early SRAM clocks ease the macros' input hold, where B1's hold repair
 had most of its work. The clock network draws 8.84 mW at 172.8 MHz in the own estimate.
 
+Run 56 is the kit's extra DRC rules on D's GDS (sha256 77fdfd5b..., streamed from the DEF of
+run 54), from a local copy of the configuration with ``extra_rules`` set (``--only drc``). They
+found nothing, in 4,680 s while the release run shared the machine::
+
+    PASS  drc          3 of 3 items passed, 4680 s
+
+The macros are black boxes there, as in every DRC run, and density was not checked.
+
 What was not done
 -----------------
 
-Run 56 ran the kit's extra DRC rules on D's GDS (below). D has no fill, like the other
+D has no fill, like the other
 steppings, and the drop inside the macros and the current density were not checked. The window
 of each early pin rests on the slow corner's timer; the fast corner was judged only by sign-off's
 hold. D's shift power was not estimated.

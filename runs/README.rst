@@ -74,4 +74,7 @@ run   commit                    stage reached          WNS      TNS       hold  
                                 (core_reset)
 56    e3fefe3 (D of run 54)     DRC, extra rules       -        -         -       -         -      647,460  ``25_d_speed_grade.rst``
 57    e3fefe3 (D of run 54)     own checks, power      -        -         -       -         -      647,460  ``25_d_speed_grade.rst``
+58    54e3b18 (release 1.5)     release run, D open    +0.109   0         +0.047  0         0      647,460  ``26_release_1_5.rst``
+                                (A to C PASS)
+59    54e3b18 (release 1.5)     CI, clean checkout     -        -         -       -         -      -        ``26_release_1_5.rst``
 ====  ========================  =====================  =======  ========  ======  ========  =====  =======  ==========================
