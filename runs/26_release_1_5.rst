@@ -25,3 +25,8 @@ B1 2cc900fa..., C bcc1c6fc... (release 1.4's) and D a86b3dda... (run 54's).
 
 CI (``.ci/run``, run 59) passed on a clean checkout of 54e3b18 with an empty HOME in 419.6 s,
 while run 58 and run 56 shared the machine.
+
+Run 60 is D's whole sign-off with ``--record`` in the clean checkout of run 58, after it (503 s):
+``SIGNOFF OPEN frdemod_d (not signed off): 26 passed; open: bench, coverage, mutants, gatesim``.
+The 15 figures that it wrote to ``runs/signoff.csv`` equal those of run 55 that the release commit
+holds, so D's record is also a clean checkout's.

@@ -77,4 +77,5 @@ run   commit                    stage reached          WNS      TNS       hold  
 58    54e3b18 (release 1.5)     release run, D open    +0.109   0         +0.047  0         0      647,460  ``26_release_1_5.rst``
                                 (A to C PASS)
 59    54e3b18 (release 1.5)     CI, clean checkout     -        -         -       -         -      -        ``26_release_1_5.rst``
+60    54e3b18 (clean, D)        record, D OPEN         +0.109   0         +0.047  0         0      647,460  ``26_release_1_5.rst``
 ====  ========================  =====================  =======  ========  ======  ========  =====  =======  ==========================
