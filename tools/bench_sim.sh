@@ -1,18 +1,29 @@
 #!/bin/sh
-# every bench run of design.json in the four-state simulator; fails unless each ends with BENCH PASS
+# bench runs in the four-state simulator; fails unless each ends with BENCH PASS. By default every
+# run of design.json at the core period of 6.944 ns on the RTL of design.json. BENCH_SIM_RUNS and
+# BENCH_SIM_PERIODS take other runs and core periods (every run at every period), BENCH_SIM_RTL a
+# folder that stands in for rtl/, and each run's placement of the held-request reset probe is shown.
 set -u
 
 cd "$(dirname "$0")/.."
 out=${BENCH_SIM_OUT:-build/bench_sim}
+rtl=${BENCH_SIM_RTL:-rtl}
+periods=${BENCH_SIM_PERIODS:-6.944}
 mkdir -p "$out"
+rm -f "$out"/*.log
 models="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 cells="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
 
-python3 - > "$out/files.f" <<PYTHON
-import json
+[ -d "$rtl" ] || { echo "bench_sim: no RTL folder $rtl"; exit 1; }
+python3 - "$rtl" > "$out/files.f" <<PYTHON
+import json, os, sys
 design = json.load(open("design.json"))
 print("-DFUNCTIONAL")
-for path in design["files"] + design["bench"]["files"]:
+for path in design["files"]:
+    if path.startswith("rtl/"):
+        path = os.path.join(sys.argv[1], path[len("rtl/"):])
+    print(path)
+for path in design["bench"]["files"]:
     print(path)
 for macro in ("2P_256x32", "1P_256x64", "1P_256x48", "1P_256x32"):
     print("$models/RM_IHPSG13_%s_c2_bm_bist.v" % macro)
@@ -21,16 +32,24 @@ print("$models/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
 print("$cells/sg13g2_udp.v")
 print("$cells/sg13g2_stdcell.v")
 PYTHON
-runs=$(python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+runs=${BENCH_SIM_RUNS:-$(python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')}
 
 failed=0
-for run in $runs; do
-    poppy sim -f "$out/files.f" --top frdemod_tb --seed 1 "+test=$run" +period_ns=6.944 >"$out/$run.log" 2>&1
-    status=$?
-    verdict=$(grep -E "^BENCH (PASS|FAIL)" "$out/$run.log" | tail -n 1)
-    echo "$run: ${verdict:-no verdict} (exit $status)"
-    if [ $status -ne 0 ] || [ "$verdict" != "BENCH PASS" ]; then
-        failed=1
-    fi
+count=0
+for period in $periods; do
+    for run in $runs; do
+        if [ "$periods" = "6.944" ]; then log="$out/$run.log"; else log="$out/${run}_$period.log"; fi
+        poppy sim -f "$out/files.f" --top frdemod_tb --seed 1 "+test=$run" "+period_ns=$period" >"$log" 2>&1
+        status=$?
+        verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -n 1)
+        if [ "$periods" = "6.944" ]; then echo "$run: ${verdict:-no verdict} (exit $status)"
+        else echo "$run at $period ns: ${verdict:-no verdict} (exit $status)"; fi
+        grep -E "^(reset probe '[^']*held[^']*': core period|error: reset probe)" "$log" | sed 's/^/    /'
+        count=$((count + 1))
+        if [ $status -ne 0 ] || [ "$verdict" != "BENCH PASS" ]; then
+            failed=$((failed + 1))
+        fi
+    done
 done
-exit $failed
+echo "bench_sim: $count runs, $((count - failed)) passed, $failed failed"
+[ $count -gt 0 ] && [ $failed -eq 0 ]
