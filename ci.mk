@@ -4,10 +4,18 @@ CI_OUT ?= build/ci
 CI_NETLIST ?= $(FLOW)/frdemod_stitched.v
 CI_DEF ?= $(FLOW)/5_stitch.def
 
-.PHONY: ci ci-function ci-bench-sim ci-spares ci-equiv ci-early ci-scan ci-xcheck ci-sram ci-c ci-d
+.PHONY: ci ci-function ci-bench-sim ci-bench-periods ci-spares ci-equiv ci-early ci-scan ci-xcheck ci-sram ci-c ci-d \
+  ci-summary-test
 
-ci: ci-function ci-bench-sim ci-flow ci-spares ci-equiv ci-early ci-scan ci-xcheck ci-sram ci-c ci-d
-	@echo "ci: every step passed"
+CI_STEPS := ci-function ci-bench-sim ci-bench-periods ci-flow ci-spares ci-equiv ci-early ci-scan ci-xcheck ci-sram \
+  ci-c ci-d ci-summary-test
+CI_BENCH_PERIODS := 5.0 5.5 5.787 6.25 6.944 7.5 8.0
+
+# the closing tally, read from the sign-off reports and the bench logs of this run
+ci: $(CI_STEPS)
+	@python3 scripts/ci_summary.py \
+	  --signoff function=$(CI_OUT)/function early=$(CI_OUT)/early early_c=$(CI_OUT)/early_c early_d=$(CI_OUT)/early_d \
+	  --bench four_state=$(CI_OUT)/bench_sim core_reset_periods=$(CI_OUT)/bench_periods --steps $(CI_STEPS)
 
 # lock, design rules, bench, coverage and mutants on the RTL
 ci-function:
@@ -15,7 +23,26 @@ ci-function:
 
 # the same bench runs in the four-state simulator
 ci-bench-sim:
-	tools/bench_sim.sh
+	BENCH_SIM_OUT=$(CI_OUT)/bench_sim tools/bench_sim.sh
+
+# the case core_reset at core periods from 5.0 to 8.0 ns, each with its held-request probe's placement
+ci-bench-periods:
+	BENCH_SIM_OUT=$(CI_OUT)/bench_periods BENCH_SIM_RUNS=core_reset BENCH_SIM_PERIODS="$(CI_BENCH_PERIODS)" tools/bench_sim.sh
+
+# the tally fails on a failed bench run, on a missing report and where no test ran
+ci-summary-test: ci-bench-periods
+	@rm -rf $(CI_OUT)/summary_bad && mkdir -p $(CI_OUT)/summary_bad/bench
+	@cp $(CI_OUT)/bench_periods/*.log $(CI_OUT)/summary_bad/bench/
+	@sed -i 's/^BENCH PASS/BENCH FAIL/' $(CI_OUT)/summary_bad/bench/core_reset_5.787.log
+	@if python3 scripts/ci_summary.py --bench bad=$(CI_OUT)/summary_bad/bench > $(CI_OUT)/summary_bad/bench.txt; then \
+	  cat $(CI_OUT)/summary_bad/bench.txt; echo "ci-summary-test: a failed bench run passed"; exit 1; fi
+	@grep -q 'FAILED: core_reset_5.787 (BENCH FAIL)' $(CI_OUT)/summary_bad/bench.txt
+	@if python3 scripts/ci_summary.py --signoff missing=$(CI_OUT)/summary_bad/none > $(CI_OUT)/summary_bad/report.txt; then \
+	  cat $(CI_OUT)/summary_bad/report.txt; echo "ci-summary-test: a missing report passed"; exit 1; fi
+	@if python3 scripts/ci_summary.py > $(CI_OUT)/summary_bad/empty.txt; then \
+	  cat $(CI_OUT)/summary_bad/empty.txt; echo "ci-summary-test: an empty tally passed"; exit 1; fi
+	@grep -q 'no test ran' $(CI_OUT)/summary_bad/empty.txt
+	@echo "ci-summary-test: a failed bench run, a missing report and an empty tally each failed as they should"
 
 # the spare clusters as placed, and the check itself fails on faulty copies
 ci-spares: ci-flow stitch
