@@ -66,9 +66,11 @@ d-tree-test:
 # D's views and clock arrivals, from its database and constraints, which read those of B1, B and A
 # the run that the own power estimate of D is recorded under
 D_WORKLOAD_RUN ?= 57
+# the run that the shift power estimate of D is recorded under
+D_SHIFT_RUN ?= 62
 D_VIEWS = VIEWS=build/views_d VIEW_FLOW=$(D)/flow VIEW_STAGE=10_final VIEW_TARGET=d-final FLOW_LEVEL=d \
   VIEW_SDC_FUNC=$(D_SDC_FUNC) VIEW_SDC_SHIFT=$(D_SDC_SHIFT) VIEW_SDC_SOURCED="$(D_SDC_SOURCED)"
-.PHONY: views-d port-clocks-d enable-pins-d enable-pins-d-test workload-power-d check-men-d check-men-d-test
+.PHONY: views-d port-clocks-d enable-pins-d enable-pins-d-test workload-power-d shift-power-d check-men-d check-men-d-test
 
 views-d: d-gds
 	$(MAKE) views $(D_VIEWS)
@@ -92,6 +94,12 @@ workload-power-d: views-d
 	  WORKLOAD_DB=$(D)/flow/10_final.odb WORKLOAD_SPEF=build/views_d/spef/$(DESIGN_TOP)_typ.spef \
 	  WORKLOAD_SDC=$(D_SDC_FUNC) WORKLOAD_SIGNOFF=build/signoff/frdemod_d/power/instances.tsv WORKLOAD_WINDOWS=samples \
 	  WORKLOAD_RUN=$(D_WORKLOAD_RUN) WORKLOAD_PERIOD=5.787
+
+# shift power of D's routed layout at 25 MHz, B's estimate with the same random scan pattern
+shift-power-d: views-d
+	$(MAKE) shift-power SHIFT_POWER=build/d/shift_power SHIFT_NETLIST=$(D)/flow/final/$(DESIGN_TOP).v \
+	  SHIFT_DB=$(D)/flow/10_final.odb SHIFT_SPEF=build/views_d/spef/$(DESIGN_TOP)_typ.spef \
+	  SHIFT_SDC_B=$(D_SDC_SHIFT) SHIFT_RUN=$(D_SHIFT_RUN)
 
 # the SRAM enables of D's routed netlist held low in shift and followed at capture, with both self-tests
 check-men-d: d-final-db
