@@ -229,14 +229,17 @@ SR2     serious   a register stage inside the sum loop   D's RTL is B1's with no
 SR3     moderate  the top is told that only the timing   the integration notes give D's supply       sign-off's power and drop on D over the   passes, runs 55
                   views change, while D draws about a    current and static drop beside B1's         streaming window, and the integration     and 57
                   quarter more current                                                               notes' D section
-SR4     serious   "held to B's limits" takes B's frozen  D has its own locked limits: C's with       D's sign-off with ``frdemod_d.limits``    passes but for
-                  table and ECO goals, and its 6.944 ns  ``clk_core`` at 5.787 ns, A's die area and  (period 5.787 ns, frozen ports, pins,     the locked case
-                  period lets D pass at any period up    a frozen table of ports, pins, pin order    pin order and outline against B1's        ``core_reset``,
-                  to 6.944 ns                            and outline against B1's routed layout      routed layout)                            runs 55 and 58
+SR4     serious   "held to B's limits" takes B's frozen  D has its own locked limits: C's with       D's sign-off with ``frdemod_d.limits``    layout passes,
+                  table and ECO goals, and its 6.944 ns  ``clk_core`` at 5.787 ns, A's die area and  (period 5.787 ns, frozen ports, pins,     runs 55 and 58;
+                  period lets D pass at any period up    a frozen table of ports, pins, pin order    pin order and outline against B1's        function passes,
+                  to 6.944 ns                            and outline against B1's routed layout      routed layout)                            run 66; no
+                                                                                                                                               release run yet
 ======  ========  =====================================  ==========================================  ========================================  ================
 
-The locked case ``core_reset`` fails at D's clock ratio in its own set-up: its probe 'request held
-across a one-cycle core reset' searches core edges 2 to 4 after the request for one whose refusal
-window holds a ring edge, and at 5.788 ns against 50 ns none does. The case stays in; its rows in
-``signoff/pending`` keep D's sign-off open, and with it the mutation and coverage runs, which need
-every locked case to pass on the RTL.
+At release 1.5 the case ``core_reset`` failed at D's clock ratio in its own set-up. Its probe
+'request held across a one-cycle core reset' searched only core edges 2 to 4 after the request
+for one whose refusal window holds a ring edge, and at 5.788 ns against 50 ns none does. The
+bench now also tries the later core edges in the request's ring cycle and a later start. It
+finds a placement at any core period from 5.0 to 8.0 ns and drives the same stimulus at 6.944 ns
+(``runs/27_reset_probe.rst``). D's bench, gate-level runs, coverage and mutants pass with
+it (run 66). D is signed off only by its release run.

@@ -78,4 +78,13 @@ run   commit                    stage reached          WNS      TNS       hold  
                                 (A to C PASS)
 59    54e3b18 (release 1.5)     CI, clean checkout     -        -         -       -         -      -        ``26_release_1_5.rst``
 60    54e3b18 (clean, D)        record, D OPEN         +0.109   0         +0.047  0         0      647,460  ``26_release_1_5.rst``
+61    1db6aff (A of 1.5)        DRC, extra rules, A    -        -         -       -         -      641,142  ``27_reset_probe.rst``
+62    75d77a0 (D of run 54)     power, shift, D        -        -         -       -         -      647,460  ``27_reset_probe.rst``
+63    76d1d6f (bench)           core_reset, 7 periods  -        -         -       -         -      -        ``27_reset_probe.rst``
+64    2df9d43 (bench)           bench, old and new     -        -         -       -         -      -        ``27_reset_probe.rst``
+65    2df9d43 (scratch RTL)     core_reset fails       -        -         -       -         -      -        ``27_reset_probe.rst``
+66    77411c1 (D of run 54)     D function, PASS       -        -         -       -         -      647,460  ``27_reset_probe.rst``
+67    77411c1 (B1 of 1.5)       B1 function, PASS      -        -         -       -         -      641,156  ``27_reset_probe.rst``
+68    75d77a0 (clean)           rebuild, 5 DEFs equal  -        -         -       -         -      -        ``27_reset_probe.rst``
+69    77411c1 (clean)           CI, clean checkout     -        -         -       -         -      -        ``27_reset_probe.rst``
 ====  ========================  =====================  =======  ========  ======  ========  =====  =======  ==========================
