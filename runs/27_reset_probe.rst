@@ -89,8 +89,12 @@ that the new bench prints::
     reset probe 'request held across a one-cycle core reset': core period 6944 ps, started 0 ring cycles late; reset at core edge 2 after the request rises, low from 8759 to 15703 ps after it; refusal window from 248327 ps
 
 That is the placement the old bench chose (core edge 2, half a core period on each side), and the
-refusal came from ring edge 18 after the first request byte in both logs. The stimulus is
-therefore the same.
+refusal came from ring edge 18 after the first request byte in both logs. Only ``core_reset``
+runs the reset probes (no other log has a probe line). The simulator also dumped ``core_reset``
+with each bench (``-vcd``), and a scratch script compared the value changes of the 22 signals
+that the bench connects to the design's ports. All 22 were identical in every time and value:
+the 15 inputs, among them 15 changes of ``rst_core_n`` and 2,084 of ``ring_in_data``, and the
+7 outputs.
 
 Run 65: the case can fail
 -------------------------
