@@ -29,20 +29,20 @@ The change
 
 Commit 2df9d43, in ``tb/frdemod_tb.sv`` alone (73 lines added, 15 removed):
 
-* a function ``held_placement`` tests one placement: the reset is sampled at exactly one core edge
+* A function ``held_placement`` tests one placement: the reset is sampled at exactly one core edge
   inside the ring cycle in which the request rises. It is low for half a core period on each side
   of that edge, cut back to 0.5 ns before the next ring edge or after the rise where needed, and
   never nearer than 0.5 ns to its own core edge. So no ring edge samples the reset. The ring node
   also sees no acknowledge that the core may have raised before the reset, since the reset clears
-  it before the next ring edge. The refusal window test is the old one, unchanged;
-* the probe chooses its placement before it starts. Core edges 2 to 4 come first, as before, then
+  it before the next ring edge. The refusal window test is the old one, unchanged.
+* The probe chooses its placement before it starts. Core edges 2 to 4 come first, as before, then
   the later core edges in the ring cycle, then core edge 1. Where none fits, the probe starts one
-  ring cycle later, up to 200 ring cycles (``PROBE_DELAY_LIMIT``);
-* a counter of falling ring edges, at which the bench drives the ring, predicts the request's rise
+  ring cycle later, up to 200 ring cycles (``PROBE_DELAY_LIMIT``).
+* A counter of falling ring edges, at which the bench drives the ring, predicts the request's rise
   before the start. After the start, the bench checks that the request rose where it was placed,
   and reports an error otherwise. With no placement within the limit, it reports the old error
-  with the limit named. That is a bench error, never a skip;
-* the probe prints its placement: the core period, the late start, the core edge, the reset's
+  with the limit named. That is a bench error, never a skip.
+* The probe prints its placement: the core period, the late start, the core edge, the reset's
   fall and rise, and the start of the refusal window, all counted from the request's rise.
 
 No check, error or assertion was removed or loosened, and no case or plusargs entry was dropped.
