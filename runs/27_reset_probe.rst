@@ -1,7 +1,7 @@
 The held-request reset probe at every core period
 =================================================
 
-Runs 61 to 69 change the bench's probe "request held across a one-cycle core reset" so that it
+Runs 61 to 70 change the bench's probe "request held across a one-cycle core reset" so that it
 finds a placement at any ``clk_core`` period from 5.0 to 8.0 ns, and measure D's function checks
 with it. No RTL, constraint, flow, limit or layout changed. D is still not signed off: that needs
 its release run.
@@ -207,6 +207,23 @@ in 417 s while run 61 shared the machine. It closed with::
       core_reset_periods: 7 of 7 runs BENCH PASS
       make steps: 13 of 13 passed (ci-function, ci-bench-sim, ci-bench-periods, ci-flow, ci-spares, ci-equiv, ci-early, ci-scan, ci-xcheck, ci-sram, ci-c, ci-d, ci-summary-test)
     ci: 49 tests run, 49 passed, 0 failed
+
+Run 70: D's whole sign-off in the working tree
+----------------------------------------------
+
+``signoff run signoff/frdemod_d.toml`` (no ``--release``, no ``--record``) on D's committed
+build in the working tree at commit 4f485bf, 554 s::
+
+    PASS  bench        16 of 16 items passed, 19 s
+    PASS  coverage     3 of 3 items passed, 143 s
+    PASS  gatesim      24 of 24 items passed, 192 s
+    PASS  mutants      2 of 2 items passed, 211 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS frdemod_d: 31 passed; not applicable: rebuilt, levels, faults
+
+Its figures equal run 55's (setup +0.109, hold +0.047, 85.43 mW). This run was not made on a
+clean checkout, and the bench was out of the lock. D's sign-off is its release run, which has not
+been made.
 
 What was not done
 -----------------

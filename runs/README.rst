@@ -87,4 +87,6 @@ run   commit                    stage reached          WNS      TNS       hold  
 67    77411c1 (B1 of 1.5)       B1 function, PASS      -        -         -       -         -      641,156  ``27_reset_probe.rst``
 68    75d77a0 (clean)           rebuild, 5 DEFs equal  -        -         -       -         -      -        ``27_reset_probe.rst``
 69    77411c1 (clean)           CI, clean checkout     -        -         -       -         -      -        ``27_reset_probe.rst``
+70    4f485bf (D of run 54)     sign-off of D, PASS    +0.109   0         +0.047  0         0      647,460  ``27_reset_probe.rst``
+                                (working tree)
 ====  ========================  =====================  =======  ========  ======  ========  =====  =======  ==========================
