@@ -232,7 +232,7 @@ SR3     moderate  the top is told that only the timing   the integration notes g
 SR4     serious   "held to B's limits" takes B's frozen  D has its own locked limits: C's with       D's sign-off with ``frdemod_d.limits``    layout passes,
                   table and ECO goals, and its 6.944 ns  ``clk_core`` at 5.787 ns, A's die area and  (period 5.787 ns, frozen ports, pins,     runs 55 and 58;
                   period lets D pass at any period up    a frozen table of ports, pins, pin order    pin order and outline against B1's        function passes,
-                  to 6.944 ns                            and outline against B1's routed layout      routed layout)                            run 66; no
+                  to 6.944 ns                            and outline against B1's routed layout      routed layout)                            run 72; no
                                                                                                                                                release run yet
 ======  ========  =====================================  ==========================================  ========================================  ================
 
@@ -242,4 +242,4 @@ for one whose refusal window holds a ring edge, and at 5.788 ns against 50 ns no
 bench now also tries the later core edges in the request's ring cycle and a later start. It
 finds a placement at any core period from 5.0 to 8.0 ns and drives the same stimulus at 6.944 ns
 (``runs/27_reset_probe.rst``). D's bench, gate-level runs, coverage and mutants pass with
-it (run 66). D is signed off only by its release run.
+it (run 72). D is signed off only by its release run.

@@ -1,9 +1,10 @@
 The held-request reset probe at every core period
 =================================================
 
-Runs 61 to 70 change the bench's probe "request held across a one-cycle core reset" so that it
+Runs 61 to 75 change the bench's probe "request held across a one-cycle core reset" so that it
 finds a placement at any ``clk_core`` period from 5.0 to 8.0 ns, and measure D's function checks
-with it. No RTL, constraint, flow, limit or layout changed. D is still not signed off: that needs
+with it. Runs 66, 67, 69 and 70 used a first version of the change that misplaced the reset in
+sign-off's simulator (Verilator), and runs 71 to 75 repeat them with the corrected bench. No RTL, constraint, flow, limit or layout changed. D is still not signed off: that needs
 its release run.
 
 The cause
@@ -27,7 +28,8 @@ as accepted, and the two later errors followed. At 6.944 ns the same rule happen
 The change
 ----------
 
-Commit 2df9d43, in ``tb/frdemod_tb.sv`` alone (73 lines added, 15 removed):
+Commits 2df9d43, 8e301d9 and a0ee89e, in ``tb/frdemod_tb.sv`` alone (79 lines added, 15
+removed against release 1.5):
 
 * A function ``held_placement`` tests one placement: the reset is sampled at exactly one core edge
   inside the ring cycle in which the request rises. It is low for half a core period on each side
@@ -44,6 +46,8 @@ Commit 2df9d43, in ``tb/frdemod_tb.sv`` alone (73 lines added, 15 removed):
   with the limit named. That is a bench error, never a skip.
 * The probe prints its placement: the core period, the late start, the core edge, the reset's
   fall and rise, and the start of the refusal window, all counted from the request's rise.
+* It reports an error where the reset that it drives is not released one core edge after the
+  core edge that it placed (commit a0ee89e, see run 71).
 
 No check, error or assertion was removed or loosened, and no case or plusargs entry was dropped.
 The five reset probes stay. No watchdog or wait limit changed. The new start limit of 200 ring
@@ -76,7 +80,36 @@ At 5.787 ns the reset's rise is the one cut back, 0.5 ns before the ring edge. A
 later core edges fit there. The same probe at every period from 5.00 to 8.00 ns in steps of
 0.01 ns (301 runs, a scratch loop that was not kept) passed 301 of 301. It started late in 16
 of them, by 1 to 7 ring cycles, and used core edges 1 to 9. ``make ci`` now runs the seven
-periods on A's RTL, whose register file and ring node equal D's.
+periods on A's RTL, whose register file and ring node equal D's. The corrected bench of commit
+a0ee89e gave the same seven placements and verdicts.
+
+Run 71: the first version in sign-off's simulator
+-------------------------------------------------
+
+In the first version (2df9d43) the try of core edge 1 was written as ``if (held_j == 0 &&
+held_placement(...)) held_j = 1;``. Verilator 5.046, as sign-off builds the bench, skipped the
+call but still copied its output arguments back, so every reset used core edge 1's timing while
+the log named the edge that had been found. Sign-off's own logs of runs 66 and 67 show it. At
+6.944 ns the probe printed ``reset at core edge 2 after the request rises, low from 1815 to 8759
+ps after it`` and saw the refusal from ring edge 17, where the four-state simulator placed 8759
+to 15703 ps and saw ring edge 18. At 5.787 ns it printed core edge 9 with 500 to 4221 ps. At
+6.944 ns that placement has no ring edge in the refusal window, so there the probe could not
+catch a refusal one core edge early. The release 1.5 bench in Verilator did catch it.
+
+Commit 8e301d9 nests the call under its own test, and commit a0ee89e adds the consistency error.
+A scratch bench with the old ``&&`` and the new error fails in Verilator at 6.944 and 5.787 ns
+with ``the reset placed for core edge 2 is released at 12231 ps after the request`` (and ``for
+core edge 9 ... at 7115 ps``). With the corrected bench, built as sign-off builds it:
+
+* core_reset on D's RTL at the seven periods of run 63 gives the same placements as the
+  four-state simulator, and passes at each.
+* The scratch RTL of run 65 fails at each of the seven periods on the held probe (at 8.0 ns also
+  on the probe "request raised between core edges 3 and 4").
+* The twelve runs on ``rtl/`` at 6.944 ns with the release 1.5 bench and with the corrected one
+  all pass. Their logs differ only in Verilator's own closing lines (run time, file line of
+  ``$finish``) and in the one placement line of ``core_reset``.
+* Scratch copies of both benches that print the 22 ports at every change gave 318,611 identical
+  lines in ``core_reset`` at 6.944 ns.
 
 Run 64: the twelve bench runs at 6.944 ns, before and after
 -----------------------------------------------------------
@@ -94,7 +127,7 @@ runs the reset probes (no other log has a probe line). The simulator also dumped
 with each bench (``-vcd``), and a scratch script compared the value changes of the 22 signals
 that the bench connects to the design's ports. All 22 were identical in every time and value:
 the 15 inputs, among them 15 changes of ``rst_core_n`` and 2,084 of ``ring_in_data``, and the
-7 outputs.
+7 outputs. The twelve logs of the corrected bench equal those of the first version.
 
 Run 65: the case can fail
 -------------------------
@@ -105,20 +138,23 @@ with the same line::
 
     error: reset probe 'request held across a one-cycle core reset': refusal expected from ring edge 18, seen from 17
 
-The copy was made under ``/tmp`` and not committed.
+The copy was made under ``/tmp`` and not committed. The corrected bench fails it in the same way,
+in both simulators (run 71).
 
-Run 66: D's function checks
----------------------------
+Runs 66 and 72: D's function checks
+------------------------------------
 
 ``signoff run signoff/frdemod_d.toml --only design,bench,coverage,mutants,gatesim --out
-build/fn_d`` on D's committed build with the changed bench. Every run passed. ``bench``,
+build/fn_d`` on D's committed build with the first version. Every run passed. ``bench``,
 ``coverage``, ``gatesim`` and ``mutants`` still failed on one item each: the pending rows of
 release 1.5 for ``core_reset``, coverage and mutants, which sign-off rejects once nothing fails
-under them. With those five rows removed (the pending list of commit 77411c1), the same command (``--out
-build/fn_d2``) gave:
+under them. With those five rows removed (the pending list of commit 77411c1), the same command
+(``--out build/fn_d2``, run 66) passed every check, with the misplaced reset of run 71. Run 72 is
+the same command with the corrected bench of commit a0ee89e (``--out build/fn_d3``). Its
+``core_reset`` log shows core edge 9, 44737 to 49500 ps, refusal from ring edge 18:
 
 ==========================  =========================================  ==========================
-check                       release 1.5 (runs 55, 58, 60)              run 66
+check                       release 1.5 (runs 55, 58, 60)              run 72
 ==========================  =========================================  ==========================
 design                      pass                                       pass, 14 of 14
 bench                       11 of 12 runs; core_reset open             pass, 12 of 12 runs
@@ -127,24 +163,28 @@ coverage, lines             not measured                               99.72% (1
 coverage, branches          not measured                               98.77% (402 of 407)
 mutants, all                not judged                                 29 of 30 (96.7%)
 mutants, control            not judged                                 19 of 20 (95%)
-RTL simulation, 12 runs     13.4 s                                     12.6 s (limit 40 s)
+RTL simulation, 12 runs     13.4 s                                     9.2 s (limit 40 s)
 ==========================  =========================================  ==========================
 
 The survivors are mutants 2 and 97, the two that survive on A, B, B1 and C
 (``signoff/pending``). D's coverage misses one point that B1's reaches:
 ``frd_ring_node.sv`` line 206, the ring node seeing the core in reset while it waits to issue a
 request. At D's clock ratio no locked case puts a core reset there. Both figures are over the
-90% bar. The run ended ``SIGNOFF PARTIAL frdemod_d (not signed off): 5 passed``.
+90% bar. The run ended ``SIGNOFF PARTIAL frdemod_d (not signed off): 5 passed``. Run 66 gave
+the same figures.
 
-Run 67: B1's function checks with the changed bench
----------------------------------------------------
+Runs 67 and 73: B1's function checks with the changed bench
+------------------------------------------------------------
 
-The same command on ``signoff/frdemod_b1.toml`` (``--out build/fn_b1``) passed design, bench,
-coverage and mutants. ``gatesim`` ended ERROR, because B1's synthesized reference netlist was
-not in the build folder. After ``make b1-synth`` the gate-level runs passed 24 of 24
-(``build/fn_b1_gatesim``), and the whole command again (``build/fn_b1b``) gave the figures
-below. The coverage and mutant figures equal run 42's: lines 99.91% (1,080 of 1,081), branches
-99.02% (403 of 407), mutants 29 of 30 and 19 of 20, with the same survivors 2 and 97.
+The same command on ``signoff/frdemod_b1.toml`` with the first version (``--out build/fn_b1``)
+passed design, bench, coverage and mutants. ``gatesim`` ended ERROR, because B1's synthesized
+reference netlist was not in the build folder. After ``make b1-synth`` the gate-level runs
+passed 24 of 24 (``build/fn_b1_gatesim``), and the whole command again (``build/fn_b1b``, run 67)
+passed every check. Run 73 repeats it with the corrected bench (``build/fn_b1c``). Its
+``core_reset`` log shows the placement of release 1.5, core edge 2, 8759 to 15703 ps, refusal
+from ring edge 18. In both runs the coverage and mutant figures equal run 42's: lines 99.91%
+(1,080 of 1,081), branches 99.02% (403 of 407), mutants 29 of 30 and 19 of 20, with the same
+survivors 2 and 97.
 
 Run 68: the five layouts rebuild unchanged
 ------------------------------------------
@@ -183,8 +223,8 @@ A's GDS (sha256 3c28df40..., streamed by ``make gds`` from the DEF ecf0c0cc...) 
 extra DRC rules, from a local copy of the configuration with ``extra_rules`` set (``--only drc
 --out build/signoff_extra_a``).
 
-Run 69: CI
-----------
+Runs 69 and 74: CI
+------------------
 
 The landing of commit 1db6aff was reported as a CI run that executed no test. The part of its
 output on record shows the bench runs (``BENCH PASS``), the layout flow through stitching and
@@ -194,9 +234,10 @@ line led to the report was not established. ``make ci`` now ends with a tally re
 run's own results (``scripts/ci_summary.py``, commit 91ba6d8), and ``ci-summary-test`` shows it
 failing on a failed bench run, on a missing report and where no test ran.
 
-``.ci/run`` on a clean clone of commit 77411c1, with a copy of the locked limits beside it, an
-empty HOME, ``CI=true`` and nothing else in the environment but ``PATH`` and ``TMPDIR``, passed
-in 417 s while run 61 shared the machine. It closed with::
+``.ci/run`` on a clean clone of commit 77411c1 (run 69), with a copy of the locked limits beside
+it, an empty HOME, ``CI=true`` and nothing else in the environment but ``PATH`` and ``TMPDIR``,
+passed in 417 s while run 61 shared the machine. Run 74 repeated it on commit a0ee89e, the
+corrected bench, in 401 s, again beside run 61, and closed with the same lines::
 
     ci summary
       function: 5 of 5 checks passed (lock, design, bench, coverage, mutants), 38 items; bench 12 of 12 runs passed
@@ -208,11 +249,11 @@ in 417 s while run 61 shared the machine. It closed with::
       make steps: 13 of 13 passed (ci-function, ci-bench-sim, ci-bench-periods, ci-flow, ci-spares, ci-equiv, ci-early, ci-scan, ci-xcheck, ci-sram, ci-c, ci-d, ci-summary-test)
     ci: 49 tests run, 49 passed, 0 failed
 
-Run 70: D's whole sign-off in the working tree
-----------------------------------------------
+Runs 70 and 75: D's whole sign-off in the working tree
+------------------------------------------------------
 
 ``signoff run signoff/frdemod_d.toml`` (no ``--release``, no ``--record``) on D's committed
-build in the working tree at commit 4f485bf, 554 s::
+build in the working tree at commit 4f485bf, with the first version of the bench, 554 s (run 70)::
 
     PASS  bench        16 of 16 items passed, 19 s
     PASS  coverage     3 of 3 items passed, 143 s
@@ -230,5 +271,18 @@ What was not done
 
 * D is not signed off. Its release run, with the bench back in the lock, follows in another
   release.
-* The placement rule was modelled over every phase, but only the 7 + 301 periods above were
-  simulated.
+* The placement rule was modelled at every phase, but simulated only at the 7 + 301 periods above
+  in the four-state simulator and at the seven of run 63 in Verilator.
+* At D's period, and at about half of all periods, the reset now falls after the core has executed
+  the held read and raised its acknowledge. The ring node sees neither, and the probe checks that
+  the refusal rewrites the response. A reset while the request is still in the core's
+  synchronizer, the case of core edges 2 to 4, is not exercised at D's period.
+* The new placements bring the reset's edges to 0.5 ns from the ring edges, against 8.7 ns at
+  6.944 ns. The bench and the gate-level runs are zero-delay, so this decides nothing there.
+* Weaknesses of the probe older than this change, found in the same runs. The refusal window has
+  no margin (in the 0.01 ns sweep a ring edge fell 17 ps after core edge 34 at 5.80 and 7.80 ns).
+  A scratch RTL that refuses one core edge late (at edge 36) passes the whole bench at 108 of 122
+  periods in the four-state simulator, and at 6.944 ns with both the release 1.5 bench and the
+  changed one, because no ring edge can fall between core edges 35 and 36 as well as between 34
+  and 35. The interface names edge 35 exactly. Catching that would take a second held probe, which
+  this change, confined to the placement, does not add.

@@ -83,10 +83,16 @@ run   commit                    stage reached          WNS      TNS       hold  
 63    76d1d6f (bench)           core_reset, 7 periods  -        -         -       -         -      -        ``27_reset_probe.rst``
 64    2df9d43 (bench)           bench, old and new     -        -         -       -         -      -        ``27_reset_probe.rst``
 65    2df9d43 (scratch RTL)     core_reset fails       -        -         -       -         -      -        ``27_reset_probe.rst``
-66    77411c1 (D of run 54)     D function, PASS       -        -         -       -         -      647,460  ``27_reset_probe.rst``
-67    77411c1 (B1 of 1.5)       B1 function, PASS      -        -         -       -         -      641,156  ``27_reset_probe.rst``
+66    77411c1 (D, 1st bench)    D function, PASS       -        -         -       -         -      647,460  ``27_reset_probe.rst``
+67    77411c1 (B1, 1st bench)   B1 function, PASS      -        -         -       -         -      641,156  ``27_reset_probe.rst``
 68    75d77a0 (clean)           rebuild, 5 DEFs equal  -        -         -       -         -      -        ``27_reset_probe.rst``
-69    77411c1 (clean)           CI, clean checkout     -        -         -       -         -      -        ``27_reset_probe.rst``
-70    4f485bf (D of run 54)     sign-off of D, PASS    +0.109   0         +0.047  0         0      647,460  ``27_reset_probe.rst``
+69    77411c1 (clean, 1st)      CI, clean checkout     -        -         -       -         -      -        ``27_reset_probe.rst``
+70    4f485bf (D, 1st bench)    sign-off of D, PASS    +0.109   0         +0.047  0         0      647,460  ``27_reset_probe.rst``
+                                (working tree)
+71    a0ee89e (bench)           bench in Verilator     -        -         -       -         -      -        ``27_reset_probe.rst``
+72    a0ee89e (D of run 54)     D function, PASS       -        -         -       -         -      647,460  ``27_reset_probe.rst``
+73    a0ee89e (B1 of 1.5)       B1 function, PASS      -        -         -       -         -      641,156  ``27_reset_probe.rst``
+74    a0ee89e (clean)           CI, clean checkout     -        -         -       -         -      -        ``27_reset_probe.rst``
+75    a0ee89e (D of run 54)     sign-off of D          -        -         -       -         -      647,460  ``27_reset_probe.rst``
                                 (working tree)
 ====  ========================  =====================  =======  ========  ======  ========  =====  =======  ==========================
