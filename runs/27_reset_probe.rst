@@ -262,9 +262,11 @@ build in the working tree at commit 4f485bf, with the first version of the bench
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS frdemod_d: 31 passed; not applicable: rebuilt, levels, faults
 
-Its figures equal run 55's (setup +0.109, hold +0.047, 85.43 mW). This run was not made on a
-clean checkout, and the bench was out of the lock. D's sign-off is its release run, which has not
-been made.
+Its figures equal run 55's (setup +0.109, hold +0.047, 85.43 mW). Run 75 repeated it on commit
+a0ee89e with the corrected bench, in 582 s, and ended the same way (``SIGNOFF PASS frdemod_d: 31
+passed``), with the same figures and ``core_reset`` placed at core edge 9, 44737 to 49500 ps.
+Neither run was made on a clean checkout, and the bench was out of the lock. D's sign-off is its
+release run, which has not been made.
 
 What was not done
 -----------------

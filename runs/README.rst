@@ -93,6 +93,6 @@ run   commit                    stage reached          WNS      TNS       hold  
 72    a0ee89e (D of run 54)     D function, PASS       -        -         -       -         -      647,460  ``27_reset_probe.rst``
 73    a0ee89e (B1 of 1.5)       B1 function, PASS      -        -         -       -         -      641,156  ``27_reset_probe.rst``
 74    a0ee89e (clean)           CI, clean checkout     -        -         -       -         -      -        ``27_reset_probe.rst``
-75    a0ee89e (D of run 54)     sign-off of D          -        -         -       -         -      647,460  ``27_reset_probe.rst``
+75    a0ee89e (D of run 54)     sign-off of D, PASS    +0.109   0         +0.047  0         0      647,460  ``27_reset_probe.rst``
                                 (working tree)
 ====  ========================  =====================  =======  ========  ======  ========  =====  =======  ==========================
