@@ -221,7 +221,12 @@ Run 61: the extra DRC rules on A
 
 A's GDS (sha256 3c28df40..., streamed by ``make gds`` from the DEF ecf0c0cc...) under the kit's
 extra DRC rules, from a local copy of the configuration with ``extra_rules`` set (``--only drc
---out build/signoff_extra_a``).
+--out build/signoff_extra_a``). They found nothing, in 5,251 s while the other runs of this record
+shared the machine::
+
+    PASS  drc          3 of 3 items passed, 5251 s
+
+The macros are black boxes there, as in every DRC run, and density was not checked.
 
 Runs 69 and 74: CI
 ------------------
