@@ -37,11 +37,13 @@ ci-summary-test: ci-bench-periods
 	@if python3 scripts/ci_summary.py --bench bad=$(CI_OUT)/summary_bad/bench > $(CI_OUT)/summary_bad/bench.txt; then \
 	  cat $(CI_OUT)/summary_bad/bench.txt; echo "ci-summary-test: a failed bench run passed"; exit 1; fi
 	@grep -q 'FAILED: core_reset_5.787 (BENCH FAIL)' $(CI_OUT)/summary_bad/bench.txt
+	@tail -n 1 $(CI_OUT)/summary_bad/bench.txt | grep -qx 'ci: 6 passed, 1 failed'
 	@if python3 scripts/ci_summary.py --signoff missing=$(CI_OUT)/summary_bad/none > $(CI_OUT)/summary_bad/report.txt; then \
 	  cat $(CI_OUT)/summary_bad/report.txt; echo "ci-summary-test: a missing report passed"; exit 1; fi
 	@if python3 scripts/ci_summary.py > $(CI_OUT)/summary_bad/empty.txt; then \
 	  cat $(CI_OUT)/summary_bad/empty.txt; echo "ci-summary-test: an empty tally passed"; exit 1; fi
 	@grep -q 'no test ran' $(CI_OUT)/summary_bad/empty.txt
+	@tail -n 1 $(CI_OUT)/summary_bad/empty.txt | grep -qx 'ci: 0 passed, 0 failed'
 	@echo "ci-summary-test: a failed bench run, a missing report and an empty tally each failed as they should"
 
 # the spare clusters as placed, and the check itself fails on faulty copies

@@ -127,14 +127,16 @@ def main():
     print("ci summary")
     for line in lines:
         print("  " + line)
-    print("ci: %d tests run, %d passed, %d failed" % (tally.run, tally.passed, len(tally.failed)))
+    # the count closes the output alone on its line, in the plain form that a CI reader takes as a count
+    status = 0
     if tally.run == 0:
-        print("ci: FAIL, no test ran")
-        return 1
+        print("ci summary: FAIL, no test ran")
+        status = 1
     if tally.failed:
-        print("ci: FAIL: %s" % ", ".join(tally.failed))
-        return 1
-    return 0
+        print("ci summary: FAIL: %s" % ", ".join(tally.failed))
+        status = 1
+    print("ci: %d passed, %d failed" % (tally.passed, len(tally.failed)))
+    return status
 
 
 if __name__ == "__main__":
