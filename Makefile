@@ -222,7 +222,9 @@ include views.mk
 include eco/eco.mk
 include eco/b1.mk
 include eco/b1_reports.mk
+include levels.mk
 include c.mk
 include d.mk
+
 include tests/scan/scan.mk
 include power.mk

@@ -9,8 +9,11 @@ D_SDC_SOURCED := constraints/frdemod_b1_shift.sdc $(ECO_SDC_SHIFT) $(SDC_SHIFT)
 D_SDC_BASE := constraints/frdemod_b1_func.sdc
 D_SDC_GENERATE = python3 scripts/level_sdc.py $(D_SDC_BASE) --variable core_period --old 6.944 --new $(1) \
   --title "D: B1's constraints with clk_core at 5.787 ns (172.8 MHz), the only change"
-D_SETTINGS = FLOW=$(D)/flow RTL_DIR=$(D_RTL) SYNTH_DIR=$(D)/synth NETLIST=$(D)/synth/$(DESIGN_TOP).v \
-  SDC_FUNC=$(D_SDC_FUNC) SDC_SHIFT=$(D_SDC_SHIFT) FUNC_SDC=$(D_SDC_FUNC) FLOW_LEVEL=d PIN_DEF=$(B1)/final/$(DESIGN_TOP).def
+D_DEPENDS := b1 d-rtl
+D_MORE_TARGETS := clock-tree-test clock-tree-early-test check-constraints-test
+# D takes B1's socket, so its floorplan copies the pins of B1's routed layout
+D_MORE_SETTINGS = FUNC_SDC=$(D_SDC_FUNC) PIN_DEF=$(B1)/final/$(DESIGN_TOP).def
+D_PERIOD := 5.787
 
 .PHONY: d-rtl
 
@@ -23,15 +26,6 @@ $(D_RTL)/patched.key: $(B1_RTL)/patched.key $(D_PATCHES)
 	@for patch in $(D_PATCHES); do (cd $(D) && patch -p1 --quiet < $(CURDIR)/$$patch) || exit 1; done
 	@cat $(B1_RTL)/patched.key $(D_PATCHES) | sha256sum | cut -d' ' -f1 > $@
 	@echo "d-rtl: $(D_RTL) is $(B1_RTL)$(if $(D_PATCHES), with $(D_PATCHES))"
-
-D_TARGETS := $(addprefix d-,synth floorplan place-global spares stitch place cts route-global route final-db gds final timing \
-  clock-tree clock-tree-test clock-tree-early-test picture check-floorplan check-floorplan-final check-floorplan-test check-supply-test \
-  check-floorplan-global check-constraints-test)
-.PHONY: $(D_TARGETS)
-
-# D takes B1's socket, so its floorplan copies the pins of B1's routed layout
-$(D_TARGETS): d-%: b1 d-rtl
-	$(MAKE) --no-print-directory $* $(D_SETTINGS)
 
 # setup endpoints by class of path at the slow corner: B1's routed layout timed at D's clock, which
 # decides the SRAM offsets and any change of the RTL, and D's own layout at global route and routed
@@ -63,50 +57,10 @@ d-tree:
 d-tree-test:
 	$(MAKE) --no-print-directory d-clock-tree-early-test CLOCK_TREE_OUT=$(D_CLOCK_TREE_OUT)
 
-# D's views and clock arrivals, from its database and constraints, which read those of B1, B and A
-# the run that the own power estimate of D is recorded under
+# the runs that the own power estimates of D are recorded under
 D_WORKLOAD_RUN ?= 57
-# the run that the shift power estimate of D is recorded under
 D_SHIFT_RUN ?= 62
-D_VIEWS = VIEWS=build/views_d VIEW_FLOW=$(D)/flow VIEW_STAGE=10_final VIEW_TARGET=d-final FLOW_LEVEL=d \
-  VIEW_SDC_FUNC=$(D_SDC_FUNC) VIEW_SDC_SHIFT=$(D_SDC_SHIFT) VIEW_SDC_SOURCED="$(D_SDC_SOURCED)"
-.PHONY: views-d port-clocks-d enable-pins-d enable-pins-d-test workload-power-d shift-power-d check-men-d check-men-d-test
-
-views-d: d-gds
-	$(MAKE) views $(D_VIEWS)
-
-port-clocks-d: d-gds
-	$(MAKE) port-clocks $(D_VIEWS)
-
-# the enables of D with D's constraints, and the check itself on a loose enable
-D_ENABLE_PINS = ENABLE_PINS_DEF=$(D)/flow/final/$(DESIGN_TOP).def ENABLE_PINS_SDC_FUNC=$(D_SDC_FUNC) \
-  ENABLE_PINS_SDC_SHIFT=$(D_SDC_SHIFT) ENABLE_PINS_OUT=build/checks/enable_pins_d
-
-enable-pins-d: d-final-db
-	$(MAKE) enable-pins $(D_ENABLE_PINS)
-
-enable-pins-d-test: d-final-db
-	$(MAKE) enable-pins-test $(D_ENABLE_PINS)
-
-# standard-cell power over the streaming window at D's clock, the window of A's target
-workload-power-d: views-d
-	$(MAKE) workload-power WORKLOAD_POWER=build/d/workload_power WORKLOAD_NETLIST=$(D)/flow/final/$(DESIGN_TOP).v \
-	  WORKLOAD_DB=$(D)/flow/10_final.odb WORKLOAD_SPEF=build/views_d/spef/$(DESIGN_TOP)_typ.spef \
-	  WORKLOAD_SDC=$(D_SDC_FUNC) WORKLOAD_SIGNOFF=build/signoff/frdemod_d/power/instances.tsv WORKLOAD_WINDOWS=samples \
-	  WORKLOAD_RUN=$(D_WORKLOAD_RUN) WORKLOAD_PERIOD=5.787
-
-# shift power of D's routed layout at 25 MHz, B's estimate with the same random scan pattern
-shift-power-d: views-d
-	$(MAKE) shift-power SHIFT_POWER=build/d/shift_power SHIFT_NETLIST=$(D)/flow/final/$(DESIGN_TOP).v \
-	  SHIFT_DB=$(D)/flow/10_final.odb SHIFT_SPEF=build/views_d/spef/$(DESIGN_TOP)_typ.spef \
-	  SHIFT_SDC_B=$(D_SDC_SHIFT) SHIFT_RUN=$(D_SHIFT_RUN)
-
-# the SRAM enables of D's routed netlist held low in shift and followed at capture, with both self-tests
-check-men-d: d-final-db
-	$(call scan_sram_held,d,$(D)/flow/final/$(DESIGN_TOP).v)
-
-check-men-d-test: d-final-db
-	$(call scan_sram_held_test,d,$(D)/flow/final/$(DESIGN_TOP).v)
+$(eval $(call level,d,D))
 
 # D's functional constraints written again from B1's, and the check that the committed file is current,
 # with the generator's own failure on a period that B1's constraints do not set

@@ -51,6 +51,22 @@ if {$die_area_max ne ""} {
   }
 }
 
+# a core given in sites and rows is held to them
+if {$core_sites ne ""} {
+  foreach lib [[ord::get_db] getLibs] {
+    if {[set found [$lib findSite $site]] ne "NULL"} {
+      set core_site $found
+    }
+  }
+  set sites [expr {double([$core dx]) / [$core_site getWidth]}]
+  set rows [expr {double([$core dy]) / [$core_site getHeight]}]
+  if {$sites != $core_sites || $rows != $core_rows} {
+    failed core [format "%.2f sites by %.2f rows, not %d by %d" $sites $rows $core_sites $core_rows]
+  } else {
+    pass core "$core_sites sites by $core_rows rows"
+  }
+}
+
 # macros: present, on grid, in the core, apart, facing their logic
 proc facing_of {inst} {
   set master [$inst getMaster]
