@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Writes the testbench runs into tests/cases/<run>/ from the reference model.
 
-Usage, from the repository root: python3 model/make_cases.py [run ...]
+Usage, from the repository root: python3 model/make_cases.py [--lanes N] [--out FOLDER] [run ...]
 """
 
+import argparse
 import cmath
 import copy
 import math
@@ -32,6 +33,14 @@ NODE_BYTES = 0x3C3C3C3C
 SWEEP_EDGES = 31
 
 
+def configure(lanes):
+    global LANES, D, MIN_RAMP, SPACING
+    LANES = lanes
+    D = fm.frame_offset(lanes)
+    MIN_RAMP = fm.min_ramp(lanes)
+    SPACING = fm.slot_spacing(lanes)
+
+
 def cal_ctrl(channel, memory, write):
     return channel | (memory << 8) | (int(write) << 9)
 
@@ -39,7 +48,8 @@ def cal_ctrl(channel, memory, write):
 class Profile:
     """Calibration and signal of one channel (or of a group sharing its words)."""
 
-    def __init__(self, rng, ramp=MIN_RAMP, quanta=None):
+    def __init__(self, rng, ramp=None, quanta=None):
+        ramp = ramp if ramp is not None else MIN_RAMP
         quanta = quanta if quanta is not None else rng.choice((3, 4, 5))
         self.carrier = int(round(quanta * 2 ** 32 / ramp)) & 0xFFFFFF
         self.offset = rng.randrange(65536)
@@ -324,8 +334,8 @@ def evaluate(run):
     return result
 
 
-def write_run(run, result):
-    folder = os.path.join(CASES, run.name)
+def write_run(run, result, cases=CASES):
+    folder = os.path.join(cases, run.name)
     os.makedirs(folder, exist_ok=True)
 
     def dump(name, words):
@@ -484,6 +494,8 @@ SWITCH_PLANS = [("release", k) for k in (1, 2, 3, 4)] + [("period", p) for p in 
 EDGE_PLANS = [("release", 0), ("release", 1), ("period", 2)]
 HOLD_PLANS = [(20, 60), (25, 45), (30, 30)]
 WITHDRAW_PLANS = ["single", "last", "whole"]
+HOLD_LEAD = 112
+WRITE_AFTER_RESULT = (4, 11)
 
 
 def stall_at_switches(run, boundaries, plans, first, ready_at_switch, rng):
@@ -504,12 +516,55 @@ def stall_at_switches(run, boundaries, plans, first, ready_at_switch, rng):
             run.ready(switch, switch + 1, False)
 
 
+def hold_to_switch(run, boundaries, j):
+    """Holds frm_ready low from the first frame of ramp j until HOLD_LEAD cycles before B' + D of
+    the next ramp, then high through the next ramp's frames."""
+    switch = boundaries[j + 1] + D
+    run.ready(boundaries[j] + D, switch - HOLD_LEAD, False)
+    run.ready(switch - HOLD_LEAD, switch + 200, True)
+
+
+def written_between(boundary, channel, first, last):
+    result = fm.slot_start(boundary, channel, LANES) + fm.LANE_LATENCY
+    return result + WRITE_AFTER_RESULT[0] <= last and result + WRITE_AFTER_RESULT[1] >= first
+
+
+def shared_pages_differ(result, boundaries, held):
+    """Every unwrap write that can fall in the reads from the release of a held ramp j to the end
+    of the next ramp's reads replaces a word of the ramp two before on the same page, so the two
+    ramps must differ there."""
+    fluxes = dict(result.ramps)
+    problems = []
+    for j in held:
+        switch = boundaries[j + 1] + D
+        first, last = switch - HOLD_LEAD, switch + fm.CHANNELS
+        writes = 0
+        for writer in (j + 1, j + 2):
+            older = fluxes[boundaries[writer - 2]]
+            newer = fluxes[boundaries[writer]]
+            channels = [c for c in range(fm.CHANNELS)
+                        if written_between(boundaries[writer], c, first, last)]
+            writes += len(channels)
+            same = [c for c in channels if older[c] == newer[c]]
+            if same:
+                problems.append("ramps at %d and %d share the flux of channels %s"
+                                % (boundaries[writer - 2], boundaries[writer], same))
+        if not writes:
+            problems.append("no unwrap write between %d and %d" % (first, last))
+    return problems
+
+
 def backpressure():
     run = Run("backpressure", 404, "random frm_ready, a stall longer than a ramp, stalls at switches")
     run.share_profiles(4)
     run.standard_setup()
     first_hold = 6 + len(SWITCH_PLANS)
-    boundaries = [600 + k * MIN_RAMP for k in range(first_hold + 2 * len(HOLD_PLANS))]
+    count = first_hold + 2 * len(HOLD_PLANS)
+
+    # the one-lane case stays as committed, and backpressure_hold holds one lane to the switch
+    if LANES > 1:
+        count += 3
+    boundaries = [600 + k * MIN_RAMP for k in range(count)]
     for b in boundaries:
         run.strobe(b)
     end = run.final_reads(boundaries[-1] + D + 128 + 800)
@@ -545,6 +600,30 @@ def backpressure():
         return problems
 
     run.checks.append(stale_words_differ)
+
+    # held from the first frame to shortly before the switch, so that reads run back to back
+    # across the switch while the unwrap writes of both pages wait for the port
+    if LANES > 1:
+        j = first_hold + 2 * len(HOLD_PLANS)
+        hold_to_switch(run, boundaries, j)
+        run.checks.append(lambda result: shared_pages_differ(result, boundaries, [j]))
+    return run
+
+
+def backpressure_hold():
+    run = Run("backpressure_hold", 1313, "frm_ready held from B + D to shortly before the next frames")
+    run.share_profiles(4)
+    run.standard_setup()
+    boundaries = [600 + k * MIN_RAMP for k in range(7)]
+    for b in boundaries:
+        run.strobe(b)
+    end = run.final_reads(boundaries[-1] + D + 128 + 800)
+    run.nominal(0, end)
+    run.ready(0, end, True)
+    held = [2, 4]
+    for j in held:
+        hold_to_switch(run, boundaries, j)
+    run.checks.append(lambda result: shared_pages_differ(result, boundaries, held))
     return run
 
 
@@ -775,7 +854,10 @@ def ring_reset():
     run = Run("ring_reset", 909, "ring resets in traffic and in flight, refused requests")
     run.share_profiles(4)
     run.standard_setup()
-    boundaries = [600 + k * MIN_RAMP for k in range(5)]
+
+    # the reported ramps span the same cycles at every lane count, because the ring operations
+    # take the same time, and a change that a discarded write made would show in the frames
+    boundaries = [600 + k * MIN_RAMP for k in range(1 + 4 * fm.min_ramp(1) // MIN_RAMP)]
     for b in boundaries:
         run.strobe(b)
 
@@ -961,20 +1043,44 @@ RUNS = {
 }
 
 
-def main(names):
-    names = names or list(RUNS)
+DIRECTED = {
+    "backpressure_hold": backpressure_hold,
+}
+
+
+def main(arguments):
+    parser = argparse.ArgumentParser(description="Writes the bench cases from the reference model.")
+    parser.add_argument("--lanes", type=int, choices=(1, 2), default=1,
+                        help="lane count of the design; cases of other than one lane are named "
+                             "lanesN_<run> (default 1)")
+    parser.add_argument("--out", default=CASES, help="folder that receives the case folders "
+                        "(default tests/cases)")
+    parser.add_argument("runs", nargs="*", help="runs to write (default every run of the lane count)")
+    options = parser.parse_args(arguments)
+    configure(options.lanes)
+
+    # the directed runs have one lane, and lanes2_backpressure takes in their pattern
+    prefix = "" if LANES == 1 else "lanes%d_" % LANES
+    table = dict(RUNS, **DIRECTED) if LANES == 1 else RUNS
+    names = [name[len(prefix):] if prefix and name.startswith(prefix) else name
+             for name in options.runs] or list(table)
+    unknown = [name for name in names if name not in table]
+    if unknown:
+        raise SystemExit("no run %s with %d lanes" % (", ".join(unknown), LANES))
+
     rows = []
     for name in names:
-        run = RUNS[name]()
+        run = table[name]()
+        run.name = prefix + name
         run.finish()
         result = evaluate(run)
-        write_run(run, result)
+        write_run(run, result, options.out)
         counters = ", ".join("%s %d" % (n.replace("_COUNT", "").lower(), v)
                              for n, v in zip(fm.COUNTER_NAMES, result.counters) if v)
-        rows.append((name, len(run.lines), sum(op.start is None for op in run.ops),
+        rows.append((run.name, len(run.lines), sum(op.start is None for op in run.ops),
                      len(run.ops), len(result.frames), result.edges, counters))
-        print("%-17s lines %6d  setup ops %4d (~%6d cycles)  ops %4d  frames %4d  edges %6d  %s"
-              % (name, len(run.lines), rows[-1][2], setup_cycles(run), len(run.ops),
+        print("%-23s lines %6d  setup ops %4d (~%6d cycles)  ops %4d  frames %4d  edges %6d  %s"
+              % (run.name, len(run.lines), rows[-1][2], setup_cycles(run), len(run.ops),
                  len(result.frames), result.edges, counters))
     return rows
 
