@@ -225,6 +225,6 @@ include eco/b1_reports.mk
 include levels.mk
 include c.mk
 include d.mk
-
+include e.mk
 include tests/scan/scan.mk
 include power.mk
