@@ -8,8 +8,9 @@ set die_aspect_range {1.9 2.2}
 set die_area_max 2594333
 
 # clock tree
-# each SRAM clock pin launched early against the earliest of its capture registers, 0.05 to 0.2 ns
-# ahead of it where the reads have slack to spare; with A's rule the branch of sums_i1's clock pins
-# took a delay buffer for its registers and left the pins 0.16 ns after their capture registers
-set sram_early 1
-set sram_early_need_floor 0.0
+# with A's transition aims the gated branches reached 1.83 ns and a delay buffer left sums_i1's clock
+# pins 0.16 ns after their capture registers; tighter aims take about 0.06 ns off each path, and the
+# finer step of the balance brings the spread under 0.272 ns within the tree's buffer budget
+set cts_leaf_slew_aim 0.10
+set cts_branch_slew_aim 0.08
+set cts_pad_step 0.125

@@ -475,11 +475,7 @@ proc read_slack {inst} {
 
 proc sram_need {inst} {
   set offset [expr {[earliest_capture $inst] - [latency [clean_name [$inst getName]]/A_CLK]}]
-  set need [expr {$offset - [read_slack $inst]}]
-  if {[info exists ::sram_early_need_floor]} {
-    set need [expr {max($need, $::sram_early_need_floor)}]
-  }
-  return $need
+  return [expr {$offset - [read_slack $inst]}]
 }
 
 # the driver of a net, or NULL where a port drives it
