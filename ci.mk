@@ -7,15 +7,17 @@ CI_DEF ?= $(FLOW)/5_stitch.def
 .PHONY: ci ci-function ci-bench-sim ci-bench-periods ci-spares ci-equiv ci-early ci-scan ci-xcheck ci-sram ci-c ci-d \
   ci-summary-test
 
-CI_STEPS := ci-function ci-bench-sim ci-bench-periods ci-flow ci-spares ci-equiv ci-early ci-scan ci-xcheck ci-sram \
-  ci-c ci-d ci-summary-test
+CI_STEPS := ci-function ci-bench-sim ci-bench-periods ci-bench-directed ci-flow ci-spares ci-equiv ci-early ci-scan ci-xcheck \
+  ci-sram ci-c ci-d ci-e ci-summary-test
 CI_BENCH_PERIODS := 5.0 5.5 5.787 6.25 6.944 7.5 8.0
 
 # the closing tally, read from the sign-off reports and the bench logs of this run
 ci: $(CI_STEPS)
 	@python3 scripts/ci_summary.py \
 	  --signoff function=$(CI_OUT)/function early=$(CI_OUT)/early early_c=$(CI_OUT)/early_c early_d=$(CI_OUT)/early_d \
-	  --bench four_state=$(CI_OUT)/bench_sim core_reset_periods=$(CI_OUT)/bench_periods --steps $(CI_STEPS)
+	  early_e=$(CI_OUT)/early_e \
+	  --bench four_state=$(CI_OUT)/bench_sim core_reset_periods=$(CI_OUT)/bench_periods directed=$(CI_OUT)/bench_directed \
+	  --steps $(CI_STEPS)
 
 # lock, design rules, bench, coverage and mutants on the RTL
 ci-function:
@@ -28,6 +30,11 @@ ci-bench-sim:
 # the case core_reset at core periods from 5.0 to 8.0 ns, each with its held-request probe's placement
 ci-bench-periods:
 	BENCH_SIM_OUT=$(CI_OUT)/bench_periods BENCH_SIM_RUNS=core_reset BENCH_SIM_PERIODS="$(CI_BENCH_PERIODS)" tools/bench_sim.sh
+
+# runs beside sign-off's twelve, on B1's RTL: frm_ready held from one ramp's frames to shortly before the next
+CI_BENCH_DIRECTED := backpressure_hold
+ci-bench-directed: b1-rtl
+	BENCH_SIM_OUT=$(CI_OUT)/bench_directed BENCH_SIM_RUNS="$(CI_BENCH_DIRECTED)" BENCH_SIM_RTL=$(B1_RTL) tools/bench_sim.sh
 
 # the tally fails on a failed bench run, on a missing report and where no test ran
 ci-summary-test: ci-bench-periods
@@ -88,3 +95,9 @@ ci-d: ci-c
 	$(MAKE) d-constraints-check d-constraints-check-test
 	$(MAKE) d-check-floorplan-global d-check-floorplan-test d-check-supply-test d-stitch
 	signoff run signoff/frdemod_d.toml --early $(D)/flow/5_stitch.def --out $(CI_OUT)/early_d
+
+# E through the first global placement and the stitching of its chains: its floorplan checks with
+# their negative tests, and its constraints and taps on the placed design
+ci-e: ci-d
+	$(MAKE) e-check-floorplan-global e-check-floorplan-test e-check-supply-test e-check-floorplan-level-test e-stitch
+	signoff run signoff/frdemod_e.toml --early $(E)/flow/5_stitch.def --out $(CI_OUT)/early_e
