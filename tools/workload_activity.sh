@@ -3,11 +3,12 @@
 set -u
 
 cd "$(dirname "$0")/.."
-usage="usage: tools/workload_activity.sh NETLIST OUT samples|run [CORE_PERIOD_NS]"
+usage="usage: tools/workload_activity.sh NETLIST OUT samples|run [CORE_PERIOD_NS [CASE]]"
 netlist=${1:?$usage}
 out=${2:?$usage}
 window=${3:?$usage}
 period=${4:-6.944}
+case=${5:-workload}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 fail() {
@@ -28,7 +29,7 @@ done
 ${SIM:-poppy sim} -nospecify --x-initial 0 --threads 4 "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
     "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" $models \
     "$netlist" tb/frdemod_tb.sv tests/power/power_window.sv --top frdemod_tb --top power_window --seed 1 \
-    +test=workload +period_ns=$period +activity="$out/$window.vcd" +window="$window" > "$out/$window.log" 2>&1
+    +test=$case +period_ns=$period +activity="$out/$window.vcd" +window="$window" > "$out/$window.log" 2>&1
 status=$?
 grep -E "^activity:|^BENCH|^POWER WINDOW|^error" "$out/$window.log"
 [ $status -eq 0 ] || fail "the simulator ended with exit $status, see $out/$window.log"
