@@ -7,8 +7,9 @@ E_SDC_SOURCED = $(SDC_FUNC) $(ECO_SDC_FUNC) $(SDC_SHIFT) $(ECO_SDC_SHIFT)
 E_DEPENDS := e-rtl
 E_MORE_TARGETS := check-floorplan-level-test clock-tree-test
 E_PERIOD := 6.944
-E_WORKLOAD_RUN ?= 0
-E_SHIFT_RUN ?= 0
+E_WORKLOAD_CASE := lanes2_workload
+E_WORKLOAD_RUN ?= 84
+E_SHIFT_RUN ?= 85
 $(eval $(call level,e,E))
 
 .PHONY: e-rtl

@@ -43,7 +43,7 @@ workload-power-$(1): views-$(1)
 	$$(MAKE) workload-power WORKLOAD_POWER=build/$(1)/workload_power WORKLOAD_NETLIST=$$($(2))/flow/final/$$(DESIGN_TOP).v \
 	  WORKLOAD_DB=$$($(2))/flow/10_final.odb WORKLOAD_SPEF=build/views_$(1)/spef/$$(DESIGN_TOP)_typ.spef \
 	  WORKLOAD_SDC=$$($(2)_SDC_FUNC) WORKLOAD_SIGNOFF=build/signoff/frdemod_$(1)/power/instances.tsv WORKLOAD_WINDOWS=samples \
-	  WORKLOAD_RUN=$$($(2)_WORKLOAD_RUN) WORKLOAD_PERIOD=$$($(2)_PERIOD)
+	  WORKLOAD_RUN=$$($(2)_WORKLOAD_RUN) WORKLOAD_PERIOD=$$($(2)_PERIOD) $$(if $$($(2)_WORKLOAD_CASE),WORKLOAD_CASE=$$($(2)_WORKLOAD_CASE))
 
 # shift power of the routed layout at 25 MHz, B's estimate with the same random scan pattern
 shift-power-$(1): views-$(1)

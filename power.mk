@@ -47,8 +47,9 @@ WORKLOAD_DB ?= $(FLOW)/10_final.odb
 WORKLOAD_SPEF ?= build/views/spef/$(DESIGN_TOP)_typ.spef
 WORKLOAD_SDC ?= $(SDC_FUNC)
 WORKLOAD_RUN ?= 25
-# the core clock's period, in the bench and in the estimate
+# the core clock's period, in the bench and in the estimate, and the bench case of the workload
 WORKLOAD_PERIOD ?= 6.944
+WORKLOAD_CASE ?= workload
 # sign-off's power by instance, beside which the window that it covers is reported; the [power]
 # tables of the configurations set sign-off to the samples window
 WORKLOAD_SIGNOFF ?= build/signoff/$(DESIGN_TOP)/power/instances.tsv
@@ -72,11 +73,11 @@ FORCE:
 # each window's activity is simulated again only when the netlist or the bench differs from the last run's
 $(WORKLOAD_ACTIVITY)/%.key: $(WORKLOAD_NETLIST) tb/frdemod_tb.sv tests/power/power_window.sv tools/workload_activity.sh FORCE
 	@mkdir -p $(dir $@)
-	@key=$(call content_key,$(filter-out FORCE,$^))-$(WORKLOAD_PERIOD); \
+	@key=$(call content_key,$(filter-out FORCE,$^))-$(WORKLOAD_PERIOD)$(if $(filter-out workload,$(WORKLOAD_CASE)),-$(WORKLOAD_CASE)); \
 	if [ -s $(WORKLOAD_ACTIVITY)/$*.vcd ] && [ "$$(cat $@ 2>/dev/null)" = "$$key" ]; then \
 	  echo "workload activity ($*): netlist and bench unchanged, kept"; \
 	else \
-	  rm -f $@; SIM="$(SIM)" tools/workload_activity.sh $(WORKLOAD_NETLIST) $(WORKLOAD_ACTIVITY) $* $(WORKLOAD_PERIOD) || exit 1; \
+	  rm -f $@; SIM="$(SIM)" tools/workload_activity.sh $(WORKLOAD_NETLIST) $(WORKLOAD_ACTIVITY) $* $(WORKLOAD_PERIOD) $(WORKLOAD_CASE) || exit 1; \
 	  echo "$$key" > $@; \
 	fi
 
