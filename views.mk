@@ -267,6 +267,26 @@ $(call signoff_check,$(1)-spares,$(call spare_check,$(3),$(5)))
 $(call signoff_check,$(1)-spares-test,$(call spare_check,$(3),$(5) --self-test --out build/checks/spares_$(1)))
 endef
 
+# E's whole sign-off and own checks: the tree's rules, the enables in shift, the outline
+define signoff_level_e
+$(call signoff_stepping,e,frdemod_e,$(E)/flow,FLOW_LEVEL=e,)
+$(call signoff_check,e-floorplan-test,make --no-print-directory e-check-floorplan-level-test)
+$(call signoff_check,e-clock-tree,make --no-print-directory e-clock-tree CLOCK_TREE_OUT=build/checks/clock_tree_e CLOCK_SPREAD_LIMIT=0.272)
+$(call signoff_check,e-enable-pins,make --no-print-directory enable-pins-e)
+$(call signoff_check,e-scan-sram,$(call scan_sram_held,e,$(E)/flow/final/$(DESIGN_TOP).v))
+$(call signoff_check,e-scan-sram-test,$(call scan_sram_held_test,e,$(E)/flow/final/$(DESIGN_TOP).v))
+endef
+
+.PHONY: signoff-e
+signoff-e: SIGNOFF_LOGS = build/checks/signoff_e
+signoff-e:
+	$(MAKE) e-gds
+	$(MAKE) -j 3 views-e
+	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/summary.txt
+	$(signoff_level_e)
+	@echo "signoff summary:"; cat $(SIGNOFF_LOGS)/summary.txt
+	@! grep -q '^FAIL' $(SIGNOFF_LOGS)/summary.txt
+
 # the views of a stepping are written three at a time, each session with its own threads
 signoff:
 	$(MAKE) synth
@@ -281,6 +301,8 @@ signoff:
 	$(MAKE) -j 3 views-c
 	$(MAKE) d-gds
 	$(MAKE) -j 3 views-d
+	$(MAKE) e-gds
+	$(MAKE) -j 3 views-e
 	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/summary.txt
 	$(call signoff_stepping,a,frdemod,$(FLOW),)
 	$(call signoff_stepping,b,frdemod_b,$(ECO),CHECK_REFERENCE_DEF=$(ECO_START_DEF),--reference $(ECO_START_DEF))
@@ -312,5 +334,6 @@ signoff:
 	$(call signoff_check,d-enable-pins,make --no-print-directory enable-pins-d)
 	$(call signoff_check,d-scan-sram,$(call scan_sram_held,d,$(D)/flow/final/$(DESIGN_TOP).v))
 	$(call signoff_check,d-scan-sram-test,$(call scan_sram_held_test,d,$(D)/flow/final/$(DESIGN_TOP).v))
+	$(signoff_level_e)
 	@echo "signoff summary:"; cat $(SIGNOFF_LOGS)/summary.txt
 	@! grep -q '^FAIL' $(SIGNOFF_LOGS)/summary.txt

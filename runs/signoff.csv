@@ -76,3 +76,18 @@ frdemod_d,setup_slack_ns,0.108888
 frdemod_d,synth_cells,31857
 frdemod_d,timed_endpoints,27179
 frdemod_d,wire_length_um,1.90051e+06
+frdemod_e,bench_frame_interval_cycles,36
+frdemod_e,bench_frame_latency_cycles,4840
+frdemod_e,cell_area_um2,798606
+frdemod_e,core_area_um2,2.52033e+06
+frdemod_e,die_area_um2,2.59433e+06
+frdemod_e,excepted_endpoints,322
+frdemod_e,exceptions,16
+frdemod_e,hold_slack_ns,0.049263
+frdemod_e,max_delays_ns,96.944
+frdemod_e,period_ns,6.944
+frdemod_e,power_mw,74.9547
+frdemod_e,setup_slack_ns,0.556194
+frdemod_e,synth_cells,40703
+frdemod_e,timed_endpoints,31302
+frdemod_e,wire_length_um,2.31725e+06
