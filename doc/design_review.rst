@@ -242,4 +242,25 @@ for one whose refusal window holds a ring edge, and at 5.788 ns against 50 ns no
 bench now also tries the later core edges in the request's ring cycle and a later start. It
 finds a placement at any core period from 5.0 to 8.0 ns and drives the same stimulus at 6.944 ns
 (``runs/27_reset_probe.rst``). D's bench, gate-level runs, coverage and mutants pass with
-it (run 72). D is signed off only by its release run.
+it (run 72), and D's release run signed it off (run 76).
+
+The plan of E, the two-lane derivative, had the two findings below. Their states rest on run 80,
+the two-lane cases in the four-state simulator, and run 83, E's whole sign-off.
+
+======  ========  =====================================  ==========================================  ========================================  ================
+id      severity  failing case                           fix                                         covered by                                state
+======  ========  =====================================  ==========================================  ========================================  ================
+ER1     serious   frame reads with priority starve the   the specification's bounded wait: a         ``lanes2_backpressure`` holds             passes, runs 80
+                  unwrap writes after a long             waiting write takes the port after 3        ``frm_ready`` low from a ramp's first     and 83; CI
+                  backpressure, so the next ramp's last  cycles, so the last write of a ramp is      frame to 112 cycles before the next
+                  frames leave with an old ramp's flux   done before its reads start; the plan       ramp's, with a check that every write in
+                                                         states the wait and the margin              that stretch replaces another flux; the
+                                                                                                     same on B1's RTL as ``backpressure_hold``
+ER2     moderate  the die-area goal locked after the     E's outline fixed from its first            the floorplan check on E (sites, rows,    passes, runs 78
+                  first full pass that it should judge   synthesis by the 52% rule, in whole sites   die of at most 2,594,333 um2) with its    and 83; goal not
+                                                         and rows, before any floorplan; a later     negative test; E's sign-off under the     locked yet
+                                                         RTL change must fit inside it               locked goal once it is locked
+======  ========  =====================================  ==========================================  ========================================  ================
+
+In the held stretch 225 frames were read in 231 cycles while 6 unwrap writes waited exactly the 3
+cycles of the bound (run 80). The seventh write that the review counted lands after the reads end.

@@ -100,6 +100,38 @@ the block meets setup at 5.787 ns with each SRAM clock pin launched 0.39 to 0.54
 capture registers (specification, D, the 172.8 MHz speed grade). D's figures come from runs 55
 and 57 (``runs/25_d_speed_grade.rst``).
 
+E, the two-lane derivative
+--------------------------
+
+E is B1's design with two refinement lanes, a new block for a chip whose ramps run down to 4,608
+cycles (31.25 kHz). It is not released, and its outline is not yet a locked goal. Its ports,
+their names, the nine scan chains, the modes and the pin sides are B1's: samples, ``clk_core`` and
+``rst_core_n`` on the west edge on Metal3, the strobe on the north edge, the frame port on the
+east edge on Metal3, and the ring, ``clk_ring``, ``rst_ring_n`` and scan ports on the south edge
+on Metal2. The pins' places along their edges follow E's own macro places, so its LEF
+(``make views-e``, under ``build/views_e/``) and its pin list are new for the top. The frame
+offset is 4,712 cycles instead of 9,300, and the last frame of a ramp leaves 4,840 cycles after
+the boundary; the ``ID`` register reads lane count 2.
+
+==========================================  ===================  ===================
+figure                                      B1 (run 42)          E (run 83)
+==========================================  ===================  ===================
+die                                         2,184.00 x           2,265.12 x
+                                            1,103.76 um          1,145.34 um
+core                                        2,163.84 x           2,244.96 x
+                                            1,081.08 um          1,122.66 um
+power, sign-off, streaming window           71.0 mW (est.)       75.0 mW (est.)
+of which the SRAM macros                    33.3 mW (est.)       33.1 mW (est.)
+supply current at 1.2 V                     59.2 mA (est.)       62.5 mA (est.)
+static drop, worst point                    1.07 mV, 0.089%      1.52 mV, 0.127%
+standard cells, own estimate                31.20 mW (run 34)    34.88 mW (run 84)
+``shift`` power at 25 MHz                   14.1 mW (est.)       17.5 mW (est.)
+==========================================  ===================  ===================
+
+E's streaming window is that of its two-lane workload, 26,692 core cycles of 4,608-cycle ramps,
+against B1's 49,712 of 9,216-cycle ramps. The supply straps follow the block's rule on E's wider
+die, TopMetal1 straps 4 um wide and 100 um apart for each net.
+
 Views
 -----
 

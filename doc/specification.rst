@@ -920,6 +920,32 @@ offset. The kit's SRAM datasheet gives a one-cycle access (5.32 ns at the slow c
 0.4 ns minimum pulse width, but no cycle time: the macros' cycle at 5.787 ns rests on those
 figures.
 
+The windows were set at the slow corner. At the fast corner, with the 60 ps hold uncertainty,
+sign-off's timing of release 1.6 (run 76) gives these worst hold slacks for the paths of each early
+clock pin: the macro's own address, data and enable pins, and the read data into the capture
+registers (the endpoints whose worst hold path starts at the macro's output). The write ports of
+the sum macros read nothing.
+
+================  =====  ==========  ============  ==========  ==========
+macro             pin    input pins  worst input   read data   worst read
+================  =====  ==========  ============  ==========  ==========
+``cal_carrier``   A_CLK  75          +0.104        64          +1.498
+``cal_curve``     A_CLK  75          +0.175        64          +1.592
+``frame_buffer``  A_CLK  43          +0.114        32          +1.615
+``sums_i1``       A_CLK  10          +0.154        32          +1.539
+``sums_i1``       B_CLK  42          +0.152        0           -
+``sums_i2``       A_CLK  10          +0.145        32          +1.578
+``sums_i2``       B_CLK  42          +0.158        0           -
+``sums_q1``       A_CLK  10          +0.214        32          +1.466
+``sums_q1``       B_CLK  42          +0.162        0           -
+``sums_q2``       A_CLK  10          +0.157        32          +1.600
+``sums_q2``       B_CLK  42          +0.150        0           -
+``unwrap_state``  A_CLK  59          +0.138        48          +1.592
+================  =====  ==========  ============  ==========  ==========
+
+Slack in ns. The tightest is ``cal_carrier``'s data input ``A_DIN[61]`` at +0.104 ns, so the early
+launch leaves every macro input at least 44 ps over the 60 ps uncertainty at the fast corner.
+
 No port register gets an early branch, since the port budgets count from the mean arrival at the
 port's registers and sign-off checks their skew. The strobe has 5.787 - 0.2 - 3.8 - 0.31 =
 1.48 ns from its pin to its first register's setup, the tightest input. The tree keeps A's rules:
@@ -928,6 +954,86 @@ spread over the registers, the SRAM pins aside, within A's 0.272 ns. Hold is clo
 transition at 0.8 ns in the flow, with hold cells under 8% of the cell area. Standard-cell power
 over the workload's streaming window is at most 39.31 mW by the own estimate, release 1.2's
 31.20 mW of A and B scaled to 172.8 MHz with 5% for the faster cells.
+
+E, the two-lane derivative
+--------------------------
+
+E is B1's design with two refinement lanes, for a readout chip that runs its flux ramps at up to
+31.25 kHz: ramps down to 4,608 cycles, the frame offset ``D`` at 4,712 cycles, the last frame
+within 5,120 cycles of the boundary and 36 cycles a frame at the shortest ramp (Refinement lanes).
+Channel ``c`` is refined by lane ``c mod 2`` in a 72-cycle slot that starts at ``B + 40 + 36c``.
+E takes B1's patched RTL, and its build sets ``LANES`` to 2 in its copy of the top, the only line
+that differs. It is a new base-layer design at 144 MHz in its own outline, laid out by the whole
+flow with A's pin sides, data flow and macro orientations, the same 110 ports and nine scan chains,
+and held to B's limits with the two-lane goals on frame latency and interval.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+E's first synthesis (run 78) gave 40,711 cells: 39,163 logic cells, 1,538 buffers, two ties and
+the eight macros, with 618,847 um2 of standard cells and 691,766 um2 of macros. Each lane is about
+9,600 cells and 116,700 um2. The plan's estimate of about 41,800 cells, 661,000 um2 and 52,000
+placed cells is corrected to these figures and to the 50,275 cells placed and routed (run 83).
+
+The core is sized from that synthesis by the block's rule, 52% of the standard cells and the
+macros, about 2:1, snapped to whole sites (0.48 um) and rows (3.78 um):
+
+    (618,847 + 691,766) / 0.52 = 2,520,409 um2, about 2,245.2 x 1,122.6 um at 2:1,
+
+which is 4,677 sites by 297 rows, a core of 2,244.96 x 1,122.66 um (2,520,327 um2). With A's
+margins of 10.08 um (west and east) and 11.34 um (south and north) the die is 2,265.12 x
+1,145.34 um, 2,594,332.5 um2 and 1.98:1, 7.6% larger than A's. The floorplan check holds E's
+layout to exactly these sites and rows and to a die of at most 2,594,333 um2, so a later netlist
+must fit inside it. Scan flops, the tree, repair and spares fill the core to 59.1% (run 83).
+
+================  ======  ==================  ==================
+macro             turn    origin (um)         edge
+================  ======  ==================  ==================
+``sums_i1``       R0      49.92, 997.03       north, pins south
+``sums_q1``       MX      49.92, 660.06       west, pins north
+``sums_q2``       R0      49.92, 348.31       west, pins south
+``sums_i2``       MX      49.92, 11.34        south, pins north
+``cal_curve``     R0      1,052.16, 1,015.22  north, pins south
+``cal_carrier``   MX      842.88, 11.34       south, pins north
+``frame_buffer``  MX      1,838.40, 11.34     south, pins north
+``unwrap_state``  R270    2,136.00, 537.52    east, pins west
+================  ======  ==================  ==================
+
+The placer puts the two lanes in the east centre between ``cal_curve`` and ``cal_carrier``, one
+above the other: lane 0 under ``cal_curve`` (80% of its cells between y = 775 and 964 um) and lane
+1 below it (y = 472 to 718 um), both between x = 900 and 1,760 um, with the scheduler, the seen
+bits and the reference generator to their west and south. At global route this arrangement leaves
+no overflow, its tightest area (792 to 821 um, 374 to 403 um, beside the reference generator) at
+99% of what detailed routing can fill, and no failing or near endpoint: the reads of
+``cal_curve`` and ``cal_carrier`` keep +0.739 and +0.721 ns, the lanes' own paths +0.629 ns and
+the read of ``unwrap_state`` +0.750 ns. ``unwrap_state`` therefore keeps A's place upright on the
+east edge, away from the tightest area. No other arrangement was laid out.
+
+Clock tree
+~~~~~~~~~~
+
+E's tree keeps release 1.2's rules with two settings of its own. Its ``clk_core`` has 5,907 sinks,
+so it may use at most 950 x 5,907 / 5,007 = 1,120 buffers and inverters, and its insertion and
+spread at the slow corner are held to 1.8 ns and 0.272 ns. With A's transition aims the gated
+branches reached 1.83 ns, and the delay buffer that balanced one branch left ``sums_i1``'s clock
+pins 0.16 ns after their capture registers with its leaf at the largest buffer. Tighter aims at
+the slow corner, 0.10 ns at the leaves and 0.08 ns above, take about 0.06 ns off each path, and a
+balance step of 0.125 ns, against A's 0.15 ns, brings the spread within the budget. The routed
+tree (run 83) has 1,089 buffers and inverters on ``clk_core`` and 29 on ``clk_ring``, 1.773 ns of
+insertion and a spread of 0.259 ns over the registers. At the tree step every SRAM clock pin stood
+within 0.1 ns of its capture registers. The spread moves by steps with the balance step: 0.236 ns at 0.10 ns with
+1,150 buffers, 0.344 ns at 0.13 ns (run 79).
+
+Verification
+~~~~~~~~~~~~
+
+The locked one-lane cases run on A to D unchanged. E runs the same twelve scenarios, generated by
+the model at ``LANES`` = 2 as ``lanes2_*``, on the locked bench. The two-lane backpressure run also
+holds ``frm_ready`` low from one ramp's first frame until 112 cycles before the next ramp's
+frames start, so that the frame output reads about 225 frames nearly back to back while the last
+unwrap results of one ramp and the first of the next wait for the port, and the same pattern runs
+on B1's one-lane RTL as the directed run ``backpressure_hold``. The generator checks that every
+such write replaces a word of another flux, so a frame read before its write is sent wrong.
 
 Timing
 ------

@@ -95,4 +95,21 @@ run   commit                    stage reached          WNS      TNS       hold  
 74    a0ee89e (clean)           CI, clean checkout     -        -         -       -         -      -        ``27_reset_probe.rst``
 75    a0ee89e (D of run 54)     sign-off of D, PASS    +0.109   0         +0.047  0         0      647,460  ``27_reset_probe.rst``
                                 (working tree)
+76    4c1fbbf (release 1.6)     release run, PASS      +0.109   0         +0.047  0         0      647,460  ``28_release_1_6.rst``
+                                (D; A to C as 1.5)
+77    7f007b6 (C of 1.4)        power, shift, C        -        -         -       -         -      654,540  ``28_release_1_6.rst``
+78    fa5bf55 (E)               first synthesis        +0.07    -         -       -         -      618,847  ``29_e_two_lanes.rst``
+79    fa5bf55 to 7fc8afa (E)    route, tree trials     +0.576   0         +0.055  0         0      798,606  ``29_e_two_lanes.rst``
+80    ebbad38 (cases)           bench, two lanes       -        -         -       -         -      -        ``29_e_two_lanes.rst``
+81    fa5bf55 (E)               E function, lock FAIL  -        -         -       -         -      -        ``29_e_two_lanes.rst``
+82    bbb2dad (E)               sign-off of E, record  +0.556   0         +0.049  0         0      798,606  ``29_e_two_lanes.rst``
+                                FAIL (no row)
+83    bbb2dad (E)               sign-off of E,         +0.556   0         +0.049  0         0      798,606  ``29_e_two_lanes.rst``
+                                --record, PASS
+84    54b4cd8 (E)               power, E workload      -        -         -       -         -      798,606  ``29_e_two_lanes.rst``
+85    54b4cd8 (E)               power, shift, E        -        -         -       -         -      798,606  ``29_e_two_lanes.rst``
+86    bbb2dad (E)               DRC, extra rules, E    -        -         -       -         -      798,606  ``29_e_two_lanes.rst``
+87    b5b22e1 (E)               make signoff-e, PASS   +0.556   0         +0.049  0         0      798,606  ``29_e_two_lanes.rst``
+88    4c1fbbf (D, scratch RTL)  core_reset, coverage   -        -         -       -         -      -        ``28_release_1_6.rst``
+89    b5b22e1 (clean)           CI, clean checkout     -        -         -       -         -      -        ``28_release_1_6.rst``
 ====  ========================  =====================  =======  ========  ======  ========  =====  =======  ==========================
