@@ -7,7 +7,7 @@ CI_DEF ?= $(FLOW)/5_stitch.def
 .PHONY: ci ci-function ci-bench-sim ci-bench-periods ci-spares ci-equiv ci-early ci-scan ci-xcheck ci-sram ci-c ci-d \
   ci-summary-test
 
-CI_STEPS := ci-function ci-bench-sim ci-bench-periods ci-bench-directed ci-flow ci-spares ci-equiv ci-early ci-scan ci-xcheck \
+CI_STEPS := ci-function ci-bench-sim ci-bench-sim-e ci-bench-periods ci-bench-directed ci-flow ci-spares ci-equiv ci-early ci-scan ci-xcheck \
   ci-sram ci-c ci-d ci-e ci-summary-test
 CI_BENCH_PERIODS := 5.0 5.5 5.787 6.25 6.944 7.5 8.0
 
@@ -16,7 +16,7 @@ ci: $(CI_STEPS)
 	@python3 scripts/ci_summary.py \
 	  --signoff function=$(CI_OUT)/function early=$(CI_OUT)/early early_c=$(CI_OUT)/early_c early_d=$(CI_OUT)/early_d \
 	  early_e=$(CI_OUT)/early_e \
-	  --bench four_state=$(CI_OUT)/bench_sim core_reset_periods=$(CI_OUT)/bench_periods directed=$(CI_OUT)/bench_directed \
+	  --bench four_state=$(CI_OUT)/bench_sim four_state_e=$(CI_OUT)/bench_sim_e core_reset_periods=$(CI_OUT)/bench_periods directed=$(CI_OUT)/bench_directed \
 	  --steps $(CI_STEPS)
 
 # lock, design rules, bench, coverage and mutants on the RTL
@@ -26,6 +26,12 @@ ci-function:
 # the same bench runs in the four-state simulator
 ci-bench-sim:
 	BENCH_SIM_OUT=$(CI_OUT)/bench_sim tools/bench_sim.sh
+
+# E's twelve two-lane runs in the four-state simulator on E's RTL
+CI_BENCH_E := $(addprefix lanes2_,workload order blanking backpressure saturation long_ramp calibration core_reset \
+  ring_reset short_core_reset missing switch_edge)
+ci-bench-sim-e: e-rtl
+	BENCH_SIM_OUT=$(CI_OUT)/bench_sim_e BENCH_SIM_RUNS="$(CI_BENCH_E)" BENCH_SIM_RTL=$(E_RTL) tools/bench_sim.sh
 
 # the case core_reset at core periods from 5.0 to 8.0 ns, each with its held-request probe's placement
 ci-bench-periods:
