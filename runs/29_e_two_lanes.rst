@@ -153,14 +153,16 @@ last frame after the boundary   9,428 cycles         4,840 cycles
 cycles a frame                  72                   36
 ==============================  ===================  ===================
 
-Own checks (runs 84 to 87)
+Own checks (runs 84 to 87, 90)
 --------------------------
 
 Run 84, ``make workload-power-e`` over the two-lane workload's streaming window (26,692 core
 cycles from 787,530.456 ns): standard cells 34.88 mW, registers 15.30, clock network 8.68 and
-combinational cells 10.89 mW, macros 33.14 mW (est.). The two lanes draw 1.34 and 1.33 mW of it.
-B1's figure is A's and B's 31.20 mW of run 34, over its one-lane workload; its lane was not
-broken out in cells then (its registers drew 0.57 mW).
+combinational cells 10.89 mW, macros 33.14 mW (est.). The two lanes draw 1.34 and 1.33 mW of it,
+7.7%. Run 90 is the same estimate on B1's routed layout over its one-lane workload (49,712 cycles
+of 9,216-cycle ramps): 31.20 mW, registers 14.73, clock network 7.09, combinational 9.38 mW, as
+run 34 gave for A and B, with its one lane at 1.44 mW, 4.6%. The unit tables give each lane's gated
+registers a clock in 69.1% of the window's cycles in E and 74.2% in B1.
 
 Run 85, ``make shift-power-e``: 17.51 mW (est.) at 25 MHz, registers 8.79, clock network 3.12,
 combinational 4.98, SRAM 0.62 mW (est.), 0.00 SRAM accesses a shift cycle, drop 0.355 mV.

@@ -112,4 +112,5 @@ run   commit                    stage reached          WNS      TNS       hold  
 87    b5b22e1 (E)               make signoff-e, PASS   +0.556   0         +0.049  0         0      798,606  ``29_e_two_lanes.rst``
 88    4c1fbbf (D, scratch RTL)  core_reset, coverage   -        -         -       -         -      -        ``28_release_1_6.rst``
 89    b5b22e1 (clean)           CI, clean checkout     -        -         -       -         -      -        ``28_release_1_6.rst``
+90    3cca54e (B1 of 1.5)       power, B1 by lane      -        -         -       -         -      641,156  ``29_e_two_lanes.rst``
 ====  ========================  =====================  =======  ========  ======  ========  =====  =======  ==========================
