@@ -167,8 +167,13 @@ registers a clock in 69.1% of the window's cycles in E and 74.2% in B1.
 Run 85, ``make shift-power-e``: 17.51 mW (est.) at 25 MHz, registers 8.79, clock network 3.12,
 combinational 4.98, SRAM 0.62 mW (est.), 0.00 SRAM accesses a shift cycle, drop 0.355 mV.
 
-Run 86, the kit's extra DRC rules on E's GDS (sha256 1c0c29db...), from a local copy of the
-configuration with ``extra_rules`` set: see ``runs/README.rst`` for its result.
+Run 86, the kit's extra DRC rules on E's GDS (sha256 1c0c29db..., from the DEF 3cd7f96e...), from
+a local copy of the configuration with ``extra_rules`` set (``--only drc``), found nothing in
+4,685 s while the other runs of this record shared the machine::
+
+    PASS  drc          3 of 3 items passed, 4685 s
+
+The macros are black boxes there, as in every DRC run, and density was not checked.
 
 Run 87, ``make signoff-e`` on commit b5b22e1: E's whole sign-off again, ``SIGNOFF PASS
 frdemod_e: 30 passed`` with its record check against run 83, and all 17 lines of its summary
