@@ -102,4 +102,6 @@ the machine, and closed with::
     ci: 56 passed, 0 failed
 
 It now also runs ``backpressure_hold`` on B1's RTL and E through global placement with its
-floorplan checks and its early sign-off run.
+floorplan checks and its early sign-off run. Run 91 repeated it on commit 2d04a6c, which adds
+E's twelve two-lane runs in the four-state simulator: it passed in 442 s and closed with
+``ci: 69 passed, 0 failed``, the machine otherwise idle.

@@ -113,4 +113,5 @@ run   commit                    stage reached          WNS      TNS       hold  
 88    4c1fbbf (D, scratch RTL)  core_reset, coverage   -        -         -       -         -      -        ``28_release_1_6.rst``
 89    b5b22e1 (clean)           CI, clean checkout     -        -         -       -         -      -        ``28_release_1_6.rst``
 90    3cca54e (B1 of 1.5)       power, B1 by lane      -        -         -       -         -      641,156  ``29_e_two_lanes.rst``
+91    2d04a6c (clean)           CI, clean checkout     -        -         -       -         -      -        ``28_release_1_6.rst``
 ====  ========================  =====================  =======  ========  ======  ========  =====  =======  ==========================
