@@ -255,7 +255,7 @@ ER1     serious   frame reads with priority starve the   the specification's bou
                   backpressure, so the next ramp's last  cycles, so the last write of a ramp is      frame to 112 cycles before the next
                   frames leave with an old ramp's flux   done before its reads start; the plan       ramp's, with a check that every write in
                                                          states the wait and the margin              that stretch replaces another flux; the
-                                                                                                     same on B1's RTL as ``backpressure_hold``
+                                                                                                     same on B1's RTL (``backpressure_hold``)
 ER2     moderate  the die-area goal locked after the     E's outline fixed from its first            the floorplan check on E (sites, rows,    passes, runs 78
                   first full pass that it should judge   synthesis by the 52% rule, in whole sites   die of at most 2,594,333 um2) with its    and 83; goal not
                                                          and rows, before any floorplan; a later     negative test; E's sign-off under the     locked yet

@@ -154,7 +154,7 @@ cycles a frame                  72                   36
 ==============================  ===================  ===================
 
 Own checks (runs 84 to 87, 90)
---------------------------
+------------------------------
 
 Run 84, ``make workload-power-e`` over the two-lane workload's streaming window (26,692 core
 cycles from 787,530.456 ns): standard cells 34.88 mW, registers 15.30, clock network 8.68 and
