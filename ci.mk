@@ -5,19 +5,28 @@ CI_NETLIST ?= $(FLOW)/frdemod_stitched.v
 CI_DEF ?= $(FLOW)/5_stitch.def
 
 .PHONY: ci ci-function ci-bench-sim ci-bench-periods ci-spares ci-equiv ci-early ci-scan ci-xcheck ci-sram ci-c ci-d \
-  ci-summary-test
+  ci-summary-test ci-tally-stopped
 
 CI_STEPS := ci-function ci-bench-sim ci-bench-sim-e ci-bench-periods ci-bench-directed ci-flow ci-spares ci-equiv ci-early ci-scan ci-xcheck \
   ci-sram ci-c ci-d ci-e ci-summary-test
 CI_BENCH_PERIODS := 5.0 5.5 5.787 6.25 6.944 7.5 8.0
 
-# the closing tally, read from the sign-off reports and the bench logs of this run
+CI_TALLY ?= $(CI_OUT)/tally.txt
+CI_SUMMARY_RESULTS := \
+  --signoff function=$(CI_OUT)/function early=$(CI_OUT)/early early_c=$(CI_OUT)/early_c early_d=$(CI_OUT)/early_d \
+  early_e=$(CI_OUT)/early_e \
+  --bench four_state=$(CI_OUT)/bench_sim four_state_e=$(CI_OUT)/bench_sim_e core_reset_periods=$(CI_OUT)/bench_periods \
+  directed=$(CI_OUT)/bench_directed
+
+# the closing tally, read from the sign-off reports and the bench logs of this run, also written to
+# $(CI_TALLY), which .ci/run prints
 ci: $(CI_STEPS)
-	@python3 scripts/ci_summary.py \
-	  --signoff function=$(CI_OUT)/function early=$(CI_OUT)/early early_c=$(CI_OUT)/early_c early_d=$(CI_OUT)/early_d \
-	  early_e=$(CI_OUT)/early_e \
-	  --bench four_state=$(CI_OUT)/bench_sim four_state_e=$(CI_OUT)/bench_sim_e core_reset_periods=$(CI_OUT)/bench_periods directed=$(CI_OUT)/bench_directed \
-	  --steps $(CI_STEPS)
+	@python3 scripts/ci_summary.py $(CI_SUMMARY_RESULTS) --steps $(CI_STEPS) --tally $(CI_TALLY)
+
+# the tally after `make ci` stopped at a failed step: the results that exist, and the stop as a failure
+ci-tally-stopped:
+	@mkdir -p $(CI_OUT)
+	@python3 scripts/ci_summary.py $(CI_SUMMARY_RESULTS) --stopped "make ci" --tally $(CI_TALLY)
 
 # lock, design rules, bench, coverage and mutants on the RTL
 ci-function:
@@ -42,7 +51,8 @@ CI_BENCH_DIRECTED := backpressure_hold
 ci-bench-directed: b1-rtl
 	BENCH_SIM_OUT=$(CI_OUT)/bench_directed BENCH_SIM_RUNS="$(CI_BENCH_DIRECTED)" BENCH_SIM_RTL=$(B1_RTL) tools/bench_sim.sh
 
-# the tally fails on a failed bench run, on a missing report and where no test ran
+# the tally fails on a failed bench run, on a stopped make run, on a missing report and where no test
+# ran, and each of its tallies ends on the bare count, the only line that holds a count of passed tests
 ci-summary-test: ci-bench-periods
 	@rm -rf $(CI_OUT)/summary_bad && mkdir -p $(CI_OUT)/summary_bad/bench
 	@cp $(CI_OUT)/bench_periods/*.log $(CI_OUT)/summary_bad/bench/
@@ -50,14 +60,25 @@ ci-summary-test: ci-bench-periods
 	@if python3 scripts/ci_summary.py --bench bad=$(CI_OUT)/summary_bad/bench > $(CI_OUT)/summary_bad/bench.txt; then \
 	  cat $(CI_OUT)/summary_bad/bench.txt; echo "ci-summary-test: a failed bench run passed"; exit 1; fi
 	@grep -q 'FAILED: core_reset_5.787 (BENCH FAIL)' $(CI_OUT)/summary_bad/bench.txt
-	@tail -n 1 $(CI_OUT)/summary_bad/bench.txt | grep -qx 'ci: 6 passed, 1 failed'
+	@tail -n 1 $(CI_OUT)/summary_bad/bench.txt | grep -qx '6 passed, 1 failed' || \
+	  { echo "ci-summary-test: the failed run's tally does not end on the bare count"; exit 1; }
+	@test "$$(grep -cE '[0-9]+ passed' $(CI_OUT)/summary_bad/bench.txt)" = 1 || \
+	  { echo "ci-summary-test: a line other than the last holds a count of passed tests"; exit 1; }
+	@if python3 scripts/ci_summary.py --bench ok=$(CI_OUT)/bench_periods --stopped "make ci" \
+	  --tally $(CI_OUT)/summary_bad/stopped_file.txt > $(CI_OUT)/summary_bad/stopped.txt; then \
+	  cat $(CI_OUT)/summary_bad/stopped.txt; echo "ci-summary-test: a stopped make run passed"; exit 1; fi
+	@tail -n 1 $(CI_OUT)/summary_bad/stopped.txt | grep -qx '7 passed, 1 failed' || \
+	  { echo "ci-summary-test: the stopped run's tally does not end on '7 passed, 1 failed'"; exit 1; }
+	@cmp -s $(CI_OUT)/summary_bad/stopped.txt $(CI_OUT)/summary_bad/stopped_file.txt || \
+	  { echo "ci-summary-test: the tally file differs from the printed tally"; exit 1; }
 	@if python3 scripts/ci_summary.py --signoff missing=$(CI_OUT)/summary_bad/none > $(CI_OUT)/summary_bad/report.txt; then \
 	  cat $(CI_OUT)/summary_bad/report.txt; echo "ci-summary-test: a missing report passed"; exit 1; fi
 	@if python3 scripts/ci_summary.py > $(CI_OUT)/summary_bad/empty.txt; then \
 	  cat $(CI_OUT)/summary_bad/empty.txt; echo "ci-summary-test: an empty tally passed"; exit 1; fi
 	@grep -q 'no test ran' $(CI_OUT)/summary_bad/empty.txt
-	@tail -n 1 $(CI_OUT)/summary_bad/empty.txt | grep -qx 'ci: 0 passed, 0 failed'
-	@echo "ci-summary-test: a failed bench run, a missing report and an empty tally each failed as they should"
+	@tail -n 1 $(CI_OUT)/summary_bad/empty.txt | grep -qx '0 passed, 0 failed' || \
+	  { echo "ci-summary-test: the empty tally does not end on the bare count"; exit 1; }
+	@echo "ci-summary-test: a failed bench run, a stopped make run, a missing report and an empty tally each failed as they should, each tally ending on its bare count"
 
 # the spare clusters as placed, and the check itself fails on faulty copies
 ci-spares: ci-flow stitch

@@ -3,11 +3,13 @@
 
 It reads the runs' own results: the sign-off reports (report.json) of the function run and of the
 early runs, and the logs of the bench runs in the four-state simulator. It prints a line for each
-and a closing count of the tests that ran. It fails where a result is missing or cannot be read,
-where any test failed, and where no test ran at all, so a step that was skipped can never read as
-passed.
+and closes with the bare count of the tests that ran, `N passed, M failed`, alone on the last line;
+no other line of the tally holds a count in that form. It fails where a result is missing or cannot
+be read, where any test failed, and where no test ran at all, so a step that was skipped can never
+read as passed. --stopped NAME counts one failed test for a make run that stopped at a failed step,
+whose steps are then not counted; --tally FILE also writes the tally there.
 
-    ci_summary.py --signoff NAME=DIR ... --bench NAME=DIR ... --steps STEP ...
+    ci_summary.py --signoff NAME=DIR ... --bench NAME=DIR ... --steps STEP ... [--stopped NAME] [--tally FILE]
 """
 
 import argparse
@@ -64,10 +66,10 @@ def signoff_report(name, folder, tally):
         else:
             failed.append("%s (%s)" % (check, status))
             tally.add("%s: %s" % (name, check), False)
-    line = "%s: %d of %d checks passed (%s), %d items" % (
+    line = "%s: %d of %d checks pass (%s), %d items" % (
         name, len(passed), len(passed) + len(failed), ", ".join(passed) or "none", items)
     if bench_runs:
-        line += "; bench %d of %d runs passed" % (bench_pass, bench_runs)
+        line += "; bench %d of %d runs pass" % (bench_pass, bench_runs)
     if other:
         line += "; not applicable by sign-off's verdict: %s" % ", ".join(other)
     if failed:
@@ -108,6 +110,8 @@ def main():
     parser.add_argument("--signoff", nargs="*", default=[], metavar="NAME=DIR")
     parser.add_argument("--bench", nargs="*", default=[], metavar="NAME=DIR")
     parser.add_argument("--steps", nargs="*", default=[], metavar="STEP")
+    parser.add_argument("--stopped", metavar="NAME", help="a make run that stopped at a failed step")
+    parser.add_argument("--tally", metavar="FILE", help="write the tally to this file as well")
     args = parser.parse_args()
 
     tally = Tally()
@@ -122,20 +126,26 @@ def main():
     for step in args.steps:
         tally.add("step %s" % step, True)
     if args.steps:
-        lines.append("make steps: %d of %d passed (%s)" % (len(args.steps), len(args.steps), ", ".join(args.steps)))
+        lines.append("make steps: all %d completed (%s)" % (len(args.steps), ", ".join(args.steps)))
+    if args.stopped:
+        tally.add(args.stopped, False)
+        lines.append("%s: stopped at a failed step; its log's last lines are above" % args.stopped)
 
-    print("ci summary")
-    for line in lines:
-        print("  " + line)
-    # the count closes the output alone on its line, in the plain form that a CI reader takes as a count
+    out = ["ci summary"] + ["  " + line for line in lines]
     status = 0
     if tally.run == 0:
-        print("ci summary: FAIL, no test ran")
+        out.append("ci summary: FAIL, no test ran")
         status = 1
     if tally.failed:
-        print("ci summary: FAIL: %s" % ", ".join(tally.failed))
+        out.append("ci summary: FAIL: %s" % ", ".join(tally.failed))
         status = 1
-    print("ci: %d passed, %d failed" % (tally.passed, len(tally.failed)))
+    # the bare count closes the tally alone on its line, in the form that a CI reader takes as a count
+    out.append("%d passed, %d failed" % (tally.passed, len(tally.failed)))
+    text = "\n".join(out) + "\n"
+    sys.stdout.write(text)
+    if args.tally:
+        with open(args.tally, "w") as handle:
+            handle.write(text)
     return status
 
 
