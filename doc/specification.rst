@@ -984,7 +984,9 @@ which is 4,677 sites by 297 rows, a core of 2,244.96 x 1,122.66 um (2,520,327 um
 margins of 10.08 um (west and east) and 11.34 um (south and north) the die is 2,265.12 x
 1,145.34 um, 2,594,332.5 um2 and 1.98:1, 7.6% larger than A's. The floorplan check holds E's
 layout to exactly these sites and rows and to a die of at most 2,594,333 um2, so a later netlist
-must fit inside it. Scan flops, the tree, repair and spares fill the core to 59.1% (run 83).
+must fit inside it. The outline is now a locked goal of E's limits, as A's is of A's: sign-off's
+``die_area_um2`` lies between 2,594,332 and 2,594,333 um2, which judges the die that run 83
+signed off. Scan flops, the tree, repair and spares fill the core to 59.1% (run 83).
 
 ================  ======  ==================  ==================
 macro             turn    origin (um)         edge
