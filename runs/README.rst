@@ -114,4 +114,7 @@ run   commit                    stage reached          WNS      TNS       hold  
 89    b5b22e1 (clean)           CI, clean checkout     -        -         -       -         -      -        ``28_release_1_6.rst``
 90    3cca54e (B1 of 1.5)       power, B1 by lane      -        -         -       -         -      641,156  ``29_e_two_lanes.rst``
 91    2d04a6c (clean)           CI, clean checkout     -        -         -       -         -      -        ``28_release_1_6.rst``
+92    947df14 (clean)           make signoff, stopped  -        -         -       -         -      -        ``30_release_1_7.rst``
+93    b5c4f31 (clean)           CI, clean checkout     -        -         -       -         -      -        ``30_release_1_7.rst``
+95    b5c4f31 (clean, stopped)  CI, failure path       -        -         -       -         -      -        ``30_release_1_7.rst``
 ====  ========================  =====================  =======  ========  ======  ========  =====  =======  ==========================
