@@ -1,6 +1,59 @@
 Release 1.7
 ===========
 
+Run 94 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit 8c672a6 with the
+locked limits beside it, E's limits among them with its die as a goal. It built A, B, B1, C, D and
+E and their views, and ran every stepping's whole sign-off and own checks in 6,307 s, while CI's
+run 93 shared the machine for its first 9 minutes. Before it, ``signoff lock`` on the clean
+checkout printed ``LOCK PASS`` (0 of 69 locked files missing or changed), and the lock check passed
+in each of the six sign-offs. The summary holds 102 lines, all PASS: the six sign-off runs and 96
+own checks::
+
+    SIGNOFF PASS frdemod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS frdemod_b: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS frdemod_b1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS frdemod_c: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS frdemod_d: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS frdemod_e: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+* The six whole sign-offs took 610 s (A), 626 s (B), 616 s (B1), 464 s (C), 577 s (D) and 581 s
+  (E), each under the release bars.
+* Own checks: 11 of A, 11 of B, 22 of B1 (with B's open SRAM enables in shift, the RTL check of
+  the SRAM enables and the release digests), 17 of C (with the SRAM gate's function test), 19 of D
+  and 16 of E, each negative test counted as one. All passed.
+* E's goal lines (``goals``, 4 of 4 items)::
+
+      bench_frame_latency_cycles    4840 (at most 5120)
+      bench_frame_interval_cycles   36 (at most 36)
+      die_area_um2/min              2.5943e+06 (at least 2.5943e+06)
+      die_area_um2/max              2.5943e+06 (at most 2.5943e+06)
+
+  The die measured 2,594,332.5408 um2.
+* Every record check passed against ``runs/signoff.csv`` (17 items each, 19 for B): no main figure
+  moved by 2%, so nothing was recorded again. E's figures equal run 83's: setup +0.556 ns, hold
+  +0.049 ns, 75.0 mW (est.), drop 0.127%, coverage 99.907% of lines and 99.263% of branches,
+  mutants 29 of 30 and 19 of 20, bench 12 of 12 and gate-level simulation 24 of 24. E's own checks
+  give run 87's figures: hold cells 2.33% of cell area, 1,089 + 29 tree buffers and inverters,
+  spread 0.259 ns, clock-gating +1.093 / +0.298 ns, 988 spares and 304 ties, the farthest cell
+  212.6 um from a spare.
+* DEFs (sha256 of the final DEF), all equal to the reference byte for byte::
+
+      A   build/flow/final/frdemod.def      ecf0c0cc...   release 1.6
+      B   build/eco/final/frdemod.def       5325fbd8...   release 1.6
+      B1  build/b1/final/frdemod.def        2cc900fa...   release 1.6
+      C   build/c/flow/10_final.def         bcc1c6fc...   release 1.6
+      D   build/d/flow/10_final.def         a86b3dda...   release 1.6
+      E   build/e/flow/10_final.def         3cd7f96e...   run 83
+
+  E's GDS is not equal to run 83's file byte for byte (366e069e... against 1c0c29db...), but the
+  project's layer comparison (``scripts/layout_digest.py compare``) found all 34 layers equal; the
+  files differ only outside the shapes.
+* ``signoff/pending`` is unchanged, with no new row, and no row starts with 'tool:'.
+* The timing views are written one corner per run (``views.mk``), as the sign-off command's
+  corrected closing notes ask of a partition's views.
+* CI: run 93, on a clean checkout of commit b5c4f31 (the release commit's parent but for the
+  specification's E section) with an empty HOME, 532 s, ``69 passed, 0 failed``.
+
 CI's output and its count
 -------------------------
 
