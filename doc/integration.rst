@@ -104,7 +104,7 @@ E, the two-lane derivative
 --------------------------
 
 E is B1's design with two refinement lanes, a new block for a chip whose ramps run down to 4,608
-cycles (31.25 kHz). It is not released, and its outline is not yet a locked goal. Its ports,
+cycles (31.25 kHz). It is released in release 1.7, and its outline is a locked goal of its limits. Its ports,
 their names, the nine scan chains, the modes and the pin sides are B1's: samples, ``clk_core`` and
 ``rst_core_n`` on the west edge on Metal3, the strobe on the north edge, the frame port on the
 east edge on Metal3, and the ring, ``clk_ring``, ``rst_ring_n`` and scan ports on the south edge
