@@ -51,8 +51,10 @@ own checks::
 * ``signoff/pending`` is unchanged, with no new row, and no row starts with 'tool:'.
 * The timing views are written one corner per run (``views.mk``), as the sign-off command's
   corrected closing notes ask of a partition's views.
-* CI: run 93, on a clean checkout of commit b5c4f31 (the release commit's parent but for the
-  specification's E section) with an empty HOME, 532 s, ``69 passed, 0 failed``.
+* CI: run 93, on a clean checkout of commit b5c4f31 (the release commit but for the
+  specification's E section) with an empty HOME, 532 s beside the release run, and run 96, on a
+  clean checkout of commit 4cba3f5 (the release commit with its records), 454 s, each printing
+  only the tally, ending ``69 passed, 0 failed``.
 
 CI's output and its count
 -------------------------

@@ -119,4 +119,5 @@ run   commit                    stage reached          WNS      TNS       hold  
 94    8c672a6 (release 1.7)     release run, PASS      +0.556   0         +0.049  0         0      798,606  ``30_release_1_7.rst``
                                 (E; A to D as 1.6)
 95    b5c4f31 (clean, stopped)  CI, failure path       -        -         -       -         -      -        ``30_release_1_7.rst``
+96    4cba3f5 (clean)           CI, clean checkout     -        -         -       -         -      -        ``30_release_1_7.rst``
 ====  ========================  =====================  =======  ========  ======  ========  =====  =======  ==========================
