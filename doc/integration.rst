@@ -198,7 +198,7 @@ worst transition slack with its limit, and the reference pins, and fails on a sl
 1 ps apart, on a figure that only one session gives or on another reference pin.
 ``make check-standalone-test`` requires two faulty files to fail, one with the ``frm_ready``
 budget 10 ps later and one without the hold cut from the reset ports. The figures of the release
-are in the README.
+are in the results page (``results.rst``) and the derivatives page (``derivatives.rst``).
 
 Physical
 --------
@@ -365,9 +365,10 @@ Scan
 ----
 
 Every flip-flop is a scan flip-flop. There are nine chains, each starting at ``scan_in[k]`` and
-ending at ``scan_out[k]``. Chains 0 to 6 run on ``clk_core`` with 616 flops each, chain 7 on
-``clk_core`` with 617, and chain 8 on ``clk_ring`` with 160, in both steppings. A chain holds flops
-of one clock only, so it needs no lock-up latch. The block's scan-shift simulation flushes every
+ending at ``scan_out[k]``. Chains 0 to 7 run on ``clk_core``, chains 3, 5 and 7 with 617 flops
+and the others with 616, and chain 8 runs on ``clk_ring`` with 160, in A, B, B1, C and D. E's
+chains 0 to 7 hold 727 or 728 flops. A chain holds flops of one clock only, so it needs no
+lock-up latch. The block's scan-shift simulation flushes every
 chain on each stepping's routed netlist. No test patterns are generated. In A and B every SRAM
 enable comes from a scan flip-flop without gating, so shifting can read and write the SRAMs. In
 B1 every enable stays low in every shift cycle (checked with random data on every chain), but
@@ -405,3 +406,5 @@ Open items
   margin with the top's fill rests on release 1.0's trial on A.
 * Scan test can change the SRAM contents in every stepping, as the Scan section says.
 * The block's timing models, like its sign-off, rest on parasitics without fill.
+
+The open items of the design and its checks, with their reasons, are in ``open_items.rst``.

@@ -24,7 +24,8 @@ beside A, B and B1.
 B1 against C
 ------------
 
-B1's figures are those of the README (runs 31, 32, 34, 40 and 42), C's come from runs 47 and 49.
+B1's figures are those of the README's targets table and ``doc/results.rst`` (runs 31, 32, 34, 40
+and 42), C's come from runs 47 and 49.
 
 ==========================================  ===================  ===================
 figure                                      B1                   C

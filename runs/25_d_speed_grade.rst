@@ -211,7 +211,8 @@ The standard cells draw 37.68 mW against the target of 39.31 mW.
 B1 against D
 ------------
 
-B1's figures are those of the README (runs 31, 32, 34, 40 and 42) and of ``scripts/hold_share.py``
+B1's figures are those of the README's targets table and ``doc/results.rst`` (runs 31, 32, 34, 40
+and 42) and of ``scripts/hold_share.py``
 on its DEF; D's come from runs 54, 55 and 57.
 
 ==========================================  ===================  ===================

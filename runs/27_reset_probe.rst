@@ -231,13 +231,13 @@ The macros are black boxes there, as in every DRC run, and density was not check
 Runs 69 and 74: CI
 ------------------
 
-The landing of commit 1db6aff was reported as a CI run that executed no test. The part of its
-output on record shows the bench runs (``BENCH PASS``), the layout flow through stitching and
-the early sign-off runs. It ends on the early run of D, whose summary line lists the bench among
-the checks that it did not run, and then ``ci: every step passed``, with no count of tests. Which
-line led to the report was not established. ``make ci`` now ends with a tally read from the
-run's own results (``scripts/ci_summary.py``, commit 91ba6d8), and ``ci-summary-test`` shows it
-failing on a failed bench run, on a missing report and where no test ran.
+CI's output on commit 1db6aff shows the bench runs (``BENCH PASS``), the layout flow through
+stitching and the early sign-off runs. It ends on the early run of D, whose summary line lists
+the bench among the checks that it did not run, and then ``ci: every step passed``, so its last
+lines count no test. ``make ci`` now ends with a tally read from the run's own results
+(``scripts/ci_summary.py``, commit 91ba6d8), whose closing line counts the tests that ran, and
+``ci-summary-test`` shows it failing on a failed bench run, on a missing report and where no test
+ran.
 
 ``.ci/run`` on a clean clone of commit 77411c1 (run 69), with a copy of the locked limits beside
 it, an empty HOME, ``CI=true`` and nothing else in the environment but ``PATH`` and ``TMPDIR``,

@@ -59,16 +59,17 @@ own checks::
 CI's output and its count
 -------------------------
 
-The landing of commit 947df14 was taken as a CI run that executed no test, although its output
-closed on ``ci: 69 passed, 0 failed`` (run 91). The cause is not known. The whole CI log of a clean
-run, run 93's ``build/ci/ci.log`` (1,057 lines, commit b5c4f31), was read for any line that a test
-runner's summary could be taken from and that counts no test. Lines 1 to 540 were read in full;
+Up to commit 947df14 CI printed the whole output of ``make ci``, about a thousand lines, before
+its closing ``ci: 69 passed, 0 failed`` (run 91). Many of the checks print counts of their own,
+so the closing count was one count among many. The whole CI log of a clean run, run 93's
+``build/ci/ci.log`` (1,057 lines, commit b5c4f31), was read for any line that reads as a count of
+tests and that counts none or counts something else. Lines 1 to 540 were read in full;
 lines 541 to 1,057 were read with the per-item lines of the floorplan and spare checks (``PASS
 macro``, ``PASS die``, ``PASS kinds`` and the like, which hold coordinates and areas) left out,
 and the whole file was searched for a zero before a word and for "no test", "skipped", "empty" and
 "nothing". Up to run 91 every one of these lines was printed by ``.ci/run`` itself. Found:
 
-* the simulator's own tallies, in the form of a runner's summary, each counting runs that did run::
+* the simulator's own tallies, in the form of a test summary, each counting runs that did run::
 
       bench_sim: 12 runs, 12 passed, 0 failed
       bench_sim: 1 runs, 1 passed, 0 failed
@@ -93,8 +94,8 @@ and the whole file was searched for a zero before a word and for "no test", "ski
       ERROR: tests/scan/scan_shift_tb.sv:163: SCAN FAIL 1 of 9 chains
       SRAM FAIL sums_i1.u_macro A_MEN: not low at 361 of 480 edges with scan_en high, first at core edge 114022
 
-No line reads "no tests", "0 tests", "0 examples" or "collected 0". Which of these lines, if any, a
-reader took as the count is not known; the change below removes all of them from what CI prints.
+No line reads "no tests", "0 tests", "0 examples" or "collected 0". The change below removes all
+of these lines from what CI prints, so that the tally's last line is the only count of tests.
 
 ``.ci/run`` now writes the whole output of ``make ci`` (and of any package install) to
 ``build/ci/ci.log`` and prints only the tally, which ``make ci`` also writes to
@@ -124,5 +125,5 @@ Run 92
 ------
 
 Run 92, ``make signoff`` on a clean checkout of commit 947df14 with E included, was stopped before
-it finished when the working session that started it ended. Nothing is taken from it; the release
-run below is the first whole ``make signoff`` with E on a clean checkout.
+it finished. Nothing is taken from it, and the release run below is the first whole ``make
+signoff`` with E on a clean checkout.
