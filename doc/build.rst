@@ -42,9 +42,9 @@ tests run, 49 passed, 0 failed``, and up to commit 1db6aff it was ``ci: every st
 no count at all. CI therefore prints only the tally, so that its last line is
 the one count of the tests that ran (``runs/27_reset_probe.rst``, ``runs/30_release_1_7.rst``).
 
-The README and the table of runs give CI's last time and commit. Before it, CI passed on a clean
-checkout of commit 4cba3f5 in 454 s (run 96) and of commit b5c4f31 in 532 s beside the release
-run (run 93).
+The README and the table of runs give CI's last time and commit, and the records give the earlier
+runs, among them run 96 on a clean checkout of commit 4cba3f5 (454 s) and run 93 on commit
+b5c4f31 (532 s, beside the release run).
 
 Whole sign-off
 --------------

@@ -60,9 +60,10 @@ Test gaps
 Layout
 ------
 
-* Density: the block holds no fill, and the kit's density rules fail on it alone (run 13). C's,
-  D's and E's density was not checked, and sign-off's DRC says so ("density was not checked",
-  run 94). The top fills the chip (integration notes, Fill and density).
+* Density: the block holds no fill, and the kit's density rules failed on release 1.0's A alone
+  (run 13). No later layout of any stepping had its density checked, and sign-off's DRC says so
+  ("density was not checked", run 94). The top fills the chip (integration notes, Fill and
+  density).
 
 * The kit's extra DRC rules take 78 to 176 minutes here, and a release of over 10,000 cells
   leaves them out. They ran clean on release 1.2's B (run 33), on B1, the stepping for

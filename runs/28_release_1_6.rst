@@ -92,8 +92,8 @@ and 0.259 mV on ``VSS``.
 CI
 --
 
-The tally of ``make ci`` now ends on ``ci: N passed, M failed`` alone on its last line, the form
-that a CI reader takes as a count (commit 4c1fbbf). Its negative test checks that last line for a
+The tally of ``make ci`` now ends on ``ci: N passed, M failed`` alone on its last line, so that
+the count of tests stands on a line of its own (commit 4c1fbbf). Its negative test checks that last line for a
 failed bench run and for an empty tally. Run 89 is ``.ci/run`` on a clean checkout of commit
 b5b22e1 with an empty HOME: it passed in 469 s, while E's sign-off and the extra DRC rules shared
 the machine, and closed with::

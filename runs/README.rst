@@ -120,4 +120,5 @@ run   commit                    stage reached          WNS      TNS       hold  
                                 (E; A to D as 1.6)
 95    b5c4f31 (clean, stopped)  CI, failure path       -        -         -       -         -      -        ``30_release_1_7.rst``
 96    4cba3f5 (clean)           CI, clean checkout     -        -         -       -         -      -        ``30_release_1_7.rst``
+97    599f8d1 (clean)           CI, clean checkout     -        -         -       -         -      -        ``31_front_page.rst``
 ====  ========================  =====================  =======  ========  ======  ========  =====  =======  ==========================
