@@ -1,7 +1,8 @@
 # B1 stepping: a metal-only revision of the routed B database that holds every SRAM enable low in scan shift
+# and lets the ring node wait for the core's answer where only the ring edge before its raise saw a core reset
 B1 ?= build/b1
 B1_RTL := $(B1)/rtl
-B1_PATCH := eco/b1_scan_enable.patch
+B1_PATCH := eco/b1_scan_enable.patch eco/b1_ring_reset.patch
 
 .PHONY: b1-rtl
 
@@ -10,7 +11,7 @@ b1-rtl: $(B1_RTL)/patched.key
 
 $(B1_RTL)/patched.key: $(wildcard rtl/*.sv) $(B1_PATCH)
 	@rm -rf $(B1_RTL) && mkdir -p $(B1) && cp -r rtl $(B1_RTL)
-	cd $(B1) && patch -p1 --quiet < $(CURDIR)/$(B1_PATCH)
+	cd $(B1) && for patch in $(B1_PATCH); do patch -p1 --quiet < $(CURDIR)/$$patch || exit 1; done
 	@cat $(wildcard rtl/*.sv) $(B1_PATCH) | sha256sum | cut -d' ' -f1 > $@
 	@echo "b1-rtl: $(B1_RTL) is rtl/ with $(B1_PATCH)"
 

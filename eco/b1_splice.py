@@ -155,7 +155,8 @@ def read_plan(path):
     cuts, taps, kinds = {}, {}, {}
     with open(path) as handle:
         for line in handle:
-            fields = line.split()
+            # a name with brackets comes braced, as the Tcl list that wrote it
+            fields = [braced or bare for braced, bare in re.findall(r"\{([^}]*)\}|(\S+)", line)]
             if fields[0] == "cut":
                 cuts[fields[1]] = tuple(int(value) for value in fields[4:8])
             elif fields[0] == "tap":
