@@ -1,0 +1,81 @@
+#!/bin/sh
+# the ring window bench in the four-state simulator, a run and a log for each core period; fails
+# unless every run ends with RING WINDOW PASS, or with --expect-fail unless every run fails on a case
+# whose answer and effect disagree
+set -u
+
+cd "$(dirname "$0")/.."
+out=${RING_WINDOW_OUT:-build/ring_window}
+rtl=${RING_WINDOW_RTL:-rtl}
+periods=${RING_WINDOW_PERIODS:-6.944 5.787}
+name=${RING_WINDOW_NAME:-$(basename "$(dirname "$rtl")")}
+[ "$name" = . ] && name=rtl
+expect=PASS
+[ "${1:-}" = "--expect-fail" ] && expect=FAIL
+models="${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
+cells="${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
+
+[ -d "$rtl" ] || { echo "ring_window: no RTL folder $rtl"; exit 1; }
+runs=$out
+[ $expect = FAIL ] && runs=$out/negative
+mkdir -p "$runs"
+rm -f "$runs/${name}"_*.log "$out/${name}_negative.log"
+
+python3 - "$rtl" > "$runs/${name}_files.f" <<PYTHON
+import json, os, sys
+design = json.load(open("design.json"))
+print("-DFUNCTIONAL")
+for path in design["files"]:
+    if path.startswith("rtl/"):
+        path = os.path.join(sys.argv[1], path[len("rtl/"):])
+    print(path)
+print("tests/ring_window/ring_window_tb.sv")
+for macro in ("2P_256x32", "1P_256x64", "1P_256x48", "1P_256x32"):
+    print("$models/RM_IHPSG13_%s_c2_bm_bist.v" % macro)
+print("$models/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
+print("$models/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
+print("$cells/sg13g2_udp.v")
+print("$cells/sg13g2_stdcell.v")
+PYTHON
+
+failed=0
+count=0
+summary=""
+for period in $periods; do
+    log="$runs/${name}_$period.log"
+    poppy sim -f "$runs/${name}_files.f" --top ring_window_tb --seed 1 "+period_ns=$period" >"$log" 2>&1
+    status=$?
+    verdict=$(grep -E "^RING WINDOW (PASS|FAIL)" "$log" | tail -n 1)
+    echo "$name at $period ns: ${verdict:-no verdict} (exit $status)"
+    grep -E "^(placement|case [0-9]|core period|[0-9]+ requests|error)" "$log" | sed 's/^/    /'
+    count=$((count + 1))
+    if [ $expect = PASS ]; then
+        [ $status -eq 0 ] && [ "$verdict" = "RING WINDOW PASS" ] || failed=$((failed + 1))
+    else
+        # a failure by the bench's own verdict on a case whose answer and effect disagree, not a
+        # crash, a run cut short or a broken placement
+        [ $status -ne 0 ] && [ "$verdict" = "RING WINDOW FAIL" ] && grep -q "^error: case .*disagrees" "$log" ||
+            failed=$((failed + 1))
+        summary="$summary$period ns: ${verdict:-no verdict} (exit $status)
+$(grep -E "^error: case" "$log" | sed 's/^/  /')
+"
+    fi
+done
+
+if [ $expect = PASS ]; then
+    echo "ring_window: $name, $((count - failed)) of $count runs pass"
+    [ $count -gt 0 ] && [ $failed -eq 0 ]
+    exit
+fi
+
+# the negative check counts as one run, passed only where the bench failed at every period
+{
+    printf "%s" "$summary"
+    if [ $count -gt 0 ] && [ $failed -eq 0 ]; then
+        echo "RING WINDOW SELF-TEST PASS: the bench failed on $rtl at $(echo $periods | sed 's/ /, /g') ns"
+    else
+        echo "RING WINDOW SELF-TEST FAIL: the bench did not fail on $rtl at each of $periods ns"
+    fi
+} > "$out/${name}_negative.log"
+tail -n 1 "$out/${name}_negative.log"
+[ $count -gt 0 ] && [ $failed -eq 0 ]
