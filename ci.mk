@@ -4,10 +4,10 @@ CI_OUT ?= build/ci
 CI_NETLIST ?= $(FLOW)/frdemod_stitched.v
 CI_DEF ?= $(FLOW)/5_stitch.def
 
-.PHONY: ci ci-function ci-bench-sim ci-bench-periods ci-spares ci-equiv ci-early ci-scan ci-xcheck ci-sram ci-c ci-d \
+.PHONY: ci ci-function ci-bench-sim ci-bench-periods ci-ring-window ci-spares ci-equiv ci-early ci-scan ci-xcheck ci-sram ci-c ci-d \
   ci-summary-test ci-tally-stopped
 
-CI_STEPS := ci-function ci-bench-sim ci-bench-sim-e ci-bench-periods ci-bench-directed ci-flow ci-spares ci-equiv ci-early ci-scan ci-xcheck \
+CI_STEPS := ci-function ci-bench-sim ci-bench-sim-e ci-bench-periods ci-bench-directed ci-ring-window ci-flow ci-spares ci-equiv ci-early ci-scan ci-xcheck \
   ci-sram ci-c ci-d ci-e ci-summary-test
 CI_BENCH_PERIODS := 5.0 5.5 5.787 6.25 6.944 7.5 8.0
 
@@ -16,7 +16,7 @@ CI_SUMMARY_RESULTS := \
   --signoff function=$(CI_OUT)/function early=$(CI_OUT)/early early_c=$(CI_OUT)/early_c early_d=$(CI_OUT)/early_d \
   early_e=$(CI_OUT)/early_e \
   --bench four_state=$(CI_OUT)/bench_sim four_state_e=$(CI_OUT)/bench_sim_e core_reset_periods=$(CI_OUT)/bench_periods \
-  directed=$(CI_OUT)/bench_directed
+  directed=$(CI_OUT)/bench_directed ring_window=$(CI_OUT)/ring_window
 
 # the closing tally, read from the sign-off reports and the bench logs of this run, also written to
 # $(CI_TALLY), which .ci/run prints
@@ -51,9 +51,18 @@ CI_BENCH_DIRECTED := backpressure_hold
 ci-bench-directed: b1-rtl
 	BENCH_SIM_OUT=$(CI_OUT)/bench_directed BENCH_SIM_RUNS="$(CI_BENCH_DIRECTED)" BENCH_SIM_RTL=$(B1_RTL) tools/bench_sim.sh
 
+# a request whose last byte is taken just before a short core reset, on B1's RTL at both speed grades and
+# on E's and D's RTL, answered as accepted and executed; the frozen RTL of A and B must fail there at both periods
+ci-ring-window: b1-rtl e-rtl d-rtl
+	rm -rf $(CI_OUT)/ring_window
+	RING_WINDOW_OUT=$(CI_OUT)/ring_window RING_WINDOW_RTL=$(B1_RTL) RING_WINDOW_PERIODS="$(E_PERIOD) $(D_PERIOD)" tools/ring_window.sh
+	RING_WINDOW_OUT=$(CI_OUT)/ring_window RING_WINDOW_RTL=$(E_RTL) RING_WINDOW_PERIODS=$(E_PERIOD) tools/ring_window.sh
+	RING_WINDOW_OUT=$(CI_OUT)/ring_window RING_WINDOW_RTL=$(D_RTL) RING_WINDOW_PERIODS=$(D_PERIOD) tools/ring_window.sh
+	RING_WINDOW_OUT=$(CI_OUT)/ring_window RING_WINDOW_PERIODS="$(E_PERIOD) $(D_PERIOD)" tools/ring_window.sh --expect-fail
+
 # the tally fails on a failed bench run, on a stopped make run, on a missing report and where no test
 # ran, and each of its tallies ends on the bare count, the only line that holds a count of passed tests
-ci-summary-test: ci-bench-periods
+ci-summary-test: ci-bench-periods ci-ring-window
 	@rm -rf $(CI_OUT)/summary_bad && mkdir -p $(CI_OUT)/summary_bad/bench
 	@cp $(CI_OUT)/bench_periods/*.log $(CI_OUT)/summary_bad/bench/
 	@sed -i 's/^BENCH PASS/BENCH FAIL/' $(CI_OUT)/summary_bad/bench/core_reset_5.787.log
@@ -64,6 +73,14 @@ ci-summary-test: ci-bench-periods
 	  { echo "ci-summary-test: the failed run's tally does not end on the bare count"; exit 1; }
 	@test "$$(grep -cE '[0-9]+ passed' $(CI_OUT)/summary_bad/bench.txt)" = 1 || \
 	  { echo "ci-summary-test: a line other than the last holds a count of passed tests"; exit 1; }
+	@mkdir -p $(CI_OUT)/summary_bad/ring_window && cp $(CI_OUT)/ring_window/*.log $(CI_OUT)/summary_bad/ring_window/
+	@sed -i 's/^RING WINDOW PASS/RING WINDOW FAIL/' $(CI_OUT)/summary_bad/ring_window/b1_5.787.log
+	@sed -i 's/^RING WINDOW SELF-TEST PASS/RING WINDOW SELF-TEST FAIL/' $(CI_OUT)/summary_bad/ring_window/rtl_negative.log
+	@if python3 scripts/ci_summary.py --bench bad=$(CI_OUT)/summary_bad/ring_window > $(CI_OUT)/summary_bad/ring_window.txt; then \
+	  cat $(CI_OUT)/summary_bad/ring_window.txt; echo "ci-summary-test: a failed ring window run passed"; exit 1; fi
+	@grep -q 'FAILED: b1_5.787 (RING WINDOW FAIL), rtl_negative (RING WINDOW SELF-TEST FAIL)' $(CI_OUT)/summary_bad/ring_window.txt
+	@tail -n 1 $(CI_OUT)/summary_bad/ring_window.txt | grep -qx '3 passed, 2 failed' || \
+	  { echo "ci-summary-test: the failed ring window runs' tally does not end on '3 passed, 2 failed'"; exit 1; }
 	@if python3 scripts/ci_summary.py --bench ok=$(CI_OUT)/bench_periods --stopped "make ci" \
 	  --tally $(CI_OUT)/summary_bad/stopped_file.txt > $(CI_OUT)/summary_bad/stopped.txt; then \
 	  cat $(CI_OUT)/summary_bad/stopped.txt; echo "ci-summary-test: a stopped make run passed"; exit 1; fi
@@ -78,7 +95,7 @@ ci-summary-test: ci-bench-periods
 	@grep -q 'no test ran' $(CI_OUT)/summary_bad/empty.txt
 	@tail -n 1 $(CI_OUT)/summary_bad/empty.txt | grep -qx '0 passed, 0 failed' || \
 	  { echo "ci-summary-test: the empty tally does not end on the bare count"; exit 1; }
-	@echo "ci-summary-test: a failed bench run, a stopped make run, a missing report and an empty tally each failed as they should, each tally ending on its bare count"
+	@echo "ci-summary-test: a failed bench run, a failed ring window run and negative check, a stopped make run, a missing report and an empty tally each failed as they should, each tally ending on its bare count"
 
 # the spare clusters as placed, and the check itself fails on faulty copies
 ci-spares: ci-flow stitch

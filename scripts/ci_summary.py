@@ -2,7 +2,8 @@
 """The closing tally of continuous integration: what ran and what passed.
 
 It reads the runs' own results: the sign-off reports (report.json) of the function run and of the
-early runs, and the logs of the bench runs in the four-state simulator. It prints a line for each
+early runs, and the logs of the bench runs in the four-state simulator, whose last verdict line is
+BENCH, RING WINDOW or RING WINDOW SELF-TEST, then PASS or FAIL. It prints a line for each
 and closes with the bare count of the tests that ran, `N passed, M failed`, alone on the last line;
 no other line of the tally holds a count in that form. It fails where a result is missing or cannot
 be read, where any test failed, and where no test ran at all, so a step that was skipped can never
@@ -18,7 +19,7 @@ import os
 import re
 import sys
 
-VERDICT = re.compile(r"^BENCH (PASS|FAIL)\b")
+VERDICT = re.compile(r"^((?:BENCH|RING WINDOW(?: SELF-TEST)?) (PASS|FAIL))\b")
 
 
 class Tally:
@@ -78,7 +79,7 @@ def signoff_report(name, folder, tally):
 
 
 def bench_logs(name, folder, tally):
-    """Each bench log is one test, passed only where its last verdict is BENCH PASS."""
+    """Each bench log is one test, passed only where its last verdict is a PASS."""
     try:
         logs = sorted(entry for entry in os.listdir(folder) if entry.endswith(".log"))
     except OSError as error:
@@ -90,16 +91,17 @@ def bench_logs(name, folder, tally):
     bad = []
     for log in logs:
         verdict = None
+        seen = None
         with open(os.path.join(folder, log), errors="replace") as handle:
             for text in handle:
                 match = VERDICT.match(text)
                 if match:
-                    verdict = match.group(1)
+                    seen, verdict = match.group(1), match.group(2)
         ok = verdict == "PASS"
         tally.add("%s: %s" % (name, log[:-4]), ok)
         if not ok:
-            bad.append("%s (%s)" % (log[:-4], "BENCH FAIL" if verdict else "no verdict"))
-    line = "%s: %d of %d runs BENCH PASS" % (name, len(logs) - len(bad), len(logs))
+            bad.append("%s (%s)" % (log[:-4], seen or "no verdict"))
+    line = "%s: %d of %d runs pass" % (name, len(logs) - len(bad), len(logs))
     if bad:
         line += "; FAILED: %s" % ", ".join(bad)
     return line
