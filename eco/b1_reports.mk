@@ -94,21 +94,22 @@ b1-base-check-test: $(if $(filter $(ECO)/final/$(DESIGN_TOP).def,$(B1_BASE_DEF))
 b1-masks: $(B1_MASKS_BEFORE) $(B1_MASKS_AFTER)
 	@$(DIGEST) compare $(B1_MASKS_BEFORE) $(B1_MASKS_AFTER) --may-differ $(B1_MASKS_MAY_DIFFER)
 
-# B1 as released in 1.3, so that a later level is seen to leave it as it was
-B1_RELEASE_DIGEST := eco/b1_release_1_3.digest
+# B1 as built for release 1.8, the first with the ring node's change, so that a later level is seen
+# to leave it as it was
+B1_RELEASE_DIGEST := eco/b1_release_1_8.digest
 B1_RELEASE_OUT ?= build/checks/b1_release
 
-# written once from the build of a clean clone of release 1.3, such as make b1-release-digest B1_RELEASE_BUILD=CLONE/build
+# written once from the build of commit 3b1eaaa, such as make b1-release-digest B1_RELEASE_BUILD=build
 b1-release-digest:
-	@test -n "$(B1_RELEASE_BUILD)" || { echo "b1-release-digest: set B1_RELEASE_BUILD to the build folder of release 1.3"; exit 1; }
+	@test -n "$(B1_RELEASE_BUILD)" || { echo "b1-release-digest: set B1_RELEASE_BUILD to the build folder of commit 3b1eaaa"; exit 1; }
 	$(DIGEST) write --def $(B1_RELEASE_BUILD)/b1/final/$(DESIGN_TOP).def --gds $(B1_RELEASE_BUILD)/b1/final/$(DESIGN_TOP).gds \
 	  --out $(B1_RELEASE_DIGEST) \
-	  --how "through make b1-release-digest from build/b1/final of a clean clone of release 1.3 (commit 281bdc1)"
+	  --how "through make b1-release-digest from build/b1/final of a build of commit 3b1eaaa, whose B1 inputs release 1.8 keeps"
 
 b1-release-check: b1-gds $(B1_RELEASE_DIGEST)
 	@$(DIGEST) check $(B1_RELEASE_DIGEST) --def $(B1)/final/$(DESIGN_TOP).def --gds $(B1)/final/$(DESIGN_TOP).gds \
-	  || { echo "b1-release-check: FAIL, B1 is not release 1.3's"; exit 1; }
-	@echo "b1-release-check: B1's DEF byte for byte and every GDS layer equal release 1.3's"
+	  || { echo "b1-release-check: FAIL, B1 is not release 1.8's"; exit 1; }
+	@echo "b1-release-check: B1's DEF byte for byte and every GDS layer equal release 1.8's"
 
 # a B1 DEF with one spare moved by a database unit must fail
 b1-release-check-test: b1-gds $(B1_RELEASE_DIGEST)
