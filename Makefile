@@ -14,6 +14,10 @@ FLOW_LEVEL ?=
 LEVEL_SETTINGS := $(if $(FLOW_LEVEL),flow/level_$(FLOW_LEVEL).tcl)
 export FLOW_LEVEL
 
+# a derived level ends on the ring node's change (eco/ring.mk), stage 11_ring
+RING_CHANGE ?=
+FINAL_STAGE := $(if $(RING_CHANGE),11_ring,10_final)
+
 LAYOUT_THREADS ?= 8
 LAYOUT_TARGETS := floorplan scan grid place-global spares stitch place cts route-global route final-db gds final \
   timing clock-tree clock-tree-test clock-tree-early-test picture check-floorplan check-floorplan-test check-supply-test check-constraints-test check-floorplan-global ci-flow
@@ -80,6 +84,7 @@ route: route-global
 
 final-db: route
 	$(call stage,10_final,$(FLOW)/9_route.key flow/final.tcl,detailed route,flow/final.tcl)
+	$(if $(RING_CHANGE),$(ring_steps))
 
 # the GDS is streamed again only when the final DEF or the merge script changes
 gds: final-db
@@ -110,7 +115,7 @@ timing: route
 	done
 
 # clock arrival at every register and SRAM clock pin, and the figures of each tree, one corner a session
-CLOCK_TREE_DB ?= $(FLOW)/10_final.odb
+CLOCK_TREE_DB ?= $(FLOW)/$(FINAL_STAGE).odb
 CLOCK_TREE_OUT ?= $(FLOW)/clock_tree
 CLOCK_TREE_CORNERS ?= slow typ fast
 CLOCK_SLEW_LIMIT ?= 0.7
@@ -121,7 +126,7 @@ clock_tree = CLOCK_CORNER=$(1) $(2) CLOCK_SDC=$(SDC_FUNC) CLOCK_PARASITICS=extra
   CLOCK_SPREAD_LIMIT=$(CLOCK_SPREAD_LIMIT) \
   CLOCK_REPORT=$(4) FLOW_RESULTS=$(CLOCK_TREE_OUT) $(call pnr,scripts/clock_tree.tcl,$(basename $(4)).log)
 
-clock-tree: $(if $(filter $(FLOW)/10_final.odb,$(CLOCK_TREE_DB)),final-db)
+clock-tree: $(if $(filter $(FLOW)/$(FINAL_STAGE).odb,$(CLOCK_TREE_DB)),final-db)
 	@mkdir -p $(CLOCK_TREE_OUT)
 	@for corner in $(CLOCK_TREE_CORNERS); do \
 	  $(call clock_tree,$$corner,CLOCK_DB=$(CLOCK_TREE_DB),$(CLOCK_SLEW_LIMIT),$(CLOCK_TREE_OUT)/clock_tree_$$corner.rpt) || exit 1; \
@@ -135,7 +140,7 @@ clock-tree-test: final-db
 	@if $(call clock_tree,slow,CLOCK_DEF=$(CLOCK_TREE_OUT)/unclocked.def,$(CLOCK_SLEW_LIMIT),$(CLOCK_TREE_OUT)/unclocked.rpt) >/dev/null; then \
 	  echo "clock-tree-test: a register without a clock passed"; exit 1; fi
 	@grep -q '^error: .*/CLK is reached by no clock port' $(CLOCK_TREE_OUT)/unclocked.rpt
-	@if $(call clock_tree,slow,CLOCK_DB=$(FLOW)/10_final.odb,0.01,$(CLOCK_TREE_OUT)/slow_edges.rpt) >/dev/null; then \
+	@if $(call clock_tree,slow,CLOCK_DB=$(FLOW)/$(FINAL_STAGE).odb,0.01,$(CLOCK_TREE_OUT)/slow_edges.rpt) >/dev/null; then \
 	  echo "clock-tree-test: a transition over the limit passed"; exit 1; fi
 	@grep -q '^error: clk_core: a transition of .* is over 0.010 ns' $(CLOCK_TREE_OUT)/slow_edges.rpt
 	@echo "clock-tree-test: both faulty inputs failed as they should"
@@ -221,6 +226,7 @@ include ci.mk
 include views.mk
 include eco/eco.mk
 include eco/b1.mk
+include eco/ring.mk
 include eco/b1_reports.mk
 include levels.mk
 include c.mk

@@ -129,7 +129,7 @@ ci-sram: check-men-rtl check-men-rtl-test
 # C through the first global placement and the stitching of its chains: its floorplan checks with
 # their negative tests, and its constraints and taps on the placed design
 ci-c: ci-sram
-	$(MAKE) c-check-floorplan-global c-check-floorplan-test c-check-supply-test c-check-floorplan-level-test c-stitch
+	$(MAKE) c-check-floorplan-global c-check-floorplan-test c-check-supply-test c-check-floorplan-level-test c-stitch c-synth-ring
 	signoff run signoff/frdemod_c.toml --early $(C)/flow/5_stitch.def --out $(CI_OUT)/early_c
 
 # D through the first global placement and the stitching of its chains, on B1's pins, which need B1's
@@ -137,11 +137,11 @@ ci-c: ci-sram
 # constraints and taps on the placed design
 ci-d: ci-c
 	$(MAKE) d-constraints-check d-constraints-check-test
-	$(MAKE) d-check-floorplan-global d-check-floorplan-test d-check-supply-test d-stitch
+	$(MAKE) d-check-floorplan-global d-check-floorplan-test d-check-supply-test d-stitch d-synth-ring
 	signoff run signoff/frdemod_d.toml --early $(D)/flow/5_stitch.def --out $(CI_OUT)/early_d
 
 # E through the first global placement and the stitching of its chains: its floorplan checks with
 # their negative tests, and its constraints and taps on the placed design
 ci-e: ci-d
-	$(MAKE) e-check-floorplan-global e-check-floorplan-test e-check-supply-test e-check-floorplan-level-test e-stitch
+	$(MAKE) e-check-floorplan-global e-check-floorplan-test e-check-supply-test e-check-floorplan-level-test e-stitch e-synth-ring
 	signoff run signoff/frdemod_e.toml --early $(E)/flow/5_stitch.def --out $(CI_OUT)/early_e

@@ -1,6 +1,7 @@
 # D: the 172.8 MHz speed grade of B1, laid out by the whole flow from B1's RTL in A's outline with B1's pins
 D ?= build/d
 D_RTL := $(D)/rtl
+D_LAYOUT_RTL := $(D)/base/rtl
 D_SDC_FUNC := constraints/frdemod_d_func.sdc
 D_SDC_SHIFT := constraints/frdemod_d_shift.sdc
 # the files that D's shift constraints source
@@ -17,15 +18,21 @@ D_PERIOD := 5.787
 
 .PHONY: d-rtl
 
-# B1's patched RTL, with D's own changes where a path report shows that the flow cannot close a path
+# B1's patched RTL, with D's own changes where a path report shows that the flow cannot close a path,
+# and the same from B1's RTL before the ring node's change, which D is laid out from
 D_PATCHES := $(sort $(wildcard flow/d_*.patch))
-d-rtl: $(D_RTL)/patched.key
+d-rtl: $(D_RTL)/patched.key $(D_LAYOUT_RTL)/patched.key
 
-$(D_RTL)/patched.key: $(B1_RTL)/patched.key $(D_PATCHES)
-	@rm -rf $(D_RTL) && mkdir -p $(D) && cp -r $(B1_RTL) $(D_RTL) && rm -f $(D_RTL)/patched.key
-	@for patch in $(D_PATCHES); do (cd $(D) && patch -p1 --quiet < $(CURDIR)/$$patch) || exit 1; done
-	@cat $(B1_RTL)/patched.key $(D_PATCHES) | sha256sum | cut -d' ' -f1 > $@
-	@echo "d-rtl: $(D_RTL) is $(B1_RTL)$(if $(D_PATCHES), with $(D_PATCHES))"
+# usage: $(call d_rtl,B1 folder,D folder)
+define d_rtl
+$(2)/patched.key: $(1)/patched.key $$(D_PATCHES)
+	@rm -rf $(2) && mkdir -p $$(dir $(2)) && cp -r $(1) $(2) && rm -f $(2)/patched.key
+	@for patch in $$(D_PATCHES); do (cd $$(dir $(2)) && patch -p1 --quiet < $$(CURDIR)/$$$$patch) || exit 1; done
+	@cat $(1)/patched.key $$(D_PATCHES) | sha256sum | cut -d' ' -f1 > $$@
+	@echo "d-rtl: $(2) is $(1)$$(if $$(D_PATCHES), with $$(D_PATCHES))"
+endef
+$(eval $(call d_rtl,$(B1_RTL),$(D_RTL)))
+$(eval $(call d_rtl,$(B1_BASE_RTL),$(D_LAYOUT_RTL)))
 
 # setup endpoints by class of path at the slow corner: B1's routed layout timed at D's clock, which
 # decides the SRAM offsets and any change of the RTL, and D's own layout at global route and routed
@@ -43,7 +50,7 @@ d-classes-b1: b1
 d-classes: d-final-db
 	@mkdir -p $(D)/classes
 	@$(call path_classes,DB=$(D)/flow/8_route_global.odb,global,$(D)/classes/d_global.rpt)
-	@$(call path_classes,DB=$(D)/flow/10_final.odb,extracted,$(D)/classes/d_routed.rpt)
+	@$(call path_classes,DB=$(D)/flow/11_ring.odb,extracted,$(D)/classes/d_routed.rpt)
 	@grep -E '^(#|class|failing)' $(D)/classes/d_global.rpt $(D)/classes/d_routed.rpt
 
 # D's tree: the registers' spread within A's 0.272 ns and each early SRAM pin inside its window,

@@ -3,21 +3,27 @@
 LEVEL_TARGETS := synth floorplan place-global spares stitch place cts route-global route final-db gds final timing \
   clock-tree picture check-floorplan check-floorplan-final check-floorplan-test check-supply-test check-floorplan-global
 
-# a level NAME with variables PREFIX, PREFIX_RTL, PREFIX_SDC_FUNC, PREFIX_SDC_SHIFT, PREFIX_SDC_SOURCED,
+# a level NAME with variables PREFIX, PREFIX_RTL, PREFIX_LAYOUT_RTL (the RTL it is laid out from, where
+# that is not PREFIX_RTL), PREFIX_SDC_FUNC, PREFIX_SDC_SHIFT, PREFIX_SDC_SOURCED,
 # PREFIX_DEPENDS, PREFIX_MORE_TARGETS, PREFIX_MORE_SETTINGS, PREFIX_PERIOD, PREFIX_WORKLOAD_RUN and
 # PREFIX_SHIFT_RUN set before it
 # usage: $(eval $(call level,NAME,PREFIX))
 define level
-$(2)_SETTINGS = FLOW=$$($(2))/flow RTL_DIR=$$($(2)_RTL) SYNTH_DIR=$$($(2))/synth NETLIST=$$($(2))/synth/$$(DESIGN_TOP).v \
-  SDC_FUNC=$$($(2)_SDC_FUNC) SDC_SHIFT=$$($(2)_SDC_SHIFT) FLOW_LEVEL=$(1) $$($(2)_MORE_SETTINGS)
+$(2)_SETTINGS = FLOW=$$($(2))/flow RTL_DIR=$$(or $$($(2)_LAYOUT_RTL),$$($(2)_RTL)) SYNTH_DIR=$$($(2))/synth NETLIST=$$($(2))/synth/$$(DESIGN_TOP).v \
+  SDC_FUNC=$$($(2)_SDC_FUNC) SDC_SHIFT=$$($(2)_SDC_SHIFT) FLOW_LEVEL=$(1) RING_CHANGE=1 $$($(2)_MORE_SETTINGS)
 $(2)_TARGETS := $$(addprefix $(1)-,$$(LEVEL_TARGETS) $$($(2)_MORE_TARGETS))
 .PHONY: $$($(2)_TARGETS)
 
 $$($(2)_TARGETS): $(1)-%: $$($(2)_DEPENDS)
 	$$(MAKE) --no-print-directory $$* $$($(2)_SETTINGS)
 
+# the level's RTL with the ring node's change synthesized, the reference of its sign-off
+.PHONY: $(1)-synth-ring
+$(1)-synth-ring: $$($(2)_DEPENDS)
+	$$(MAKE) --no-print-directory synth $$($(2)_SETTINGS) RTL_DIR=$$($(2)_RTL) SYNTH_DIR=$$($(2))/synth_ring
+
 # views and clock arrivals from the level's database and constraints
-$(2)_VIEWS = VIEWS=build/views_$(1) VIEW_FLOW=$$($(2))/flow VIEW_STAGE=10_final VIEW_TARGET=$(1)-final FLOW_LEVEL=$(1) \
+$(2)_VIEWS = VIEWS=build/views_$(1) VIEW_FLOW=$$($(2))/flow VIEW_STAGE=11_ring VIEW_TARGET=$(1)-final FLOW_LEVEL=$(1) \
   VIEW_SDC_FUNC=$$($(2)_SDC_FUNC) VIEW_SDC_SHIFT=$$($(2)_SDC_SHIFT) VIEW_SDC_SOURCED="$$($(2)_SDC_SOURCED)"
 .PHONY: views-$(1) port-clocks-$(1) enable-pins-$(1) enable-pins-$(1)-test workload-power-$(1) shift-power-$(1) \
   check-men-$(1) check-men-$(1)-test
@@ -41,14 +47,14 @@ enable-pins-$(1)-test: $(1)-final-db
 # standard-cell power over the streaming window at the level's clock, the window of A's target
 workload-power-$(1): views-$(1)
 	$$(MAKE) workload-power WORKLOAD_POWER=build/$(1)/workload_power WORKLOAD_NETLIST=$$($(2))/flow/final/$$(DESIGN_TOP).v \
-	  WORKLOAD_DB=$$($(2))/flow/10_final.odb WORKLOAD_SPEF=build/views_$(1)/spef/$$(DESIGN_TOP)_typ.spef \
+	  WORKLOAD_DB=$$($(2))/flow/11_ring.odb WORKLOAD_SPEF=build/views_$(1)/spef/$$(DESIGN_TOP)_typ.spef \
 	  WORKLOAD_SDC=$$($(2)_SDC_FUNC) WORKLOAD_SIGNOFF=build/signoff/frdemod_$(1)/power/instances.tsv WORKLOAD_WINDOWS=samples \
 	  WORKLOAD_RUN=$$($(2)_WORKLOAD_RUN) WORKLOAD_PERIOD=$$($(2)_PERIOD) $$(if $$($(2)_WORKLOAD_CASE),WORKLOAD_CASE=$$($(2)_WORKLOAD_CASE))
 
 # shift power of the routed layout at 25 MHz, B's estimate with the same random scan pattern
 shift-power-$(1): views-$(1)
 	$$(MAKE) shift-power SHIFT_POWER=build/$(1)/shift_power SHIFT_NETLIST=$$($(2))/flow/final/$$(DESIGN_TOP).v \
-	  SHIFT_DB=$$($(2))/flow/10_final.odb SHIFT_SPEF=build/views_$(1)/spef/$$(DESIGN_TOP)_typ.spef \
+	  SHIFT_DB=$$($(2))/flow/11_ring.odb SHIFT_SPEF=build/views_$(1)/spef/$$(DESIGN_TOP)_typ.spef \
 	  SHIFT_SDC_B=$$($(2)_SDC_SHIFT) SHIFT_RUN=$$($(2)_SHIFT_RUN)
 
 # the SRAM enables of the routed netlist held low in shift and followed at capture, with both self-tests

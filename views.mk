@@ -269,7 +269,7 @@ endef
 
 # E's whole sign-off and own checks: the tree's rules, the enables in shift, the outline
 define signoff_level_e
-$(call signoff_stepping,e,frdemod_e,$(E)/flow,FLOW_LEVEL=e,)
+$(call signoff_stepping,e,frdemod_e,$(E)/flow,FLOW_LEVEL=e,--used $(E)/flow/ring/plan.txt)
 $(call signoff_check,e-floorplan-test,make --no-print-directory e-check-floorplan-level-test)
 $(call signoff_check,e-clock-tree,make --no-print-directory e-clock-tree CLOCK_TREE_OUT=build/checks/clock_tree_e CLOCK_SPREAD_LIMIT=0.272)
 $(call signoff_check,e-enable-pins,make --no-print-directory enable-pins-e)
@@ -280,7 +280,7 @@ endef
 .PHONY: signoff-e
 signoff-e: SIGNOFF_LOGS = build/checks/signoff_e
 signoff-e:
-	$(MAKE) e-gds
+	$(MAKE) e-gds e-synth-ring
 	$(MAKE) -j 3 views-e
 	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/summary.txt
 	$(signoff_level_e)
@@ -297,11 +297,11 @@ signoff:
 	$(MAKE) b1-synth
 	$(MAKE) b1-gds
 	$(MAKE) -j 3 views-b1
-	$(MAKE) c-gds
+	$(MAKE) c-gds c-synth-ring
 	$(MAKE) -j 3 views-c
-	$(MAKE) d-gds
+	$(MAKE) d-gds d-synth-ring
 	$(MAKE) -j 3 views-d
-	$(MAKE) e-gds
+	$(MAKE) e-gds e-synth-ring
 	$(MAKE) -j 3 views-e
 	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/summary.txt
 	$(call signoff_stepping,a,frdemod,$(FLOW),)
@@ -318,14 +318,14 @@ signoff:
 	$(call signoff_check,b1-rtl-sram-test,make --no-print-directory check-men-rtl-test)
 	$(call signoff_check,b1-release,make --no-print-directory b1-release-check)
 	$(call signoff_check,b1-release-test,make --no-print-directory b1-release-check-test)
-	$(call signoff_stepping,c,frdemod_c,$(C)/flow,FLOW_LEVEL=c,)
+	$(call signoff_stepping,c,frdemod_c,$(C)/flow,FLOW_LEVEL=c,--used $(C)/flow/ring/plan.txt)
 	$(call signoff_check,c-floorplan-test,make --no-print-directory c-check-floorplan-level-test)
 	$(call signoff_check,c-clock-tree,make --no-print-directory c-clock-tree CLOCK_TREE_OUT=build/checks/clock_tree_c)
 	$(call signoff_check,c-enable-pins,make --no-print-directory enable-pins-c)
 	$(call signoff_check,c-scan-sram,$(call scan_sram_held,c,$(C)/flow/final/$(DESIGN_TOP).v))
 	$(call signoff_check,c-scan-sram-test,$(call scan_sram_held_test,c,$(C)/flow/final/$(DESIGN_TOP).v))
 	$(call signoff_check,sram-gate-function-test,make --no-print-directory check-men-function-test)
-	$(call signoff_stepping,d,frdemod_d,$(D)/flow,FLOW_LEVEL=d CHECK_REFERENCE_DEF=$(B1)/final/$(DESIGN_TOP).def,)
+	$(call signoff_stepping,d,frdemod_d,$(D)/flow,FLOW_LEVEL=d CHECK_REFERENCE_DEF=$(B1)/final/$(DESIGN_TOP).def,--used $(D)/flow/ring/plan.txt)
 	$(call signoff_check,d-constraints,make --no-print-directory d-constraints-check)
 	$(call signoff_check,d-constraints-test,make --no-print-directory d-constraints-check-test)
 	$(call signoff_check,d-floorplan-test,make --no-print-directory d-check-floorplan-test)

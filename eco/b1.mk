@@ -2,7 +2,8 @@
 # and lets the ring node wait for the core's answer where only the ring edge before its raise saw a core reset
 B1 ?= build/b1
 B1_RTL := $(B1)/rtl
-B1_PATCH := eco/b1_scan_enable.patch eco/b1_ring_reset.patch
+B1_BASE_PATCH := eco/b1_scan_enable.patch
+B1_PATCH := $(B1_BASE_PATCH) eco/b1_ring_reset.patch
 
 .PHONY: b1-rtl
 
@@ -14,6 +15,20 @@ $(B1_RTL)/patched.key: $(wildcard rtl/*.sv) $(B1_PATCH)
 	cd $(B1) && for patch in $(B1_PATCH); do patch -p1 --quiet < $(CURDIR)/$$patch || exit 1; done
 	@cat $(wildcard rtl/*.sv) $(B1_PATCH) | sha256sum | cut -d' ' -f1 > $@
 	@echo "b1-rtl: $(B1_RTL) is rtl/ with $(B1_PATCH)"
+
+# rtl/ with the scan-enable patch alone, as B1 was before the ring node's change: C, D and E are laid
+# out from it, and the ring node's change reaches their layouts as a metal change (eco/ring.mk)
+B1_BASE := $(B1)/base
+B1_BASE_RTL := $(B1_BASE)/rtl
+.PHONY: b1-base-rtl
+
+b1-base-rtl: $(B1_BASE_RTL)/patched.key
+
+$(B1_BASE_RTL)/patched.key: $(wildcard rtl/*.sv) $(B1_BASE_PATCH)
+	@rm -rf $(B1_BASE) && mkdir -p $(B1_BASE) && cp -r rtl $(B1_BASE_RTL)
+	cd $(B1_BASE) && patch -p1 --quiet < $(CURDIR)/$(B1_BASE_PATCH)
+	@cat $(wildcard rtl/*.sv) $(B1_BASE_PATCH) | sha256sum | cut -d' ' -f1 > $@
+	@echo "b1-base-rtl: $(B1_BASE_RTL) is rtl/ with $(B1_BASE_PATCH)"
 
 # the patched RTL synthesized, the reference of B1's equivalence check
 B1_SYNTH := $(B1)/synth
@@ -45,7 +60,7 @@ fi
 endef
 
 b1: b1-base-check
-	$(call b1_step,connect,$(B1_START_DEF) $(B1_SDC_SHIFT) eco/b1_connect.tcl,\
+	$(call b1_step,connect,$(B1_START_DEF) $(B1_SDC_SHIFT) eco/b1_connect.tcl eco/ring_connect.tcl,\
 	  $(B1_ENV) B1_TAP_REPORT=$(B1)/reports/taps_before.txt $(call pnr,eco/b1_connect.tcl,$(B1)/connect.log))
 	$(call b1_step,prepare,$(B1)/connect.key eco/b1_splice.py,\
 	  python3 eco/b1_splice.py prepare --connect $(B1)/connect.def --plan $(B1)/plan.txt \

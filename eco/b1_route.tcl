@@ -98,10 +98,15 @@ foreach anchor $anchors {
   $bpin setPlacementStatus FIRM
 }
 
-# only the changed nets are left to route, on the layers that B1 may change
-set_routing_layers -signal $b1_route_layers
+# only the changed nets are left to route, on the layers that B1 may change, or on every signal
+# layer for a derived level, which has no frozen masks
+set route_layers $b1_route_layers
+if {[info exists ::env(RING_ANY_LAYER)]} {
+  set route_layers [join $signal_layers -]
+}
+set_routing_layers -signal $route_layers
 global_route -verbose
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer [lindex [split $b1_route_layers -] 1] \
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer [lindex [split $route_layers -] 1] \
   -droute_end_iter 30 -output_drc $::env(FLOW_RESULTS)/b1_route_drc.rpt -verbose 1
 
 # the fixed shapes served the router only, and a DEF can't carry some of them as special wires

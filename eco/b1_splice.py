@@ -166,6 +166,12 @@ def read_plan(path):
     return cuts, taps, kinds
 
 
+def editable(layer, shape, any_layer):
+    if any_layer:
+        return True
+    return layer in EDIT_LAYERS and (not shape.startswith("via") or EDIT_VIAS.match(shape[4:]))
+
+
 def prepare(args):
     cuts, taps, kinds = read_plan(args.plan)
     head, order, nets, tail = read_def(args.connect)
@@ -178,7 +184,7 @@ def prepare(args):
         if kind in ("new", "tie"):
             for element in elements:
                 layer, shape, _ = geometry(element)
-                if layer not in EDIT_LAYERS or (shape.startswith("via") and not EDIT_VIAS.match(shape[4:])):
+                if not editable(layer, shape, args.any_layer):
                     fail(f"{name} is routed again but holds {element}")
             nets[name] = join_entry(header, [])
         elif kind == "cut":
@@ -224,7 +230,7 @@ def splice(args):
         new = [element for element in routed if element not in kept]
         for element in new:
             layer, shape, _ = geometry(element)
-            if layer not in EDIT_LAYERS or (shape.startswith("via") and not EDIT_VIAS.match(shape[4:])):
+            if not editable(layer, shape, args.any_layer):
                 fail(f"{name}: the router drew {element}, outside Metal1 to Metal3")
         if not new and kind != "tie":
             fail(f"{name}: the router added no wire")
@@ -234,7 +240,7 @@ def splice(args):
         if name not in kinds and nets.get(name) != start_nets[name]:
             fail(f"net {name} changed, though it is not on the plan")
     frozen = re.compile(r"^(Metal[45]|TopMetal|Via[34]|TopVia)")
-    for name in start_order:
+    for name in start_order if not args.any_layer else ():
         before = [element for element in split_entry(start_nets[name])[1] if frozen.match(element)]
         after = [element for element in split_entry(nets[name])[1] if frozen.match(element)]
         if before != after:
@@ -252,6 +258,7 @@ def main():
     first.add_argument("--plan", required=True)
     first.add_argument("--out", required=True)
     first.add_argument("--anchors", required=True)
+    first.add_argument("--any-layer", action="store_true", help="a changed net may hold wires on any layer")
     second = steps.add_parser("splice")
     second.add_argument("--start", required=True)
     second.add_argument("--connect", required=True)
@@ -259,6 +266,7 @@ def main():
     second.add_argument("--prepared", required=True)
     second.add_argument("--routed", required=True)
     second.add_argument("--out", required=True)
+    second.add_argument("--any-layer", action="store_true", help="a changed net may be routed on any layer")
     args = parser.parse_args()
     prepare(args) if args.step == "prepare" else splice(args)
 

@@ -2,12 +2,12 @@ include = ["signoff/frdemod_c.limits.toml", "signoff/frdemod_design.toml"]
 design = "eco/frdemod_b1.json"
 patience = 3
 
-# the whole flow on B1's patched RTL, in C's outline
+# the whole flow on B1's RTL before the ring node's change, in C's outline, then that change as in B1
 [vars]
 flow = "build/c/flow"
 
 [files]
-synth = "build/c/synth/frdemod.v"
+synth = "build/c/synth_ring/frdemod.v"
 def = "$flow/final/frdemod.def"
 gds = "$flow/final/frdemod.gds"
 

@@ -2,12 +2,13 @@ include = ["signoff/frdemod_d.limits.toml", "signoff/frdemod_design.toml"]
 design = "signoff/frdemod_d.json"
 patience = 3
 
-# the whole flow on B1's patched RTL at 172.8 MHz, in A's outline with B1's pins
+# the whole flow on B1's RTL before the ring node's change at 172.8 MHz, in A's outline with B1's
+# pins, then that change as in B1
 [vars]
 flow = "build/d/flow"
 
 [files]
-synth = "build/d/synth/frdemod.v"
+synth = "build/d/synth_ring/frdemod.v"
 def = "$flow/final/frdemod.def"
 gds = "$flow/final/frdemod.gds"
 

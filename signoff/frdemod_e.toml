@@ -2,12 +2,13 @@ include = ["signoff/frdemod_e.limits.toml", "signoff/frdemod_design.toml"]
 design = "signoff/frdemod_e.json"
 patience = 3
 
-# the whole flow on B1's patched RTL with two lanes, in E's outline
+# the whole flow on B1's RTL before the ring node's change with two lanes, in E's outline, then that
+# change as in B1
 [vars]
 flow = "build/e/flow"
 
 [files]
-synth = "build/e/synth/frdemod.v"
+synth = "build/e/synth_ring/frdemod.v"
 def = "$flow/final/frdemod.def"
 gds = "$flow/final/frdemod.gds"
 

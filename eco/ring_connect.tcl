@@ -1,0 +1,120 @@
+# the ring node's core reset view on a routed design: every functional load of core_up moves to
+# core_up | (state == WAIT_ACK && bridge_free), built from the spares of the nearest free cluster;
+# the changed nets go to the plan as nets to route again whole, and the spares as used
+if {![info exists plan]} {
+  set plan {}
+}
+if {![info exists changed]} {
+  set changed {}
+}
+set block [ord::get_db_block]
+
+proc ring_cell {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    fail "no spare cell $name"
+  }
+  return $inst
+}
+
+proc ring_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc register_q {name} {
+  set prefix "$name\$_"
+  foreach inst [$::block getInsts] {
+    if {[string equal -length [string length $prefix] $prefix [clean_name [$inst getName]]]} {
+      return [[$inst findITerm Q] getNet]
+    }
+  }
+  fail "no register $name"
+}
+
+proc spare_free {inst inputs output} {
+  foreach pin $inputs {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || ![string match spare_*_low_* [$net getName]]} {
+      return 0
+    }
+  }
+  return [expr {[[$inst findITerm $output] getNet] eq "NULL"}]
+}
+
+set core_up [register_q u_ring.u_core_sync.q]
+set state_0 [register_q {u_ring.state[0]}]
+set state_1 [register_q {u_ring.state[1]}]
+set ack_low_0 [register_q {u_ring.ack_low[0]}]
+set ack_low_1 [register_q {u_ring.ack_low[1]}]
+lassign [ring_centre [net_driver $core_up]] sync_x sync_y
+
+set ring_gates {nand2_0 {A B} Y nor2_0 {A B} Y and2_0 {A B} X or2_0 {A B} X}
+set ring_outputs [dict create nand2_0 Y nor2_0 Y and2_0 X or2_0 X]
+set ring_cluster ""
+set nearest {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(.+)_or2_0$} [$inst getName] -> key]} {
+    lassign [ring_centre [$inst findITerm X]] x y
+    lappend nearest [list [expr {abs($x - $sync_x) + abs($y - $sync_y)}] $key]
+  }
+}
+foreach candidate [lsort -integer -index 0 $nearest] {
+  set key [lindex $candidate 1]
+  set free 1
+  foreach {kind inputs output} $ring_gates {
+    if {![spare_free [ring_cell spare_${key}_$kind] $inputs $output]} {
+      set free 0
+    }
+  }
+  if {$free} {
+    set ring_cluster $key
+    puts [format "ring node: spares of cluster %s, %.3f um from the core reset synchronizer" $key [expr {[lindex $candidate 0] / double([$block getDbUnitsPerMicron])}]]
+    break
+  }
+}
+if {$ring_cluster eq ""} {
+  fail "no cluster with a free nand2, nor2, and2 and or2 for the ring node"
+}
+
+set ring_loads {}
+foreach iterm [$core_up getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
+    lappend ring_loads $iterm
+  }
+}
+if {![llength $ring_loads]} {
+  fail "core_up drives no functional load"
+}
+
+# usage: ring_gate kind {input_net input_net} output_name
+proc ring_gate {kind inputs output_name} {
+  upvar tie_nets tie_nets changed changed plan plan
+  set inst [ring_cell spare_${::ring_cluster}_$kind]
+  foreach pin {A B} net $inputs {
+    set iterm [$inst findITerm $pin]
+    lappend tie_nets [[$iterm getNet] getName]
+    $iterm disconnect
+    $iterm connect $net
+    lappend changed [$net getName] new
+  }
+  set output [odb::dbNet_create $::block $output_name]
+  [$inst findITerm [dict get $::ring_outputs $kind]] connect $output
+  lappend changed $output_name new
+  lappend plan [list use [$inst getName]]
+  return $output
+}
+
+set tie_nets {}
+set bridge_busy [ring_gate nand2_0 [list $ack_low_1 $ack_low_0] b1_ring_bridge_busy]
+set first_free [ring_gate nor2_0 [list $state_0 $bridge_busy] b1_ring_first_free]
+set first_wait [ring_gate and2_0 [list $state_1 $first_free] b1_ring_first_wait]
+set core_ready [ring_gate or2_0 [list $core_up $first_wait] b1_ring_core_ready]
+foreach iterm $ring_loads {
+  $iterm disconnect
+  $iterm connect $core_ready
+}
+foreach net [lsort -unique $tie_nets] {
+  lappend changed $net tie
+}
+puts "ring node: [llength $ring_loads] loads of [$core_up getName] moved to [$core_ready getName]"
