@@ -16,20 +16,23 @@ builds from the RTL. B is a timing ECO on A's routed database for a hold uncerta
 a maximum transition of 0.8 ns. It resizes four cells, adds one and moves two, and keeps every
 spare cell where A put it. B1 is a metal-only revision of B under B's limits. It holds the 12 SRAM
 enables low while ``scan_en`` is high, with 24 spare cells of the eight clusters at the macros'
-pin edges, and changes only Metal1, Via1, Metal2, Via2 and Metal3 (masks compared layer by layer
-with ``make b1-masks``). Release 1.3 delivers all three, and B1 is the stepping for tape-out. A
-and B are release 1.2's, rebuilt byte for byte. The figures below come from runs 32 (A and B) and 42 (B1),
-and the run records in ``runs/`` name every other source. Release 1.4 adds C, the same design in
-an outline of its own, described in the next section. A, B and B1 stay release 1.3's, rebuilt
-byte for byte.
+pin edges, and it lets the ring node leave a request to the core where only the ring edge before
+the raise saw a core reset (interface reference, First cycles after a reset), with four spare
+cells of the cluster nearest the ring node. It changes only Metal1, Via1, Metal2, Via2 and Metal3
+(masks compared layer by layer with ``make b1-masks``). B1 is the stepping for tape-out, and
+release 1.8 delivers it with the ring node's change. A and B are release 1.2's, rebuilt byte for
+byte, and do not carry that change. The figures below come from runs 32 (A and B) and 42 (B1),
+and the run records in ``runs/`` name every other source. C, D and E, described in the next
+sections, are laid out from B1's RTL before the ring node's change and take it on their routed
+layouts in the same way.
 
 C, the compact derivative
 -------------------------
 
 C is a separate block of 2,046.24 x 997.92 um (2,041,984 um2), 15.3% smaller than A's die. It is
-B1's design with one lane, laid out anew by the whole flow, and it keeps B's limits, B1's ports,
-logic and modes, and the SRAM enables held low in shift. The top that takes C in place of B1
-changes the following:
+B1's design with one lane, laid out anew by the whole flow and then given the ring node's change,
+and it keeps B's limits, B1's ports, logic and modes, and the SRAM enables held low in shift. The
+top that takes C in place of B1 changes the following:
 
 * the outline, and with it the instance's site, the channel around it and the top's grid over it;
 * the pin positions on every edge, and the south ports, which now alternate between Metal2 and
@@ -65,7 +68,7 @@ D, the 172.8 MHz speed grade
 ----------------------------
 
 D is B1's design with ``clk_core`` at 5.787 ns (172.8 MHz), laid out anew by the whole flow in
-A's outline with B1's pins. It keeps B1's 110 ports with their names, layers, pin shapes and
+A's outline with B1's pins and then given the ring node's change. It keeps B1's 110 ports with their names, layers, pin shapes and
 places, the pin order, the outline, the supply straps' places, the nine scan chains, the modes,
 and the cycle behaviour at every port; sign-off holds its ports, pins, pin order and outline to
 B1's routed layout. ``clk_ring`` stays at 20 MHz and scan shift at 25 MHz, and the port budgets
@@ -104,14 +107,14 @@ E, the two-lane derivative
 --------------------------
 
 E is B1's design with two refinement lanes, a new block for a chip whose ramps run down to 4,608
-cycles (31.25 kHz). It is released in release 1.7, and its outline is a locked goal of its limits. Its ports,
-their names, the nine scan chains, the modes and the pin sides are B1's: samples, ``clk_core`` and
-``rst_core_n`` on the west edge on Metal3, the strobe on the north edge, the frame port on the
-east edge on Metal3, and the ring, ``clk_ring``, ``rst_ring_n`` and scan ports on the south edge
-on Metal2. The pins' places along their edges follow E's own macro places, so its LEF
-(``make views-e``, under ``build/views_e/``) and its pin list are new for the top. The frame
-offset is 4,712 cycles instead of 9,300, and the last frame of a ramp leaves 4,840 cycles after
-the boundary; the ``ID`` register reads lane count 2.
+cycles (31.25 kHz), laid out anew and then given the ring node's change. Its outline is a locked
+goal of its limits. Its ports, their names, the nine scan chains, the modes and the pin sides are
+B1's: samples, ``clk_core`` and ``rst_core_n`` on the west edge on Metal3, the strobe on the north
+edge, the frame port on the east edge on Metal3, and the ring, ``clk_ring``, ``rst_ring_n`` and scan
+ports on the south edge on Metal2. The pins' places along their edges follow E's own macro places,
+so its LEF (``make views-e``, under ``build/views_e/``) and its pin list are new for the top. The
+frame offset is 4,712 cycles instead of 9,300, and the last frame of a ramp leaves 4,840 cycles
+after the boundary; the ``ID`` register reads lane count 2.
 
 ==========================================  ===================  ===================
 figure                                      B1 (run 42)          E (run 83)

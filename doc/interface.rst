@@ -48,9 +48,12 @@ is low, ring bytes are ignored and ``ring_out_valid`` is low.
 
 A core reset alone clears the datapath, the registers, the counters, the state-valid bits, the
 sample-seen bits and the calibration set state (active set 0, no switch pending, nothing
-locked). SRAM contents are kept, and no frame depends on them until they are written again. While
-the core is in reset, the ring node answers every request addressed to this block with the
-not-accepted status, and it forwards other packets as usual.
+locked). SRAM contents are kept. The ramps after the reset use set 0's calibration words as they
+stand, and no frame depends on the sums, the unwrap state or the frame buffer from before the
+reset. While the ring node sees the core in reset, it answers every request addressed to this
+block with the not-accepted status, and it forwards other packets as usual. The node sees the
+core reset through its own synchronizer, two ring edges late, and the ring edges at which a
+request meets a core reset are given under First cycles after a reset.
 
 A ring reset alone clears the ring node. Demodulation, the registers and the frames go on. A
 request that the core has already taken is completed in the core, so a write cut by a ring reset
@@ -86,14 +89,31 @@ The ring node raises its request to the core at ring edge ``e + 2``, where ``e``
 that samples the request's last byte. A request that is already high at core edge 4 is answered
 as not accepted, and the core acknowledges the refusal at core edge 35. The ring node drives the
 first byte of that response from the fourth ring edge after core edge 35. A request can be high
-this early only when the ring node has not seen the core reset, which happens when no ``clk_ring``
-edge samples ``rst_core_n`` low. In silicon a request raised close to core edge 4 may fall on
-either side of it.
+this early only when no ``clk_ring`` edge samples ``rst_core_n`` low, or when edge ``e + 1``
+alone does. In silicon a request raised close to core edge 4 may fall on either side of it.
 
-The ring node sees the core reset through its own synchronizer. Counted in ``clk_ring`` edges
-from the first at which ``rst_core_n`` is sampled high, a request whose last byte is sampled at
-edge 2 or later is passed to the core, and one whose last byte comes at edge 1 or earlier is
-answered at once as not accepted.
+The outcome of a request for this block depends on the ring edges that sample ``rst_core_n`` low,
+counted from ``e``. The first row that applies gives it:
+
+====================================  ==========================================================
+``rst_core_n`` sampled low at         outcome
+====================================  ==========================================================
+edge ``e - 1`` or ``e``               answered at once as not accepted, and not passed to the
+                                      core
+an edge from ``e + 2`` on, while the  answered as not accepted (core reset during a ring
+request is high                       request, under Requests that meet)
+edge ``e + 1``                        passed to the core at ``e + 2``, and taken or refused by
+                                      the core as the table above gives
+none of these                         passed to the core at ``e + 2``
+====================================  ==========================================================
+
+Counted in ``clk_ring`` edges from the first at which ``rst_core_n`` is sampled high, a request
+whose last byte is sampled at edge 2 or later is therefore passed to the core, and one whose last
+byte comes at edge 0 or 1 is answered at once as not accepted.
+
+B1, C, D and E behave as the table gives. A and B, built from the frozen RTL, withdraw the request
+also for a core reset sampled at edge ``e + 1`` alone, and answer it as not accepted even where
+the core has taken it.
 
 =================================================  ============================================
 port (``clk_ring`` edges)                          first cycle after ``rst_ring_n`` rises
@@ -121,27 +141,31 @@ Frames of one ramp are sent in channel order, 0 to 127, frame 0 presented in cyc
 after the boundary ``B`` that closed the ramp (``D`` = 9,300, 4,712 or 3,200 for one, two or three
 lanes). A frame is transferred at an edge at which ``frm_valid`` and ``frm_ready`` are both high.
 ``frm_valid`` does not fall, and ``frm_flux`` and ``frm_chan`` do not change, while a frame waits
-for ``frm_ready``, except at the start of the next ramp's frames. With ``frm_ready`` held high the 128 transfers take place at edges ``B + D + 1``
-to ``B + D + 128``, and ``frm_valid`` is low outside those cycles.
+for ``frm_ready``, except at the start of the next ramp's frames. From cycle ``B + D`` until the
+ramp's last frame is transferred or withdrawn, the next frame is presented in the cycle after each
+transfer. With ``frm_ready`` held high the 128 transfers therefore take place at edges
+``B + D + 1`` to ``B + D + 128``, and ``frm_valid`` is low outside those cycles.
 
-At cycle ``B' + D`` of the next reported ramp the unsent frames of the previous ramp are
-discarded and counted in ``DROP_COUNT``. A frame that waits on the port and is not transferred at
-edge ``B' + D`` is withdrawn and counted with them, and frame 0 of the new ramp is presented in
-cycle ``B' + D`` in its place. With ``frm_ready`` high its transfer is therefore at edge
-``B' + D + 1``, whatever ``frm_ready`` did before. A channel that had no sample in its ramp sends its previous flux (zero if it has none) and
-is counted in ``MISSING_COUNT``.
+At cycle ``B' + D`` of the next reported ramp the unsent frames of the previous ramp are discarded
+and counted in ``DROP_COUNT``, one a cycle (Registers). A frame that waits on the port and is not
+transferred at edge ``B' + D`` is withdrawn and counted with them, and frame 0 of the new ramp is
+presented in cycle ``B' + D`` in its place. With ``frm_ready`` high its transfer is therefore at
+edge ``B' + D + 1``, whatever ``frm_ready`` did before. A channel that had no sample in its ramp
+sends its previous flux (zero if it has none) and is counted in ``MISSING_COUNT``.
 
 Register ring
 -------------
 
 Bytes travel on the ring at one byte a ``clk_ring`` cycle while ``*_valid`` is high. A packet is
-7 bytes, the first marked by ``*_sop``. A packet whose first byte is not this block's node
-address (``0x3C``) is forwarded unchanged: each byte sampled at ``ring_in`` at edge ``e`` is driven
-on ``ring_out`` from edge ``e + 1`` to ``e + 2``. A request addressed to this block is taken off
-the ring, executed, and replaced by a response, which the node sends once the access is complete,
-as 7 bytes on consecutive cycles. The master keeps at most one request outstanding on the whole
-ring, and it sends its next packet only after the response has returned. A packet that arrives
-while the node holds a request of its own, from its first byte until the response's last, is
+7 bytes, the first marked by ``*_sop``, and its bytes may have idle cycles between them. Every
+byte on the ring belongs to a 7-byte packet, which is shorter only when a new ``sop`` cuts it. A
+packet whose first byte is not this block's node address (``0x3C``) is forwarded unchanged, with
+its idle cycles: each byte sampled at ``ring_in`` at edge ``e`` is driven on ``ring_out`` from edge
+``e + 1`` to ``e + 2``. A request addressed to this block is taken off the ring, executed, and
+replaced by a response, which the node sends once the access is complete, as 7 bytes on
+consecutive cycles. The master keeps at most one request outstanding on the whole ring, and it
+sends its next packet only after the response has returned. A packet that arrives while the node
+holds a request of its own, from the request's last byte until the response's last, is
 discarded. A packet cut short by a new ``sop`` is discarded if it was addressed to this block and
 forwarded as it came otherwise.
 
@@ -156,9 +180,9 @@ byte   request                                  response
        for a read                               first; zero otherwise
 =====  =======================================  ===========================================
 
-A request is not accepted when the core is in reset, when the command is neither write nor read,
-when the address is not in the map, when it writes a read-only register, or where the table below
-says so.
+A request is not accepted when the ring node sees the core in reset (First cycles after a reset),
+when the command is neither write nor read, when the address is not in the map, when it writes a
+read-only register, or where the table below says so.
 
 Control outputs
 ---------------
@@ -219,8 +243,26 @@ addr     name                 access  reset      fields
 0x28     ``RAMP_COUNT``       RO      0          [15:0] reported ramps closed
 =======  ===================  ======  =========  ==================================================
 
-Counters stop at 0xFFFF. ``COMMAND.clear`` sets them all to zero, and an increment in the same
-cycle is lost.
+Counters stop at 0xFFFF. Each counts its event a fixed number of ``clk_core`` edges after the
+event's cause, with one lane or more:
+
+=====================================  =======================================  ==================
+counter                                cause                                    counted at edge
+=====================================  =======================================  ==================
+``SAT_COUNT_I1`` to ``SAT_COUNT_Q2``   a saturating sample accepted at edge     ``j + 11``
+                                       ``j``
+``EARLY_COUNT``, ``RAMP_COUNT``        a strobe rise sampled at edge ``B``      ``B + 2``
+``COLLISION_COUNT``                    a sample discarded at edge ``j``         ``j + 2``
+``MISSING_COUNT``                      channel ``c`` without a sample in the    ``B + 116 +
+                                       ramp closed at ``B``                     c * 72 / LANES``
+``DROP_COUNT``                         ``N`` frames discarded at ``B' + D``     ``B' + D + 2`` to
+                                                                                ``B' + D + N + 1``,
+                                                                                one a cycle
+=====================================  =======================================  ==================
+
+``COMMAND.clear`` sets every counter to zero at the edge after the core takes the write. An
+increment due at that edge is lost, and one due later is counted after the clear, even where its
+cause came before the clear.
 
 A write to ``CAL_CTRL`` accesses the word of the given channel and memory in the inactive set.
 A write access stores ``{CAL_DATA_HI, CAL_DATA_LO}``. A read access loads the word into
@@ -257,9 +299,12 @@ repeat of a channel 1 to 3 samples      forwarded; sums equal accumulation in or
 apart in the accumulate loop
 sample at the boundary edge             belongs to the new ramp, position 0
 strobe rise and set switch pending      the switch takes effect at that boundary
-counter increment and ``clear``         clear wins
-core reset during a ring request        the request is answered as not accepted; a calibration
-                                        write that the core had completed stays in the SRAM
+counter increment and ``clear``         clear wins at its edge (Registers)
+core reset during a ring request,       the request is answered as not accepted; a calibration
+sampled from ring edge ``e + 2`` on     write that the core had completed stays in the SRAM
+core reset sampled at ring edge         the request is raised at ``e + 2``, and the core takes
+``e + 1`` alone                         it and accepts it, or refuses it, as under First cycles
+                                        after a reset
 ring reset during a core access         the access completes in the core; no response
 ring reset as the core takes a request  the core executes the whole command, since the command
                                         fields keep their values through a ring reset

@@ -308,7 +308,10 @@ the third.
 The register ring crosses into the core through a four-phase handshake, whose command and
 response fields are held while the request and the acknowledge are high. Each side resets its own
 half. The ring node synchronizes ``rst_core_n`` to see the core in reset, and answers requests for
-this block with the not-accepted status while it is. The core executes a request only after it
+this block with the not-accepted status while it is. Once it has raised a request, it withdraws it
+only for a core reset sampled from the raising edge on. A core reset sampled only at the edge
+before the raise may have ended before the core takes the request, so the node leaves that
+request to the core and sends the core's answer. The core executes a request only after it
 has seen the request low once since its reset. A request that it finds already high after a reset
 is answered as not accepted, so the handshake always completes. That answer waits until the 32nd
 core cycle after the reset, more than three ring cycles, because a core reset shorter than a ring
@@ -765,10 +768,13 @@ B1 stepping
 -----------
 
 B1 is a metal-only revision of B and the stepping for tape-out. It meets B's limits in both modes at
-every corner, and it holds each of the 12 macro enables (``A_MEN`` and ``B_MEN`` of the four
-two-port macros, ``A_MEN`` of the four one-port macros) low while ``scan_en`` is high. Its RTL is
-the frozen RTL with ``men = enable & ~scan_en`` in each SRAM wrapper, kept as a patch in ``eco/``,
-so that A and B still build from the frozen RTL. With ``scan_en`` low B1 is equivalent to B.
+every corner, and it makes two changes. It holds each of the 12 macro enables (``A_MEN`` and
+``B_MEN`` of the four two-port macros, ``A_MEN`` of the four one-port macros) low while ``scan_en``
+is high. Its ring node leaves a request to the core where only the ring edge before the raise saw a
+core reset (Clocks, resets and modes). Its RTL is the frozen RTL with two patches in ``eco/``:
+``men = enable & ~scan_en`` in each SRAM wrapper, and ``core_ready = core_up || (state == WAIT_ACK
+&& bridge_free)`` in place of ``core_up`` in the ring node. A and B still build from the frozen
+RTL.
 
 The change uses only spare cells of B's cluster at each macro's pin edge. The cluster's first
 ``sg13g2_inv_2`` takes ``scan_en`` and drives every gate of the cluster. ``A_MEN`` is driven by
@@ -778,6 +784,13 @@ that has a load free under the library's fan-out of 8, routes below Via3 and has
 at most 0.6 ns at the slow corner before the change. Each enable net is cut at its macro pin, back
 to the first Via2 of the wire that reaches the pin, or to the Metal3 above it where that via lies
 within 2 um of the pin.
+
+The ring node's change takes a ``sg13g2_nand2_1``, a ``sg13g2_nor2_1``, the ``sg13g2_and2_1`` and
+the ``sg13g2_or2_1`` of the free cluster nearest the ring node's core reset synchronizer. They
+form ``core_ready`` from the synchronizer's output, ``state`` and ``ack_low``, and every functional
+load of the synchronizer's output moves to it. Its scan path stays on the synchronizer's output.
+The nets that the change touches in the ring node lie on Metal1 to Metal3 only and are routed
+again whole.
 
 Frozen against B's routed database are every cell with its master, place and orientation, the
 clock tree, ports, pins, pin order and outline, and every wire and via on Via3 and above. Only
@@ -790,13 +803,26 @@ constant under the mode's ``scan_en`` constant, so the path from ``scan_en`` to 
 timed separately, with ``scan_en`` free on the tester's budget of the other core inputs, against
 the enables' hold need of 0.26 to 0.41 ns.
 
+Derived levels and the ring node
+--------------------------------
+
+C, D and E are laid out from B1's RTL before the ring node's change, which the earlier releases
+signed off, and take the change on their routed layouts as B1 takes it on B's. The same four
+spares of the free cluster nearest the ring node's core reset synchronizer form ``core_ready``,
+every functional load of the synchronizer's output moves to it, and only the changed nets are
+routed again, with every other wire held. Because these levels have no frozen masks, the changed
+nets may use every signal layer. Each level's sign-off compares the changed layout with its RTL
+after the change, which keeps ``LANES`` and any change of the level's own.
+
 C, the compact derivative
 -------------------------
 
 C is the B1 design in an outline at least 15% smaller than A's, for a readout chip that carries
 several demodulators. Its die is at most 2,049,000 um2, against A's 2,410,611.8 um2. C takes B1's
-RTL (the frozen RTL with ``men = enable & ~scan_en`` in each SRAM wrapper) with one lane, and is
-laid out by the whole flow, so its cells, tree, pins and wires are new. It meets B's limits: setup
+RTL before the ring node's change (the frozen RTL with ``men = enable & ~scan_en`` in each SRAM
+wrapper) with one lane, and is laid out by the whole flow, so its cells, tree, pins and wires are
+new. The ring node's change then follows on the routed layout as in B1 (Derived levels and the ring
+node). It meets B's limits: setup
 with 200 ps of uncertainty, hold at both corners with 60 ps, 0.8 ns transition, the port budgets,
 3% static drop and the bench goals. The data flow, the pin sides and the macro orientations are
 those of A, and the rectangle stays between 1.9:1 and 2.2:1.
@@ -864,8 +890,8 @@ frame takes at most 72 cycles at the shortest ramp. D replaces B1 at the chip's 
 scan chains and the same cycle behaviour at every port. Only the timing views and the supply
 current change for the top.
 
-D takes B1's RTL (B1's patched copy) with one lane and no change of its own, and is laid out by the
-whole flow with A's floorplan, macro places, power grid, spare clusters, scan chains and tree
+D takes B1's RTL before the ring node's change with one lane and no change of its own, and is laid
+out by the whole flow with A's floorplan, macro places, power grid, spare clusters, scan chains and tree
 rules. Its floorplan places each pin where B1's routed layout has it. D's constraints are B1's
 with the period of ``clk_core`` set to 5.787 ns, and every budget that they derive from the period
 follows: the idle scan ports at 30% of it, and the reset and crossing bounds of one core period.
@@ -962,8 +988,8 @@ E is B1's design with two refinement lanes, for a readout chip that runs its flu
 31.25 kHz: ramps down to 4,608 cycles, the frame offset ``D`` at 4,712 cycles, the last frame
 within 5,120 cycles of the boundary and 36 cycles a frame at the shortest ramp (Refinement lanes).
 Channel ``c`` is refined by lane ``c mod 2`` in a 72-cycle slot that starts at ``B + 40 + 36c``.
-E takes B1's patched RTL, and its build sets ``LANES`` to 2 in its copy of the top, the only line
-that differs. It is a new base-layer design at 144 MHz in its own outline, laid out by the whole
+E takes B1's RTL before the ring node's change, and its build sets ``LANES`` to 2 in its copy of
+the top, the only line that differs. It is a new base-layer design at 144 MHz in its own outline, laid out by the whole
 flow with A's pin sides, data flow and macro orientations, the same 110 ports and nine scan chains,
 and held to B's limits with the two-lane goals on frame latency and interval.
 
