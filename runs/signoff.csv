@@ -38,14 +38,14 @@ frdemod_b1,core_area_um2,2.33928e+06
 frdemod_b1,die_area_um2,2.41061e+06
 frdemod_b1,excepted_endpoints,324
 frdemod_b1,exceptions,16
-frdemod_b1,hold_slack_ns,0.042157
+frdemod_b1,hold_slack_ns,0.04216
 frdemod_b1,max_delays_ns,96.944
 frdemod_b1,period_ns,6.944
-frdemod_b1,power_mw,71.005
+frdemod_b1,power_mw,71.0051
 frdemod_b1,setup_slack_ns,0.654709
-frdemod_b1,synth_cells,30904
+frdemod_b1,synth_cells,30979
 frdemod_b1,timed_endpoints,27179
-frdemod_b1,wire_length_um,1.86085e+06
+frdemod_b1,wire_length_um,1.86137e+06
 frdemod_c,bench_frame_interval_cycles,72
 frdemod_c,bench_frame_latency_cycles,9428
 frdemod_c,cell_area_um2,654536
