@@ -5,9 +5,9 @@ CI_NETLIST ?= $(FLOW)/frdemod_stitched.v
 CI_DEF ?= $(FLOW)/5_stitch.def
 
 .PHONY: ci ci-function ci-bench-sim ci-bench-periods ci-ring-window ci-spares ci-equiv ci-early ci-scan ci-xcheck ci-sram ci-c ci-d \
-  ci-summary-test ci-tally-stopped
+  ci-summary-test ci-tally-stopped ring-sweep ci-ring-sweep
 
-CI_STEPS := ci-function ci-bench-sim ci-bench-sim-e ci-bench-periods ci-bench-directed ci-ring-window ci-flow ci-spares ci-equiv ci-early ci-scan ci-xcheck \
+CI_STEPS := ci-function ci-bench-sim ci-bench-sim-e ci-bench-periods ci-bench-directed ci-ring-window ci-ring-sweep ci-flow ci-spares ci-equiv ci-early ci-scan ci-xcheck \
   ci-sram ci-c ci-d ci-e ci-summary-test
 CI_BENCH_PERIODS := 5.0 5.5 5.787 6.25 6.944 7.5 8.0
 
@@ -16,7 +16,7 @@ CI_SUMMARY_RESULTS := \
   --signoff function=$(CI_OUT)/function early=$(CI_OUT)/early early_c=$(CI_OUT)/early_c early_d=$(CI_OUT)/early_d \
   early_e=$(CI_OUT)/early_e \
   --bench four_state=$(CI_OUT)/bench_sim four_state_e=$(CI_OUT)/bench_sim_e core_reset_periods=$(CI_OUT)/bench_periods \
-  directed=$(CI_OUT)/bench_directed ring_window=$(CI_OUT)/ring_window
+  directed=$(CI_OUT)/bench_directed ring_window=$(CI_OUT)/ring_window ring_sweep=$(CI_OUT)/ring_sweep
 
 # the closing tally, read from the sign-off reports and the bench logs of this run, also written to
 # $(CI_TALLY), which .ci/run prints
@@ -59,6 +59,17 @@ ci-ring-window: b1-rtl e-rtl d-rtl
 	RING_WINDOW_OUT=$(CI_OUT)/ring_window RING_WINDOW_RTL=$(E_RTL) RING_WINDOW_PERIODS=$(E_PERIOD) tools/ring_window.sh
 	RING_WINDOW_OUT=$(CI_OUT)/ring_window RING_WINDOW_RTL=$(D_RTL) RING_WINDOW_PERIODS=$(D_PERIOD) tools/ring_window.sh
 	RING_WINDOW_OUT=$(CI_OUT)/ring_window RING_WINDOW_PERIODS="$(E_PERIOD) $(D_PERIOD)" tools/ring_window.sh --expect-fail
+
+# the bench's sweep of a short core reset over every placement around a request, on B1's RTL at both
+# speed grades, and on the frozen RTL at 6.944 ns, where it must fail
+RING_SWEEP_OUT ?= build/ring_sweep
+ring-sweep: b1-rtl
+	rm -rf $(RING_SWEEP_OUT)
+	RING_WINDOW_OUT=$(RING_SWEEP_OUT) RING_WINDOW_RTL=$(B1_RTL) RING_WINDOW_PERIODS="$(E_PERIOD) $(D_PERIOD)" tools/ring_window.sh --sweep
+	RING_WINDOW_OUT=$(RING_SWEEP_OUT) RING_WINDOW_PERIODS=$(E_PERIOD) tools/ring_window.sh --sweep --expect-fail
+
+ci-ring-sweep:
+	$(MAKE) --no-print-directory ring-sweep RING_SWEEP_OUT=$(CI_OUT)/ring_sweep
 
 # the tally fails on a failed bench run, on a stopped make run, on a missing report and where no test
 # ran, and each of its tallies ends on the bare count, the only line that holds a count of passed tests

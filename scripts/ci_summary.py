@@ -3,7 +3,7 @@
 
 It reads the runs' own results: the sign-off reports (report.json) of the function run and of the
 early runs, and the logs of the bench runs in the four-state simulator, whose last verdict line is
-BENCH, RING WINDOW or RING WINDOW SELF-TEST, then PASS or FAIL. It prints a line for each
+BENCH, RING WINDOW, RING SWEEP or either with SELF-TEST, then PASS or FAIL. It prints a line for each
 and closes with the bare count of the tests that ran, `N passed, M failed`, alone on the last line;
 no other line of the tally holds a count in that form. It fails where a result is missing or cannot
 be read, where any test failed, and where no test ran at all, so a step that was skipped can never
@@ -19,7 +19,7 @@ import os
 import re
 import sys
 
-VERDICT = re.compile(r"^((?:BENCH|RING WINDOW(?: SELF-TEST)?) (PASS|FAIL))\b")
+VERDICT = re.compile(r"^((?:BENCH|RING (?:WINDOW|SWEEP)(?: SELF-TEST)?) (PASS|FAIL))\b")
 
 
 class Tally:
