@@ -100,8 +100,9 @@ counted from ``e``. The first row that applies gives it:
 ====================================  ==========================================================
 edge ``e - 1`` or ``e``               answered at once as not accepted, and not passed to the
                                       core
-an edge from ``e + 2`` on, while the  answered as not accepted (core reset during a ring
-request is high                       request, under Requests that meet)
+an edge from ``e + 2`` on, before     answered as not accepted (core reset during a ring
+the node takes the core's             request, under Requests that meet)
+acknowledge
 edge ``e + 1``                        passed to the core at ``e + 2``, and taken or refused by
                                       the core as the table above gives
 none of these                         passed to the core at ``e + 2``
@@ -300,11 +301,14 @@ apart in the accumulate loop
 sample at the boundary edge             belongs to the new ramp, position 0
 strobe rise and set switch pending      the switch takes effect at that boundary
 counter increment and ``clear``         clear wins at its edge (Registers)
-core reset during a ring request,       the request is answered as not accepted; a calibration
-sampled from ring edge ``e + 2`` on     write that the core had completed stays in the SRAM
+core reset during a ring request,       the request is answered as not accepted
+sampled from ring edge ``e + 2`` on,
+before the node takes the acknowledge
 core reset sampled at ring edge         the request is raised at ``e + 2``, and the core takes
 ``e + 1`` alone                         it and accepts it, or refuses it, as under First cycles
                                         after a reset
+core reset after the core has written   the word stays in the SRAM, also where the request is
+a calibration word                      answered as not accepted
 ring reset during a core access         the access completes in the core; no response
 ring reset as the core takes a request  the core executes the whole command, since the command
                                         fields keep their values through a ring reset
