@@ -16,6 +16,7 @@ CI_SUMMARY_RESULTS := \
   --signoff function=$(CI_OUT)/function early=$(CI_OUT)/early early_c=$(CI_OUT)/early_c early_d=$(CI_OUT)/early_d \
   early_e=$(CI_OUT)/early_e \
   --bench four_state=$(CI_OUT)/bench_sim four_state_e=$(CI_OUT)/bench_sim_e core_reset_periods=$(CI_OUT)/bench_periods \
+  core_reset_periods_b1=$(CI_OUT)/bench_periods_b1 \
   directed=$(CI_OUT)/bench_directed ring_window=$(CI_OUT)/ring_window ring_sweep=$(CI_OUT)/ring_sweep
 
 # the closing tally, read from the sign-off reports and the bench logs of this run, also written to
@@ -42,9 +43,12 @@ CI_BENCH_E := $(addprefix lanes2_,workload order blanking backpressure saturatio
 ci-bench-sim-e: e-rtl
 	BENCH_SIM_OUT=$(CI_OUT)/bench_sim_e BENCH_SIM_RUNS="$(CI_BENCH_E)" BENCH_SIM_RTL=$(E_RTL) tools/bench_sim.sh
 
-# the case core_reset at core periods from 5.0 to 8.0 ns, each with its held-request probe's placement
-ci-bench-periods:
+# the case core_reset at core periods from 5.0 to 8.0 ns, each with its held-request probe's placement,
+# on the frozen RTL and on B1's, where the probes must keep their outcomes
+ci-bench-periods: b1-rtl
 	BENCH_SIM_OUT=$(CI_OUT)/bench_periods BENCH_SIM_RUNS=core_reset BENCH_SIM_PERIODS="$(CI_BENCH_PERIODS)" tools/bench_sim.sh
+	BENCH_SIM_OUT=$(CI_OUT)/bench_periods_b1 BENCH_SIM_RUNS=core_reset BENCH_SIM_PERIODS="$(CI_BENCH_PERIODS)" \
+	  BENCH_SIM_RTL=$(B1_RTL) tools/bench_sim.sh
 
 # runs beside sign-off's twelve, on B1's RTL: frm_ready held from one ramp's frames to shortly before the next
 CI_BENCH_DIRECTED := backpressure_hold
