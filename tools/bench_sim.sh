@@ -11,27 +11,9 @@ rtl=${BENCH_SIM_RTL:-rtl}
 periods=${BENCH_SIM_PERIODS:-6.944}
 mkdir -p "$out"
 rm -f "$out"/*.log
-models="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
-cells="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
 
 [ -d "$rtl" ] || { echo "bench_sim: no RTL folder $rtl"; exit 1; }
-python3 - "$rtl" > "$out/files.f" <<PYTHON
-import json, os, sys
-design = json.load(open("design.json"))
-print("-DFUNCTIONAL")
-for path in design["files"]:
-    if path.startswith("rtl/"):
-        path = os.path.join(sys.argv[1], path[len("rtl/"):])
-    print(path)
-for path in design["bench"]["files"]:
-    print(path)
-for macro in ("2P_256x32", "1P_256x64", "1P_256x48", "1P_256x32"):
-    print("$models/RM_IHPSG13_%s_c2_bm_bist.v" % macro)
-print("$models/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
-print("$models/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
-print("$cells/sg13g2_udp.v")
-print("$cells/sg13g2_stdcell.v")
-PYTHON
+python3 tools/sim_files.py --rtl "$rtl" --bench > "$out/files.f"
 runs=${BENCH_SIM_RUNS:-$(python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')}
 
 failed=0

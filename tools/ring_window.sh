@@ -26,8 +26,6 @@ periods=${RING_WINDOW_PERIODS:-6.944 5.787}
 name=${RING_WINDOW_NAME:-$(basename "$(dirname "$rtl")")}
 [ "$name" = . ] && name=rtl
 run=$name${sweep:+_$sweep}
-models="${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
-cells="${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
 
 [ -d "$rtl" ] || { echo "ring_window: no RTL folder $rtl"; exit 1; }
 runs=$out
@@ -35,22 +33,7 @@ runs=$out
 mkdir -p "$runs"
 rm -f "$runs/${run}"_[0-9]*.log "$out/${run}_negative.log"
 
-python3 - "$rtl" > "$runs/${name}_files.f" <<PYTHON
-import json, os, sys
-design = json.load(open("design.json"))
-print("-DFUNCTIONAL")
-for path in design["files"]:
-    if path.startswith("rtl/"):
-        path = os.path.join(sys.argv[1], path[len("rtl/"):])
-    print(path)
-print("tests/ring_window/ring_window_tb.sv")
-for macro in ("2P_256x32", "1P_256x64", "1P_256x48", "1P_256x32"):
-    print("$models/RM_IHPSG13_%s_c2_bm_bist.v" % macro)
-print("$models/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
-print("$models/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
-print("$cells/sg13g2_udp.v")
-print("$cells/sg13g2_stdcell.v")
-PYTHON
+python3 tools/sim_files.py --rtl "$rtl" tests/ring_window/ring_window_tb.sv > "$runs/${name}_files.f"
 
 failed=0
 count=0

@@ -8,8 +8,6 @@ set -u
 cd "$(dirname "$0")/.."
 out=${SRAM_SCAN_OUT:-build/checks/sram_rtl}
 simulator=${SIM:-poppy sim}
-models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p "$out"
 
 fail() {
@@ -28,22 +26,8 @@ design=${1:-$design}
 name=$(basename "$design" .json)
 start=$(date +%s)
 
-python3 - "$design" > "$out/$name.f" <<PYTHON || fail "the design files of $design are not all there"
-import json, os, sys
-design = json.load(open(sys.argv[1]))
-files = design["files"] + design["bench"]["files"]
-missing = [path for path in files if not os.path.isfile(path)]
-if missing:
-    sys.exit("missing: " + " ".join(missing))
-print("-DFUNCTIONAL")
-print("\n".join(files))
-for macro in ("2P_256x32", "1P_256x64", "1P_256x48", "1P_256x32"):
-    print("$models/RM_IHPSG13_%s_c2_bm_bist.v" % macro)
-print("$models/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
-print("$models/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
-print("$cells/sg13g2_udp.v")
-print("$cells/sg13g2_stdcell.v")
-PYTHON
+python3 tools/sim_files.py --design "$design" --bench --check > "$out/$name.f" ||
+    fail "the design files of $design are not all there"
 
 $simulator --threads 4 -f "$out/$name.f" tests/scan/sram_scan_tb.sv --top frdemod_tb --seed 1 \
     +test=workload +period_ns=6.944 > "$out/$name.log" 2>&1
