@@ -60,7 +60,7 @@ fi
 endef
 
 b1: b1-base-check
-	$(call b1_step,connect,$(B1_START_DEF) $(B1_SDC_SHIFT) eco/b1_connect.tcl eco/ring_connect.tcl,\
+	$(call b1_step,connect,$(B1_START_DEF) $(B1_SDC_SHIFT) eco/b1_connect.tcl eco/ring_connect.tcl eco/spares.tcl,\
 	  $(B1_ENV) B1_TAP_REPORT=$(B1)/reports/taps_before.txt $(call pnr,eco/b1_connect.tcl,$(B1)/connect.log))
 	$(call b1_step,prepare,$(B1)/connect.key eco/b1_splice.py,\
 	  python3 eco/b1_splice.py prepare --connect $(B1)/connect.def --plan $(B1)/plan.txt \

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] .. flow setup.tcl]
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 # B's routed design at the slow corner, scan_en left free so that its tree has transitions
 set ::corners slow
@@ -16,19 +17,6 @@ set dbu [$block getDbUnitsPerMicron]
 
 proc um {value} {
   return [format %.3f [expr {$value / double($::dbu)}]]
-}
-
-proc cell {name} {
-  set inst [$::block findInst $name]
-  if {$inst eq "NULL"} {
-    fail "no spare cell $name"
-  }
-  return $inst
-}
-
-proc pin_centre {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 proc worst_slew {net} {
@@ -278,15 +266,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 # the ring node's change, from the spares of the free cluster nearest its core reset synchronizer
 source [file join [file dirname [info script]] ring_connect.tcl]
 
-# the plan for the router's session and the splice
-set file [open $::env(B1_PLAN) w]
-foreach line $plan {
-  puts $file $line
-}
-dict for {net kind} $changed {
-  puts $file [list net $net $kind]
-}
-close $file
+write_plan $::env(B1_PLAN) $plan $changed
 
 set file [open $::env(B1_TAP_REPORT) w]
 puts $file "scan_en taps before the change, slow corner, router's extraction, transition in ns"

@@ -20,7 +20,7 @@ fi
 endef
 
 define ring_steps
-$(call ring_step,connect,$(FLOW)/10_final.key eco/ring_level.tcl eco/ring_connect.tcl,\
+$(call ring_step,connect,$(FLOW)/10_final.key eco/ring_level.tcl eco/ring_connect.tcl eco/spares.tcl,\
   $(RING_ENV) $(call pnr,eco/ring_level.tcl,$(RING_DIR)/connect.log))
 $(call ring_step,prepare,$(RING_DIR)/connect.key eco/b1_splice.py,\
   python3 eco/b1_splice.py prepare --connect $(RING_DIR)/connect.def --plan $(RING_DIR)/plan.txt \

@@ -8,19 +8,7 @@ if {![info exists changed]} {
   set changed {}
 }
 set block [ord::get_db_block]
-
-proc ring_cell {name} {
-  set inst [$::block findInst $name]
-  if {$inst eq "NULL"} {
-    fail "no spare cell $name"
-  }
-  return $inst
-}
-
-proc ring_centre {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+source [file join [file dirname [info script]] spares.tcl]
 
 proc register_q {name} {
   set prefix "$name\$_"
@@ -47,7 +35,7 @@ set state_0 [register_q {u_ring.state[0]}]
 set state_1 [register_q {u_ring.state[1]}]
 set ack_low_0 [register_q {u_ring.ack_low[0]}]
 set ack_low_1 [register_q {u_ring.ack_low[1]}]
-lassign [ring_centre [net_driver $core_up]] sync_x sync_y
+lassign [pin_centre [net_driver $core_up]] sync_x sync_y
 
 set ring_gates {nand2_0 {A B} Y nor2_0 {A B} Y and2_0 {A B} X or2_0 {A B} X}
 set ring_outputs [dict create nand2_0 Y nor2_0 Y and2_0 X or2_0 X]
@@ -55,7 +43,7 @@ set ring_cluster ""
 set nearest {}
 foreach inst [$block getInsts] {
   if {[regexp {^spare_(.+)_or2_0$} [$inst getName] -> key]} {
-    lassign [ring_centre [$inst findITerm X]] x y
+    lassign [pin_centre [$inst findITerm X]] x y
     lappend nearest [list [expr {abs($x - $sync_x) + abs($y - $sync_y)}] $key]
   }
 }
@@ -63,7 +51,7 @@ foreach candidate [lsort -integer -index 0 $nearest] {
   set key [lindex $candidate 1]
   set free 1
   foreach {kind inputs output} $ring_gates {
-    if {![spare_free [ring_cell spare_${key}_$kind] $inputs $output]} {
+    if {![spare_free [cell spare_${key}_$kind] $inputs $output]} {
       set free 0
     }
   }
@@ -90,7 +78,7 @@ if {![llength $ring_loads]} {
 # usage: ring_gate kind {input_net input_net} output_name
 proc ring_gate {kind inputs output_name} {
   upvar tie_nets tie_nets changed changed plan plan
-  set inst [ring_cell spare_${::ring_cluster}_$kind]
+  set inst [cell spare_${::ring_cluster}_$kind]
   foreach pin {A B} net $inputs {
     set iterm [$inst findITerm $pin]
     lappend tie_nets [[$iterm getNet] getName]
