@@ -16,7 +16,9 @@ Continuous integration
 It installs what it needs and runs ``make ci``: the lock, design rules, bench, coverage and
 mutants on the RTL, every bench run in the four-state simulator, E's twelve two-lane runs there
 on E's RTL, the case ``core_reset`` at seven core periods from 5.0 to 8.0 ns with its probe's
-placement, the directed run ``backpressure_hold`` on B1's RTL, the layout flow through global
+placement, on the frozen RTL and on B1's, the directed run ``backpressure_hold`` on B1's RTL, the ring window bench on the RTL
+of B1, D and E with the frozen RTL as its negative check and its sweep of a core reset over every
+placement around a request (``tests/README.rst``), the layout flow through global
 placement, spare cells and scan stitching with its negative tests, the scan shift check with
 every clock gate's enable tied low and its self-test, the spare check and its self-test, the
 equivalence of the stitched netlist with the RTL, the early sign-off run on the placed DEF, the
@@ -74,7 +76,8 @@ check               what it holds                                       negative
                     orientation, chains and routing layers on the       in CI
                     routed layout
 ``spares``          the spare clusters, their cells, ties and reach,    ``spares-test``
-                    and on B and B1 their places in A
+                    on B and B1 their places in A, and on B1, C, D
+                    and E the spares that a change put to use
 ==================  ==================================================  ========================
 
 B1, C, D and E add checks of their own:
@@ -92,7 +95,7 @@ check                         what it holds                               negati
                               random data on every chain                  ``b-scan-sram-open``
 ``b1-rtl-sram``               each SRAM wrapper's enable has the scan     ``b1-rtl-sram-test``
                               term in the RTL
-``b1-release``                B1 equals release 1.3's B1                  ``b1-release-test``
+``b1-release``                B1 equals release 1.8's B1                  ``b1-release-test``
 ``c-clock-tree``              the tree's buffer count, insertion and      ``clock-tree-test``
                               spread (also ``e-clock-tree``)              (make target, on A)
 ``c-floorplan-test``          a faulty outline or pin side fails (also    itself a test
@@ -127,13 +130,19 @@ holds a rebuilt B to release 1.2's B by the digests in ``eco/b_release_1_2.diges
 for byte, the GDS layer by layer), and ``make b1-masks`` lists the GDS layers in which B1 differs
 from B and fails if one beyond Metal1 to Metal3 and Via1 to Via2 differs. ``make
 enable-pins-test`` and ``make b1-base-check-test`` are their negative tests. ``make
-b1-release-check`` holds B1 to release 1.3's by ``eco/b1_release_1_3.digest``.
+b1-release-check`` holds B1 to release 1.8's, the first with the ring node's change, by
+``eco/b1_release_1_8.digest``.
 
 Targets of C, D and E
 ---------------------
 
+C, D and E are laid out from B1's RTL before the ring node's change (``make b1-base-rtl``), and
+their final database stage, ``11_ring``, takes the change on the routed layout as B1 does
+(``eco/ring.mk``). ``make c-synth-ring``, ``d-synth-ring`` and ``e-synth-ring`` synthesize each
+level's RTL with the change, the reference of its sign-off.
+
 For C, every flow target has a ``c-`` twin that builds under ``build/c/`` with C's settings,
-constraints and B1's patched RTL (``c.mk``). ``make c-final`` builds C from its own synthesis.
+constraints and RTL (``c.mk``). ``make c-final`` builds C from its own synthesis.
 ``make views-c``, ``make enable-pins-c``, ``make check-men-c`` with ``check-men-c-test``, ``make
 workload-power-c`` and ``make c-check-floorplan-level-test`` (a die one row taller and a south
 port on Metal3 must fail) give C's views and own checks. ``make check-men-function-test`` shows
@@ -141,7 +150,7 @@ the SRAM-enable check finding each form of ``enable & ~scan_en`` by its function
 near misses.
 
 For D, every flow target has a ``d-`` twin that builds under ``build/d/`` with D's settings,
-generated constraints and B1's patched RTL, and copies the pins of B1's routed layout (``d.mk``).
+generated constraints and RTL, and copies the pins of B1's routed layout (``d.mk``).
 ``make d-final`` builds D. ``make d-classes-b1`` times B1's routed layout at D's clock by class
 of path and ``make d-classes`` D's own at global route and routed. ``make d-tree`` reports D's
 tree with each early SRAM clock pin against its window and the registers' spread against
@@ -151,7 +160,7 @@ enable-pins-d``, ``make check-men-d`` with ``check-men-d-test``, ``make workload
 checks, and ``make d-constraints`` writes D's constraints again.
 
 For E, every flow target has an ``e-`` twin that builds under ``build/e/`` with E's settings
-(``flow/level_e.tcl``), constraints and its RTL, B1's patched copy with ``LANES`` = 2 (``make
+(``flow/level_e.tcl``), constraints and its RTL, B1's with ``LANES`` = 2 (``make
 e-rtl``). ``make e-final`` builds E. The rules of C, D and E come from one template
 (``levels.mk``). ``make signoff-e`` runs E's whole sign-off and own checks alone, ``make
 views-e``, ``make enable-pins-e``, ``make check-men-e`` with ``check-men-e-test``, ``make

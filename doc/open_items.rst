@@ -1,7 +1,7 @@
 frdemod open items
 ==================
 
-These items stay open at release 1.7, each with its reason. None of them fails a check of the
+These items stay open at release 1.8, each with its reason. None of them fails a check of the
 sign-off command or an own check. The README lists the main ones one line each.
 
 Mutants
@@ -27,6 +27,25 @@ reason.
 * Mutants 8 and 19 of B1's draw, the wrapper without its scan term, are set aside by the sign-off
   command's rule and not caught by the locked bench, which never raises ``scan_en``. They are
   listed in ``signoff/pending``, and the project's RTL check of the SRAM enables fails on that form.
+
+Ring node and core reset
+------------------------
+
+* A calibration write access that the core has completed stays in the SRAM when a core reset
+  follows, also where the request is then answered as not accepted (interface reference, Requests
+  that meet). The core reset clears the core's record of the access, so neither side can report
+  it. The placement sweep finds it only in the ``CAL_CTRL`` case, with the reset falling after the
+  core's write of the word: 439 of 5,958 placements at 6.944 ns and 308 of 7,416 at 5.787 ns
+  (run 104).
+
+* A and B are built from the frozen RTL and keep the ring node of release 1.7. A request whose
+  last byte is followed by a core reset that only ring edge ``e + 1`` samples is answered there as
+  not accepted, and the core may execute it after the reset. B1, C, D and E carry the change.
+
+* The sweep tries 434 core phases at 6.944 ns, which are all of them, but 500 of the 5,787 at
+  5.787 ns, and a reset edge is kept 0.3 ns from every clock edge, so intervals under 0.6 ns take
+  none (run 104). A count of the interval pairs over every phase gives the same number per request
+  as the sweep ran.
 
 Test gaps
 ---------
