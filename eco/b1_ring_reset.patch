@@ -15,11 +15,11 @@ diff --git a/rtl/frd_ring_node.sv b/rtl/frd_ring_node.sv
  
 +  // the core reset as the node acts on it. At the first edge after the raise core_up still shows
 +  // the sample taken one edge before the raise, and a reset seen only there may have ended before
-+  // the core took the request, so the node waits for the core's answer. bridge_free is high at
-+  // that edge of WAIT_ACK alone, because the raised request clears ack_low there. From the next
-+  // edge a low core_up means that the core was in reset while the request was high, so that the
-+  // core refuses the request once it finds it high after its reset.
-+  assign core_ready = core_up || (state == WAIT_ACK && bridge_free);
++  // the core took the request, so the node waits for the core's answer. br_req is high in
++  // WAIT_ACK alone, and bridge_free at its first edge alone, because the raised request clears
++  // ack_low there. From the next edge a low core_up means that the core was in reset while the
++  // request was high, so that the core refuses the request once it finds it high after its reset.
++  assign core_ready = core_up || (br_req && bridge_free);
 +
    // clock gates
    // the response gate opens in reset too, because a simulation that starts in reset sees no

@@ -1,5 +1,5 @@
 # the ring node's core reset view on a routed design: every functional load of core_up moves to
-# core_up | (state == WAIT_ACK && bridge_free), built from the spares of the nearest free cluster;
+# core_up | (br_req && ack_low == 3), built from the spares of the nearest free cluster;
 # the changed nets go to the plan as nets to route again whole, and the spares as used
 if {![info exists plan]} {
   set plan {}
@@ -31,19 +31,31 @@ proc spare_free {inst inputs output} {
 }
 
 set core_up [register_q u_ring.u_core_sync.q]
-set state_0 [register_q {u_ring.state[0]}]
-set state_1 [register_q {u_ring.state[1]}]
+set request [register_q u_ring.br_req]
 set ack_low_0 [register_q {u_ring.ack_low[0]}]
 set ack_low_1 [register_q {u_ring.ack_low[1]}]
 lassign [pin_centre [net_driver $core_up]] sync_x sync_y
 
-set ring_gates {nand2_0 {A B} Y nor2_0 {A B} Y and2_0 {A B} X or2_0 {A B} X}
-set ring_outputs [dict create nand2_0 Y nor2_0 Y and2_0 X or2_0 X]
+# each net that gains a load stays within the library's fan-out of 8
+foreach net [list $request $ack_low_0 $ack_low_1] {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads >= $b1_tap_fanout} {
+    fail "[$net getName] has $loads loads, and the ring node's change would add one"
+  }
+}
+
+# kind, input pins and output pin of each spare that the change takes
+set ring_gates {and2_0 {A B} X aoi21_0 {A1 A2 B1} Y inverter_0 {A} Y}
 set ring_cluster ""
 set nearest {}
 foreach inst [$block getInsts] {
-  if {[regexp {^spare_(.+)_or2_0$} [$inst getName] -> key]} {
-    lassign [pin_centre [$inst findITerm X]] x y
+  if {[regexp {^spare_(.+)_aoi21_0$} [$inst getName] -> key]} {
+    lassign [pin_centre [$inst findITerm Y]] x y
     lappend nearest [list [expr {abs($x - $sync_x) + abs($y - $sync_y)}] $key]
   }
 }
@@ -62,7 +74,7 @@ foreach candidate [lsort -integer -index 0 $nearest] {
   }
 }
 if {$ring_cluster eq ""} {
-  fail "no cluster with a free nand2, nor2, and2 and or2 for the ring node"
+  fail "no cluster with a free and2, a21oi and inverter for the ring node"
 }
 
 set ring_loads {}
@@ -75,11 +87,16 @@ if {![llength $ring_loads]} {
   fail "core_up drives no functional load"
 }
 
-# usage: ring_gate kind {input_net input_net} output_name
+# usage: ring_gate kind {input_net ...} output_name
 proc ring_gate {kind inputs output_name} {
   upvar tie_nets tie_nets changed changed plan plan
   set inst [cell spare_${::ring_cluster}_$kind]
-  foreach pin {A B} net $inputs {
+  foreach {gate pins output_pin} $::ring_gates {
+    if {$gate eq $kind} {
+      break
+    }
+  }
+  foreach pin $pins net $inputs {
     set iterm [$inst findITerm $pin]
     lappend tie_nets [[$iterm getNet] getName]
     $iterm disconnect
@@ -87,17 +104,16 @@ proc ring_gate {kind inputs output_name} {
     lappend changed [$net getName] new
   }
   set output [odb::dbNet_create $::block $output_name]
-  [$inst findITerm [dict get $::ring_outputs $kind]] connect $output
+  [$inst findITerm $output_pin] connect $output
   lappend changed $output_name new
   lappend plan [list use [$inst getName]]
   return $output
 }
 
 set tie_nets {}
-set bridge_busy [ring_gate nand2_0 [list $ack_low_1 $ack_low_0] b1_ring_bridge_busy]
-set first_free [ring_gate nor2_0 [list $state_0 $bridge_busy] b1_ring_first_free]
-set first_wait [ring_gate and2_0 [list $state_1 $first_free] b1_ring_first_wait]
-set core_ready [ring_gate or2_0 [list $core_up $first_wait] b1_ring_core_ready]
+set bridge_free [ring_gate and2_0 [list $ack_low_1 $ack_low_0] b1_ring_bridge_free]
+set core_down [ring_gate aoi21_0 [list $request $bridge_free $core_up] b1_ring_core_down]
+set core_ready [ring_gate inverter_0 [list $core_down] b1_ring_core_ready]
 foreach iterm $ring_loads {
   $iterm disconnect
   $iterm connect $core_ready
