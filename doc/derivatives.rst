@@ -2,7 +2,9 @@ frdemod derivatives
 ===================
 
 C, D and E are B1's design, with the SRAM enables held low in scan shift, laid out anew by the
-whole flow for other chips. Each keeps B's limits (200 ps of setup and 60 ps of hold uncertainty,
+whole flow for other chips. Each is laid out from B1's RTL before the ring node's change, as in
+release 1.7, and takes that change on its routed layout with three spare cells, as B1 does
+(specification, Derived levels and the ring node). Each keeps B's limits (200 ps of setup and 60 ps of hold uncertainty,
 0.8 ns transition, the port budgets and 3% static drop), the data flow, the pin sides and the macro
 orientations. The specification gives each a section of its own under the same name as below, and
 the integration notes give what a top changes to take one in place of B1.
@@ -15,7 +17,10 @@ C's figures come from run 47, its whole sign-off with ``--record``, and its own 
 ``--record``, run 57, its own checks, run 62, its ``shift`` power, and run 72, its function
 checks with the changed bench. E's come from run 83, its whole sign-off with ``--record``, run 87,
 its own checks, runs 84 to 86, its own estimates and the extra DRC rules, and run 79, its tree
-trials. Release run 94 repeated them with the same figures. Slack is in ns, setup at the slow
+trials. Release run 94 repeated them with the same figures. The ring node's change leaves every
+cell, the clock tree and all other wires as they were. The own estimates, the tree figures and
+the extra DRC rules were measured on the layouts before it and were not run again, and release
+run 108 gave the sign-off figures marked 108. Slack is in ns, setup at the slow
 corner and hold at the fast corner. Power is that of the streaming window, sign-off's for
 ``func`` and the own estimate for the standard cells, and E's window is its two-lane workload's.
 

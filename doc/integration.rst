@@ -11,20 +11,19 @@ physical plan in the specification.
 Steppings
 ---------
 
-Three steppings share the outline, the pins and the clock tree. A is the layout that the flow
-builds from the RTL. B is a timing ECO on A's routed database for a hold uncertainty of 60 ps and
-a maximum transition of 0.8 ns. It resizes four cells, adds one and moves two, and keeps every
-spare cell where A put it. B1 is a metal-only revision of B under B's limits. It holds the 12 SRAM
-enables low while ``scan_en`` is high, with 24 spare cells of the eight clusters at the macros'
-pin edges, and it lets the ring node leave a request to the core where only the ring edge before
-the raise saw a core reset (interface reference, First cycles after a reset), with four spare
-cells of the cluster nearest the ring node. It changes only Metal1, Via1, Metal2, Via2 and Metal3
-(masks compared layer by layer with ``make b1-masks``). B1 is the stepping for tape-out, and
-release 1.8 delivers it with the ring node's change. A and B are release 1.2's, rebuilt byte for
-byte, and do not carry that change. The figures below come from runs 32 (A and B) and 42 (B1),
-and the run records in ``runs/`` name every other source. C, D and E, described in the next
-sections, are laid out from B1's RTL before the ring node's change and take it on their routed
-layouts in the same way.
+Three steppings share the outline, the pins and the clock tree. A is the layout that the flow builds
+from the RTL. B is a timing ECO on A's routed database for a hold uncertainty of 60 ps and a maximum
+transition of 0.8 ns. It resizes four cells, adds one and moves two, and keeps every spare cell
+where A put it. B1 is a metal-only revision of B under B's limits. It holds the 12 SRAM enables low
+while ``scan_en`` is high, with 24 spare cells of the eight clusters at the macros' pin edges, and
+it lets the ring node leave a request to the core where only the ring edge before the raise saw a
+core reset (interface reference, First cycles after a reset), with three spare cells of the cluster
+nearest the ring node. It changes only Metal1, Via1, Metal2, Via2 and Metal3 (masks compared layer
+by layer with ``make b1-masks``). B1 is the stepping for tape-out, and release 1.8 delivers it with
+the ring node's change. A and B are release 1.2's, rebuilt byte for byte, and do not carry that
+change. The figures below come from runs 32 (A and B) and 42 (B1), and the run records in ``runs/``
+name every other source. C, D and E, described in the next sections, are laid out from B1's RTL
+before the ring node's change and take it on their routed layouts in the same way.
 
 C, the compact derivative
 -------------------------

@@ -51,7 +51,7 @@ enable-pins``). The cells changed are those added, removed, moved and resized, a
 those GDS layers in which B1 differs from B (``make b1-masks``). The clock tree figures are
 ``clk_core``'s (``make clock-tree``), and the spread is that of the registers' arrival. The spare
 cells are the 65 clusters with their tie cells, as a count and a share of the cell area, and B1
-uses 24 of them. The standalone constraints are held to the committed ones within 1 ps
+uses 27 of them, 24 for the SRAM enables and 3 for the ring node. The standalone constraints are held to the committed ones within 1 ps
 (``make check-views``).
 
 Size

@@ -772,8 +772,8 @@ every corner, and it makes two changes. It holds each of the 12 macro enables (`
 ``B_MEN`` of the four two-port macros, ``A_MEN`` of the four one-port macros) low while ``scan_en``
 is high. Its ring node leaves a request to the core where only the ring edge before the raise saw a
 core reset (Clocks, resets and modes). Its RTL is the frozen RTL with two patches in ``eco/``:
-``men = enable & ~scan_en`` in each SRAM wrapper, and ``core_ready = core_up || (state == WAIT_ACK
-&& bridge_free)`` in place of ``core_up`` in the ring node. A and B still build from the frozen
+``men = enable & ~scan_en`` in each SRAM wrapper, and ``core_ready = core_up || (br_req &&
+bridge_free)`` in place of ``core_up`` in the ring node. A and B still build from the frozen
 RTL.
 
 The change uses only spare cells of B's cluster at each macro's pin edge. The cluster's first
@@ -785,10 +785,11 @@ at most 0.6 ns at the slow corner before the change. Each enable net is cut at i
 to the first Via2 of the wire that reaches the pin, or to the Metal3 above it where that via lies
 within 2 um of the pin.
 
-The ring node's change takes a ``sg13g2_nand2_1``, a ``sg13g2_nor2_1``, the ``sg13g2_and2_1`` and
-the ``sg13g2_or2_1`` of the free cluster nearest the ring node's core reset synchronizer. They
-form ``core_ready`` from the synchronizer's output, ``state`` and ``ack_low``, and every functional
-load of the synchronizer's output moves to it. Its scan path stays on the synchronizer's output.
+The ring node's change takes the ``sg13g2_and2_1``, the ``sg13g2_a21oi_1`` and the first
+``sg13g2_inv_2`` of the free cluster nearest the ring node's core reset synchronizer. They form
+``core_ready`` from the synchronizer's output, ``br_req`` and ``ack_low``, and every functional
+load of the synchronizer's output moves to it. A net that gains a load must stay within the
+library's fan-out of 8. Its scan path stays on the synchronizer's output.
 The nets that the change touches in the ring node lie on Metal1 to Metal3 only and are routed
 again whole.
 
@@ -807,7 +808,7 @@ Derived levels and the ring node
 --------------------------------
 
 C, D and E are laid out from B1's RTL before the ring node's change, which the earlier releases
-signed off, and take the change on their routed layouts as B1 takes it on B's. The same four
+signed off, and take the change on their routed layouts as B1 takes it on B's. The same three
 spares of the free cluster nearest the ring node's core reset synchronizer form ``core_ready``,
 every functional load of the synchronizer's output moves to it, and only the changed nets are
 routed again, with every other wire held. Because these levels have no frozen masks, the changed

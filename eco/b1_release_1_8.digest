@@ -1,23 +1,23 @@
-# written by scripts/layout_digest.py through make b1-release-digest from build/b1/final of a build of commit 3b1eaaa, whose B1 inputs release 1.8 keeps
-def 58feab1d61a9d2327a63156c0ccc4215bb2b5f975f2aa73293aa69ece4353b26 61869995
+# written by scripts/layout_digest.py through make b1-release-digest from build/b1/final of a build of commit af51d70, whose B1 inputs release 1.8 keeps
+def beb248a82bfa1373126f8461518f130fa5bd816da1c7607fc53771552dc4a7c8 61867875
 dbu 0.001
 layer 1/0 8284dd4ae084c8021d6824fa497952f130ad84f7b425406f135bb809150ac4a4
 layer 5/0 53cc22b6efaae2c01997d7c7b9cbeca510b04062969aebed154b78e5114dbc5c
 layer 6/0 c183da69b5e62477c98d043b9099b628ca964e6677ebf63001d94ba4c43724a5
-layer 8/0 958a4789e7e477458e1e7fff48391d1ce805776ff634d6badd315662c1dae7ae
+layer 8/0 f4501118bce9e608d19e093ca08b56c4f72ab449ff6becc9721418811a857f04
 layer 8/2 62ce14609d050d3bf220458c46e14e0d5c0a7ad14ac0dedda4e071b9374e5059
 layer 8/25 c3deea23c087f9a6f4020651ac8893cc935c7a8dba920994d7b62c9cbb389e7a
 layer 8/29 671ca2b24633ac30d15043e482929ecded984ded9fda4a7d8f11faa5ab15f1f6
-layer 10/0 1323ea7d9a11af03a4e78c9b8e635c185189075e691a0b05d56ae97172000d61
+layer 10/0 72305736405d72de29a356a8bf2c2c56c013661bcc31180dc0e784b724809206
 layer 10/2 491b605b7936d1c6c94b1d70684e827a25cb9a4e560b27e0643d8a959f7d89be
 layer 10/25 752cf76f88ce8fb30807d84634e631269c1a6734d005a4a50216286448117a9c
 layer 10/29 38c66385ce0a732cd495dc0b93165923d5d7aa30d90afc05df26f3e3ba3ef0c4
 layer 14/0 3ecc58ed85548430cc4dc23df81fd7b8f83c437f3a879b5de31da02e1a7990f8
 layer 16/0 2ae91aa56518e14d853df2dec2f4eb64f84a1bfe8e83adc89e16b1149ccc03ea
-layer 19/0 6bf6fbd6f19d4cab026dcf22438fab479118b373ea9f931e5a62252b19e0a4a8
+layer 19/0 495c30f505f2f9d9f098e3d2bc9c315f397e8d284b216f23f6e714b44612539b
 layer 25/0 7fbee24d700202fc14ff03bdedaa9cbef5243e9780e54f46d2cbe8131c4d3ecc
-layer 29/0 56cb61a5b5b6fb2c8303388e63534468dba762fa9979b9005432fdc2201aa10e
-layer 30/0 2d71659810bba10f825a9ad99807ff4540695b7bb9f3debafa0ac263231aa766
+layer 29/0 2860d5342083e0b7b58d7d7f1bd43f36712b7db9409527138a2c7001de289b53
+layer 30/0 31cef41193c8bc4e1a1c1903817d5939e8094a04b8d09cd988409859bebb689e
 layer 30/2 8fb26c1896f16272247975329865d0497d077f1cb45d42ef011ddbcd17f8e602
 layer 30/25 91c0565028ecbcd945541666b009bebdc16ab410978611cd92e0de5af32c5c61
 layer 30/29 cdfa915c99c6f272a2317dd146a5eec32b5889d83329df63bb5064960d0dd154

@@ -99,12 +99,12 @@ b1-masks: $(B1_MASKS_BEFORE) $(B1_MASKS_AFTER)
 B1_RELEASE_DIGEST := eco/b1_release_1_8.digest
 B1_RELEASE_OUT ?= build/checks/b1_release
 
-# written once from the build of commit 3b1eaaa, such as make b1-release-digest B1_RELEASE_BUILD=build
+# written once from the build of commit af51d70, such as make b1-release-digest B1_RELEASE_BUILD=build
 b1-release-digest:
-	@test -n "$(B1_RELEASE_BUILD)" || { echo "b1-release-digest: set B1_RELEASE_BUILD to the build folder of commit 3b1eaaa"; exit 1; }
+	@test -n "$(B1_RELEASE_BUILD)" || { echo "b1-release-digest: set B1_RELEASE_BUILD to the build folder of commit af51d70"; exit 1; }
 	$(DIGEST) write --def $(B1_RELEASE_BUILD)/b1/final/$(DESIGN_TOP).def --gds $(B1_RELEASE_BUILD)/b1/final/$(DESIGN_TOP).gds \
 	  --out $(B1_RELEASE_DIGEST) \
-	  --how "through make b1-release-digest from build/b1/final of a build of commit 3b1eaaa, whose B1 inputs release 1.8 keeps"
+	  --how "through make b1-release-digest from build/b1/final of a build of commit af51d70, whose B1 inputs release 1.8 keeps"
 
 b1-release-check: b1-gds $(B1_RELEASE_DIGEST)
 	@$(DIGEST) check $(B1_RELEASE_DIGEST) --def $(B1)/final/$(DESIGN_TOP).def --gds $(B1)/final/$(DESIGN_TOP).gds \
