@@ -13,19 +13,19 @@ Continuous integration
 
     .ci/run
 
-It installs what it needs and runs ``make ci``: the lock, design rules, bench, coverage and
-mutants on the RTL, every bench run in the four-state simulator, E's twelve two-lane runs there
-on E's RTL, the case ``core_reset`` at seven core periods from 5.0 to 8.0 ns with its probe's
-placement, on the frozen RTL and on B1's, the directed run ``backpressure_hold`` on B1's RTL, the ring window bench on the RTL
-of B1, D and E with the frozen RTL as its negative check and its sweep of a core reset over every
-placement around a request (``tests/README.rst``), the layout flow through global
-placement, spare cells and scan stitching with its negative tests, the scan shift check with
-every clock gate's enable tied low and its self-test, the spare check and its self-test, the
-equivalence of the stitched netlist with the RTL, the early sign-off run on the placed DEF, the
-four-state reset check, the RTL check of the SRAM enables in scan, C's layout through global
-placement and stitching with its floorplan checks, their negative tests and the early sign-off
-run on its placed DEF, the same for D, after A, B and B1 are routed for D's pins, with the check
-that D's generated constraints are current, and the same for E.
+It installs what it needs and runs ``make ci``: the lock, design rules, bench, coverage and mutants
+on the RTL, every bench run in the four-state simulator, E's twelve two-lane runs there on E's RTL,
+the case ``core_reset`` at seven core periods from 5.0 to 8.0 ns with its probe's placement, on the
+frozen RTL and on B1's, the directed run ``backpressure_hold`` on B1's RTL, the ring window bench on
+the RTL of B1, D and E with the frozen RTL as its negative check and its sweep of a core reset over
+every placement around a request (``tests/README.rst``), the layout flow through global placement,
+spare cells and scan stitching with its negative tests, the scan shift check with every clock gate's
+enable tied low and its self-test, the spare check and its self-test, the equivalence of the
+stitched netlist with the RTL, the early sign-off run on the placed DEF, the four-state reset check,
+the RTL check of the SRAM enables in scan, C's layout through global placement and stitching with
+its floorplan checks, their negative tests and the early sign-off run on its placed DEF, the same
+for D, after A, B and B1 are routed for D's pins, with the check that D's generated constraints are
+current, and the same for E.
 
 It closes with a tally of what ran, read from the sign-off reports and bench logs of the run
 (``scripts/ci_summary.py``): a line each, then the bare count ``N passed, M failed`` alone on the

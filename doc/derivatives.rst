@@ -1,34 +1,34 @@
 frdemod derivatives
 ===================
 
-C, D and E are B1's design, with the SRAM enables held low in scan shift, laid out anew by the
-whole flow for other chips. Each is laid out from B1's RTL before the ring node's change, as in
-release 1.7, and takes that change on its routed layout with three spare cells, as B1 does
-(specification, Derived levels and the ring node). Each keeps B's limits (200 ps of setup and 60 ps of hold uncertainty,
-0.8 ns transition, the port budgets and 3% static drop), the data flow, the pin sides and the macro
-orientations. The specification gives each a section of its own under the same name as below, and
-the integration notes give what a top changes to take one in place of B1.
+C, D and E are B1's design, with the SRAM enables held low in scan shift, laid out anew by the whole
+flow for other chips. Each is laid out from B1's RTL before the ring node's change, as in release
+1.7, and takes that change on its routed layout with three spare cells, as B1 does (specification,
+Derived levels and the ring node). Each keeps B's limits (200 ps of setup and 60 ps of hold
+uncertainty, 0.8 ns transition, the port budgets and 3% static drop), the data flow, the pin sides
+and the macro orientations. The specification gives each a section of its own under the same name as
+below, and the integration notes give what a top changes to take one in place of B1.
 
 Targets and results
 -------------------
 
-C's figures come from run 47, its whole sign-off with ``--record``, and its own checks from run
-49. D's come from run 54 (its routed layout and tree), run 55, its whole sign-off with
-``--record``, run 57, its own checks, run 62, its ``shift`` power, and run 72, its function
-checks with the changed bench. E's come from run 83, its whole sign-off with ``--record``, run 87,
-its own checks, runs 84 to 86, its own estimates and the extra DRC rules, and run 79, its tree
-trials. Release run 94 repeated them with the same figures. The ring node's change leaves every
-cell, the clock tree and all other wires as they were. The own estimates, the tree figures and
-the extra DRC rules were measured on the layouts before it and were not run again, and release
-run 108 gave the sign-off figures marked 108. Slack is in ns, setup at the slow
-corner and hold at the fast corner. Power is that of the streaming window, sign-off's for
-``func`` and the own estimate for the standard cells, and E's window is its two-lane workload's.
+C's figures come from run 47, its whole sign-off with ``--record``, and its own checks from run 49.
+D's come from run 54 (its routed layout and tree), run 55, its whole sign-off with ``--record``, run
+57, its own checks, run 62, its ``shift`` power, and run 72, its function checks with the changed
+bench. E's come from run 83, its whole sign-off with ``--record``, run 87, its own checks, runs 84
+to 86, its own estimates and the extra DRC rules, and run 79, its tree trials. Release runs 94 and
+110 repeated the sign-off figures, run 110 with the ring node's change, and the figures marked 110
+are its own. The change leaves every cell, the clock tree and all other wires as they were. The own
+estimates and the extra DRC rules were measured on the layouts before it and were not run again, and
+run 110's own checks repeated the tree figures. Slack is in ns, setup at the slow corner and hold at
+the fast corner. Power is that of the streaming window, sign-off's for ``func`` and the own estimate
+for the standard cells, and E's window is its two-lane workload's.
 
 ========================  ==================  ============  ============  ============  ==========
 target                    specification       C             D             E             run
 ========================  ==================  ============  ============  ============  ==========
-sign-off verdict          SIGNOFF PASS        PASS          PASS          PASS          94
-``clk_core`` period       6.944 ns, 5.787 ns  6.944 ns      5.787 ns      6.944 ns      94
+sign-off verdict          SIGNOFF PASS        PASS          PASS          PASS          110
+``clk_core`` period       6.944 ns, 5.787 ns  6.944 ns      5.787 ns      6.944 ns      110
                           (D)
 setup slack, ``func``     >= 0                +0.576        +0.109        +0.556        47, 55, 83
 setup slack, ``shift``    >= 0                +22.135       +21.204       +22.510       47, 55, 83
@@ -36,7 +36,7 @@ hold slack                >= 0                +0.063        +0.047        +0.049
 worst transition          0.8 ns              0.543 ns      0.631 ns      0.648 ns      47, 55, 83
 clock-gating setup        >= 0                +0.986        +0.456        +1.093        49, 57, 87
 clock-gating hold         >= 0                +0.299        +0.312        +0.298        49, 57, 87
-hold buffers              < 8% of cell area   2.72%         1.47%         2.33%         94
+hold buffers              < 8% of cell area   2.72%         1.47%         2.33%         110
 static IR drop            3% per rail         0.100%        0.121%        0.127%        47, 55, 83
 power, ``func``, mW       none                70.5 (est.)   85.4 (est.)   75.0 (est.)   47, 55, 83
 standard cells, mW        at most 31.20 (C),  30.80         37.68         34.88         49, 57, 84
@@ -51,18 +51,18 @@ spread, slow              at most 0.272 ns    0.247 ns      0.242 ns      0.259 
 SRAM clock pins, D        in their window     -             12 of 12      -             54
 DRC, LVS, antenna         clean               clean         clean         clean         47, 55, 83
 DRC, extra rules          clean               clean         clean         clean         48, 56, 86
-density                   the kit's rules     not checked   not checked   not checked   94
-frame latency             10,240 cycles,      9,428         9,428         4,840         94
+density                   the kit's rules     not checked   not checked   not checked   110
+frame latency             10,240 cycles,      9,428         9,428         4,840         110
                           5,120 (E)
-frame interval            72 cycles, 36 (E)   72            72            36            94
-die area, um2             see below           2,041,984     2,410,611.8   2,594,332.5   94
+frame interval            72 cycles, 36 (E)   72            72            36            110
+die area, um2             see below           2,041,984     2,410,611.8   2,594,332.5   110
 placed cells              none                40,620        39,847        50,275        47, 55, 83
 spares and their ties     none                935, 1.34%    1,105, 1.89%  1,292, 1.80%  49, 57, 87
 farthest cell from spare  none                241 um        261 um        213 um        49, 57, 87
 mutants caught            85% of 30,          29/30, 19/20  29/30, 19/20  29/30, 19/20  47, 72, 83
                           70% of 20
 line, branch coverage     90%                 99.9%, 99.0%  99.7%, 98.8%  99.9%, 99.3%  47, 72, 83
-standalone SDC            1 ps                0.0 ps        0.0 ps        0.0 ps        94
+standalone SDC            1 ps                0.0 ps        0.0 ps        0.0 ps        110
 lanes                     1 to 3              1             1             2             83
 ========================  ==================  ============  ============  ============  ==========
 

@@ -50,7 +50,8 @@ Ring node and core reset
 Test gaps
 ---------
 
-* D's coverage misses ``frd_ring_node.sv`` line 206, the refusal in ``ISSUE`` of a request decoded
+* D's coverage misses line 215 of D's copy of ``frd_ring_node.sv`` (line 206 before the ring
+  node's change), the refusal in ``ISSUE`` of a request decoded
   while the core was up, which B1's reaches (run 88, ``runs/28_release_1_6.rst``). On B1 the core
   reset of ``core_reset`` falls in the ring cycle that samples the last byte of ring operation 275,
   so the synchronized ``core_up`` falls between the decode and the issue. At 5.787 ns the same

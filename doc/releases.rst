@@ -9,6 +9,7 @@ in ``runs/``.
 ==========  ==========  =======  ==========  ===================================================
 release     commit      run      time        steppings signed off
 ==========  ==========  =======  ==========  ===================================================
+1.8         e3273f6     110      5,338 s     A, B, B1, C, D, E
 1.7         8c672a6     94       6,307 s     A, B, B1, C, D, E
 1.6         4c1fbbf     76       4,374 s     A, B, B1, C, D
 1.5         54e3b18     58       5,070 s     A, B, B1, C (D failed one locked case)
@@ -18,6 +19,20 @@ release     commit      run      time        steppings signed off
 1.1         f4a94e6     23       48 min      A, B
 1.0         4034fef     17       37 min      A, B
 ==========  ==========  =======  ==========  ===================================================
+
+Release 1.8
+-----------
+
+Release 1.8 mends the ring node's answer to a request whose last byte is followed by a core reset
+that only the next ring edge samples. The node passed such a request to the core and then withdrew
+it as not accepted, although the core, already out of reset, could execute it. Now the node leaves
+it to the core, which takes it and accepts it, or refuses it, and the answer agrees with what the
+core did. B1 takes the change as a second metal-only change on B with four more spare cells, and C,
+D and E keep their layouts of release 1.7 and take it in the same way, as stage ``11_ring``. A and
+B, built from the frozen RTL, do not carry it. The interface reference gives the outcome for each
+ring edge that samples a core reset, and the counters' edges after their causes. The ring window
+bench and its placement sweep run in CI. Run 110 ended SIGNOFF PASS for all six steppings with all
+96 own checks passed (``runs/32_ring_node.rst``).
 
 Release 1.7
 -----------

@@ -121,4 +121,19 @@ run   commit                    stage reached          WNS      TNS       hold  
 95    b5c4f31 (clean, stopped)  CI, failure path       -        -         -       -         -      -        ``30_release_1_7.rst``
 96    4cba3f5 (clean)           CI, clean checkout     -        -         -       -         -      -        ``30_release_1_7.rst``
 97    599f8d1 (clean)           CI, clean checkout     -        -         -       -         -      -        ``31_front_page.rst``
+98    3b1eaaa (B1, D, E RTL)    ring window bench      -        -         -       -         -      -        ``32_ring_node.rst``
+99    3b1eaaa (B1)              sign-off of B1, PASS   +0.655   0         +0.042  0         0      641,156  ``32_ring_node.rst``
+100   71f802c (clean)           make signoff, stopped  -        -         -       -         -      -        ``32_ring_node.rst``
+101   71f802c (clean)           CI, clean checkout     -        -         -       -         -      -        ``32_ring_node.rst``
+102   3b1eaaa (B1)              DRC, extra rules, 0    -        -         -       -         -      -        ``32_ring_node.rst``
+103   8c672a6 (B1 of 1.7)       slack only             +0.655   0         +0.042  -         -      641,156  ``32_ring_node.rst``
+104   989256a (B1 RTL)          ring window sweep      -        -         -       -         -      -        ``32_ring_node.rst``
+105   3b1eaaa (B1 RTL)          core_reset, 7 periods  -        -         -       -         -      -        ``32_ring_node.rst``
+106   scratch RTL               counter edges          -        -         -       -         -      -        ``32_ring_node.rst``
+107   3b1eaaa (C, D, E)         route, E tree FAIL     +0.672   0         +0.064  0         0      -        ``32_ring_node.rst``
+108   1b1db3c (clean)           release run, C FAIL    -        -         -       -         -      -        ``32_ring_node.rst``
+109   af51d70 (B1 to E)         tests, sign-off part   -        -         -       -         -      -        ``32_ring_node.rst``
+110   e3273f6 (release 1.8)     release run, PASS      +0.655   0         +0.042  0         0      641,156  ``32_ring_node.rst``
+111   e3273f6 (clean)           CI, clean checkout     -        -         -       -         -      -        ``32_ring_node.rst``
+112   af51d70 (B1)              DRC, extra rules, 0    -        -         -       -         -      641,156  ``32_ring_node.rst``
 ====  ========================  =====================  =======  ========  ======  ========  =====  =======  ==========================
